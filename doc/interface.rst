@@ -1,0 +1,231 @@
+.. ===========================================================================
+.. interface.rst : Dawlish-SYNC ports, ring frames and registers
+.. ===========================================================================
+
+=========================================
+Dawlish-SYNC interface specification
+=========================================
+
+1 Ports
+=======
+
+1.1 Top ports
+-------------
+
+The ports of ``dawlish_top`` are listed by interface in the following table.
+Every input is driven by BUFx2_ASAP7_75t_R and every output loads 5 fF. Times
+are from the rising edge of the named clock at the pin.
+
+==================  ===  =====  ========  ============  ===========================
+Port                Dir  Width  Edge      Clock         Timing
+==================  ===  =====  ========  ============  ===========================
+adcN_data           in   32     south     fclkN         stable 0.420 ns either side
+adcN_valid          in   1      south     fclkN         of the edge (window 0.420
+                                                        to 0.756 ns)
+fclkN               in   1      south     (clock)       850 MHz
+fclkN_rst_n         in   1      south     asynchronous  active low
+eq_data             out  160    east      core_clk      output delay 0.470 ns
+eq_valid            out  1      east      core_clk      output delay 0.470 ns
+eq_ready            in   1      east      core_clk      input delay 0.530 ns
+tx_in_data          in   256    west      core_clk      input delay 0.640 ns
+tx_in_valid         in   1      west      core_clk      input delay 0.640 ns
+tx_out_data         out  256    east      core_clk      output delay 0.640 ns
+tx_out_valid        out  1      east      core_clk      output delay 0.640 ns
+ring_in_valid       in   1      west      ring_clk      input delay 3.2 ns
+ring_in_data        in   48     west      ring_clk      input delay 3.2 ns
+ring_out_valid      out  1      west      ring_clk      output delay 3.2 ns
+ring_out_data       out  48     west      ring_clk      output delay 3.2 ns
+ring_clk            in   1      west      (clock)       125 MHz
+ring_rst_n          in   1      west      asynchronous  active low
+core_clk            in   1      north     (clock)       850 MHz
+core_rst_n          in   1      north     asynchronous  active low
+scan_clk            in   1      north     (clock)       100 MHz, shift only
+test_mode           in   1      north     static        0 in func, 1 in shift
+scan_en             in   1      north     scan_clk      0 in func, 1 in shift
+scan_in             in   18     north     scan_clk      shift data
+scan_out            out  18     north     scan_clk      shift data
+==================  ===  =====  ========  ============  ===========================
+
+N is 0 to 3, in partition order from west to east. The ADC lanes stand along
+the south edge in that order, each above its partition.
+
+1.2 Partition ports
+-------------------
+
+The ports of ``dawlish_channel`` are listed in the following table. Every
+partition port is registered inside the partition.
+
+==================  ===  =====  ========  ============  ===========================
+Port                Dir  Width  Edge      Clock         Function
+==================  ===  =====  ========  ============  ===========================
+adc_data            in   32     south     fclk          ADC word
+adc_valid           in   1      south     fclk          ADC word valid
+fclk                in   1      south     (clock)       forwarded clock
+fclk_rst_n          in   1      south     asynchronous  lane reset
+core_clk            in   1      north     (clock)       core clock
+core_rst_n          in   1      north     asynchronous  core reset
+rx_data             out  40     north     core_clk      derotated pair
+rx_valid            out  1      north     core_clk      rx_data valid
+rx_block_start      out  1      north     core_clk      first pair of a block
+rx_locked           out  1      north     core_clk      channel in TRACK
+node_id             in   3      north     static        ring node number, 1 + c
+scan_clk            in   1      north     (clock)       scan clock
+test_mode           in   1      north     static        test mode
+scan_en             in   1      north     scan_clk      scan enable
+scan_in             in   4      north     scan_clk      chain inputs
+scan_out            out  4      north     scan_clk      chain outputs
+ring_clk            in   1      west      (clock)       ring clock
+ring_rst_n          in   1      west      asynchronous  ring reset
+ring_in_valid       in   1      west      ring_clk      frame valid
+ring_in_data        in   48     west      ring_clk      frame
+ring_out_valid      out  1      east      ring_clk      frame valid
+ring_out_data       out  48     east      ring_clk      frame
+==================  ===  =====  ========  ============  ===========================
+
+scan_out is tied to 0 in the RTL, and the chains are stitched in the layout.
+
+2 Equalizer interface
+=====================
+
+A word is transferred at a rising edge of core_clk at which eq_valid and
+eq_ready are both 1. A word offered with eq_valid 1 stays on eq_data, with
+eq_valid 1, until it is transferred. eq_ready may change in any cycle. Words come
+in whole blocks of 256, and word 0 of a block is the block's first pair. Words
+of a dropped block that were not read are sent as zero (section 5.2 of the
+specification). eq_valid is 0 during core reset and from the first core_clk edge
+of it.
+
+3 Ring frames
+=============
+
+A frame is one 48-bit word, carried in one ring_clk cycle with valid 1. Its
+fields are listed in the following table.
+
+=======  =====  ===============================================================
+Bits     Field  Meaning
+=======  =====  ===============================================================
+47       W      1 for a write, 0 for a read
+46       R      response: set by the node that served the frame
+45       E      error: set with R when the access was refused
+44:42    NODE   0 for the top, 1 + c for channel c
+41:32    ADDR   register address, in words
+31:0     DATA   write data, or read data in the response
+=======  =====  ===============================================================
+
+A node registers each frame at its input. A frame with R = 0 and NODE equal to
+the node's number is served: a read replaces DATA with the register's value, a
+write keeps DATA, and R is set. Every other frame passes unchanged. The node
+forwards the frame from its output register one ring_clk cycle after the input
+register, so a node adds two cycles from its ring_in pins to its ring_out pins,
+and frames keep their order. A frame with a NODE that no node has returns with
+R = 0.
+
+E is set, with R, for an address that the node does not have, a write to a
+read-only register, a COMMIT while a transfer is in flight, and a SNAPSHOT while
+one is in flight or while the core side is in reset. A refused write changes
+nothing.
+
+4 Registers
+===========
+
+4.1 Channel registers
+---------------------
+
+The registers of channel c (NODE = 1 + c) are listed in the following table.
+Staging registers are read and written by the ring. Committed registers hold
+what the last COMMIT copied. Status registers return the copy taken by the last
+SNAPSHOT, and 0 until one has completed.
+
+=======  ===============  ====  =====================================  =========
+Address  Name             Kind  Fields                                 Reset
+=======  ===============  ====  =====================================  =========
+0x000    CONTROL          rw    [0] enable, [1] QPSK slicer,           0x4560
+                                [7:4] kp, [11:8] ki, [15:12] L_w
+0x001    PEAK_THRESHOLD   rw    [15:0] T_p                             0x1000
+0x002    GI_THRESHOLD     rw    [15:0] T_g                             0x1000
+0x004    COMMIT           w/r   write: commit; read: [0] busy          0
+0x008    SNAPSHOT         w/r   write: take status; read: [0] busy,    0
+                                [1] valid
+0x010    CONTROL_C        ro    committed CONTROL                      0x4560
+0x011    PEAK_C           ro    committed PEAK_THRESHOLD               0x1000
+0x012    GI_C             ro    committed GI_THRESHOLD                 0x1000
+0x020    STATE            ro    [1:0] state, [2] rx_locked,            0
+                                [7:4] weak blocks
+0x021    FREQUENCY        ro    [23:0] fw                              0
+0x022    MOVES            ro    [15:0] drops, [31:16] repeats          0
+0x023    EVENTS           ro    [15:0] lane flushes and overflows,     0
+                                [31:16] TRACK entries
+=======  ===============  ====  =====================================  =========
+
+Unlisted bits read as 0 and are not stored. State codes are 0 IDLE, 1 SEARCH,
+2 ACQUIRE and 3 TRACK. The counts in MOVES and EVENTS saturate at 0xffff and
+are cleared by core reset. A read of COMMIT or SNAPSHOT has no side effect.
+
+4.2 Top registers
+-----------------
+
+The registers of node 0 are listed in the following table.
+
+=======  ===============  ====  =====================================  =========
+Address  Name             Kind  Fields                                 Reset
+=======  ===============  ====  =====================================  =========
+0x008    SNAPSHOT         w/r   write: take status; read: [0] busy,    0
+                                [1] valid
+0x020    REALIGN          ro    [3:0] rx_locked of channels 3 to 0,    0
+                                [5:4] realigner state,
+                                [31:16] dropped blocks
+0x021    OVERFLOWS        ro    [8c+7:8c] overflows of channel c       0
+=======  ===============  ====  =====================================  =========
+
+Realigner state codes are 0 WAIT, 1 READ and 2 FILL (sending the zero words of
+a dropped block). Counts saturate and are cleared by core reset.
+
+5 Requests that meet
+====================
+
+The outcome wherever two requests meet on one address or resource is listed in
+the following table.
+
+==========================================  ==================================================
+Case                                        Outcome
+==========================================  ==================================================
+SRAM read and write on one address          Never issued: a word is read only while every
+in one cycle                                channel has written two words beyond it. The model
+                                            returns an unknown word.
+COMMIT and a loop filter step at one edge   The step uses the old kp and ki, every later step
+                                            the new ones. The accumulator is not written.
+COMMIT while a transfer is in flight        Refused with E; staging and committed unchanged.
+COMMIT and the core's own request           One transfer serves both; the core clears its
+                                            request-pending flag when it loads the copy.
+COMMIT while the core is in reset           Committed copy updated, no request sent; the core
+                                            loads it after its release.
+SNAPSHOT while one is in flight, or         Refused with E.
+while the core is in reset
+Ring frame during a ring reset              Lost; ring_out_valid is 0 during the reset.
+Ring frame during a core or lane reset      Served as usual.
+Ring write and ring read to one register    Frames are served in ring order.
+==========================================  ==================================================
+
+6 First accepting cycle after a reset
+=====================================
+
+The first transfer that each port accepts after a reset of its domain is listed
+in the following table. A release counts from the rising edge of the reset pin.
+
+==============  ===============  ==========================================================
+Port            Reset            First accepting cycle
+==============  ===============  ==========================================================
+adcN_valid      fclkN_rst_n      The fclkN edge after the write side is released (the
+                                 third fclkN edge after the release) and sees the read
+                                 side alive.
+adcN_valid      core_rst_n       As above, once the write side sees the read side alive
+                                 again, about three fclkN cycles after the core release.
+ring_in_valid   ring_rst_n       Node 0: the fifth ring_clk edge after its own release.
+                                 A partition's node: the first edge after its release.
+eq_valid        core_rst_n       0 until a block has been matched again.
+tx_in_valid     core_rst_n       The first core_clk edge after the core release.
+==============  ===============  ==========================================================
+
+What a read returns after a ring reset: staging and committed registers read
+their reset values, SNAPSHOT reads 0, and status registers read 0 until a new
+SNAPSHOT completes.

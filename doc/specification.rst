@@ -1,0 +1,777 @@
+.. ===========================================================================
+.. specification.rst : Dawlish-SYNC design specification
+.. ===========================================================================
+
+==============================
+Dawlish-SYNC specification
+==============================
+
+1 Design
+========
+
+Dawlish-SYNC is the receive synchronizer of a four-channel 60 GHz backhaul
+modem. Each bonded channel delivers two 8-bit I/Q samples per cycle on its own
+forwarded clock. A channel partition captures the samples, finds the Golay
+preamble, estimates coarse timing, frequency and phase, derotates every sample
+with a phase accumulator and two pipelined CORDIC rotators, and tracks phase and
+timing from slicer decisions and the guard interval (GI) of each 512-symbol
+block. The top holds one block per channel in a pair of SRAMs, realigns the four
+channels to one block boundary and hands 8 samples per cycle to the equalizer
+over valid/ready. A 256-bit transmit bus crosses the top through exactly two
+flop stages. A register ring on its own clock reaches a node in each partition
+and one in the top.
+
+The block is built in ASAP7 for 850 MHz (1.176 ns) at the slow corner (SS,
+0.63 V, 100 C), with hold checked at the fast corner as well. It is hardened in
+two levels. The channel partition ``dawlish_channel`` is hardened once and
+placed four times (``u_channel0`` to ``u_channel3``, west to east). The top
+``dawlish_top`` holds the partitions, eight 128x64 1R1W SRAMs and its own logic.
+
+The port lists, the ring frame and the register map are given in the interface
+specification (Dawlish-SYNC interface specification). This document gives the
+function, the numbers that verification needs, the budgets and the floorplan.
+
+1.1 Targets
+-----------
+
+The targets of the design are listed in the following table.
+
+=====================================  ==========================================
+Target                                 Value
+=====================================  ==========================================
+Throughput                             2 samples per core_clk cycle per channel
+Core clock                             850 MHz, setup uncertainty 35 ps, hold 8 ps
+Ring clock                             125 MHz, setup uncertainty 250 ps
+core_clk skew, flat                    at most 100 ps across partitions and top
+core_clk insertion, flat               at most 595 ps
+Forwarded clock, pin to capture flop   at most 150 ps
+Data-minus-clock spread, per lane      at most 60 ps over 33 bits
+Starting utilization                   58 % per partition, 52 % at the top
+Channels between partitions            at most 12 um
+Routing layers                         M1-M6 in a partition, M1-M7 at the top
+SLVT share                             at most 32 % of cells per level
+Static IR drop                         3 % per rail in total, 1.5 % per level
+Cells                                  26,000 per partition, 12,000 top, 116,000
+=====================================  ==========================================
+
+2 Clocks, modes and resets
+==========================
+
+2.1 Clocks
+----------
+
+The clocks are listed in the following table. Every clock name is also its
+port name. All functional clocks are asynchronous to each other.
+
+=========  ======================  ===================  =========  ==========
+Clock      Top port                Partition port       Period     Mode
+=========  ======================  ===================  =========  ==========
+core_clk   core_clk (north)        core_clk (north)     1.176 ns   func
+fclk0-3    fclk0 to fclk3 (south)  fclk (south)         1.176 ns   func
+ring_clk   ring_clk (west)         ring_clk (west)      8.0 ns     func
+scan_clk   scan_clk (north)        scan_clk (north)     10.0 ns    shift
+=========  ======================  ===================  =========  ==========
+
+2.2 Modes
+---------
+
+There are two modes. In ``func``, test_mode and scan_en are 0. In ``shift``,
+test_mode and scan_en are 1, and every flop is clocked by scan_clk through a
+``clock_mux`` at the root of each clock domain of the level that owns the flops.
+The partition has three such muxes (core_clk, fclk, ring_clk) and the top two
+(core_clk, ring_clk). fclk has no mux at the top, to keep its insertion short.
+The SRAM clock pins take the top's muxed core_clk and hang on the register tree.
+
+2.3 Resets
+----------
+
+Each clock domain has its own active-low reset, asynchronous at the pin:
+core_rst_n, ring_rst_n and fclk0_rst_n to fclk3_rst_n at the top, and
+core_rst_n, ring_rst_n and fclk_rst_n in a partition. The top's core_rst_n and
+ring_rst_n also drive the partitions' pins of the same names, and fclkN_rst_n
+drives fclk_rst_n of u_channelN.
+
+Each reset is synchronized in its own domain by a ``reset_synchronizer``, which
+asserts at once, releases after two flops, is held released while test_mode is
+1 and is on no scan chain. Every other flop uses a synchronous reset from that
+output, because no ASAP7 scan flop has an asynchronous reset. What a reset of
+one domain alone does is given in section 7.
+
+3 Data formats
+==============
+
+3.1 Samples
+-----------
+
+A sample is a complex number with 8-bit two's complement I and Q. An ADC word
+(adc_data, 32 bits) carries two consecutive samples. Sample 0 is the earlier one
+and stands in the low half, and in each sample I is below Q.
+
+========  =========  =========  =========  =========
+Word      [31:24]    [23:16]    [15:8]     [7:0]
+========  =========  =========  =========  =========
+adc_data  Q1         I1         Q0         I0
+========  =========  =========  =========  =========
+
+An rx word (rx_data, 40 bits) carries two derotated samples with 10-bit two's
+complement I and Q in the same order: I0 in [9:0], Q0 in [19:10], I1 in [29:20]
+and Q1 in [39:30]. The equalizer word eq_data[159:0] carries the rx words of
+the four channels of one block position, channel c in eq_data[40c+39:40c].
+
+3.2 Frame format
+----------------
+
+A frame consists of a preamble followed by blocks. The preamble is eight
+repetitions of Ga128 and then one Gb128, the end-of-preamble marker, 1,152
+symbols in all. Preamble symbols are real (+1 or -1) and carry no rotation.
+
+A block has 512 symbols x(k), k = 0 to 511. The first 64 symbols are the guard
+interval, x(k) = Ga64(k), and the other 448 carry data, either BPSK (+1 or -1) or
+QPSK ((+/-1 +/- j)/sqrt(2)). The symbol sent is x(k) j^k, the usual pi/2
+rotation, counted from the first symbol of each block. Block 0 starts with the
+symbol after the marker. The receiver samples at one sample per symbol.
+
+3.3 Golay sequences
+-------------------
+
+The sequences are defined by the recursion of the efficient Golay generator.
+With a_0(n) = b_0(n) = 1 for n = 0 and 0 otherwise, stage k gives
+
+   a_k(n) = w_k a_{k-1}(n) + b_{k-1}(n - D_k)
+
+   b_k(n) = w_k a_{k-1}(n) - b_{k-1}(n - D_k)
+
+and Ga(n) = a_K(n), Gb(n) = b_K(n), for n = 0 to 2^K - 1. The delays and
+weights are given in the following table.
+
+========  ===  =========================  =============================
+Sequence  K    Delays D_1 to D_K          Weights w_1 to w_K
+========  ===  =========================  =============================
+Ga128     7    1, 8, 2, 4, 16, 32, 64     -1, -1, -1, -1, +1, -1, -1
+Gb128     7    1, 8, 2, 4, 16, 32, 64     -1, -1, -1, -1, +1, -1, -1
+Ga64      6    2, 1, 4, 8, 16, 32         +1, +1, -1, -1, +1, -1
+========  ===  =========================  =============================
+
+The following hexadecimal strings were computed from the recursion. Symbol 0 is
+the most significant bit, and a 1 stands for -1.
+
+=======  ==================================
+Ga128    6af365fc950c65fc950c9a03950c65fc
+Gb128    6af365fc950c65fc6af365fc6af39a03
+Ga64     e414e4eb1bebe4eb
+=======  ==================================
+
+3.4 Sample numbering
+--------------------
+
+Inside a partition the samples are numbered at the rotator input register
+(section 4.2): the pair loaded there for the m-th time since the core reset
+holds samples 2m and 2m + 1. The aligner's moves (section 4.3) change which ADC
+samples appear, never this numbering.
+
+4 Channel partition
+===================
+
+4.1 Units
+---------
+
+The partition's units are listed in pipeline order in the following table.
+
+=====================  =================  ============================================
+Unit                   Clock              Function
+=====================  =================  ============================================
+lane_fifo              fclk, core_clk     capture flops, 8-entry flop FIFO, Gray
+                                          pointers, overflow count
+sample_aligner         core_clk           two-sample holdover, timing moves
+golay_correlator       core_clk (gated)   matched filters for Ga128 and Gb128
+acquisition_control    core_clk           peaks, repeats, marker, coarse frequency
+                                          and phase, TRACK entry
+phase_accumulator      core_clk           24-bit phase, step register
+cordic_rotator (x2)    core_clk (gated)   CORDIC_STAGES micro-rotations, one a cycle
+tracking_loop          core_clk           pi/2 removal, slicer, phase error,
+                                          PI loop filter
+guard_timing_detector  core_clk (gated)   early, on-time and late GI correlation,
+                                          timing moves, lock detector
+channel_registers      ring_clk,          staging and committed copies, commit and
+                       core_clk           snapshot handshakes, status
+ring_node              ring_clk           ring frame service
+=====================  =================  ============================================
+
+CORDIC_STAGES is the sizing parameter of the partition. It is set once in
+``dawlish_channel`` and never overridden at an instance. Throughput is two
+samples per cycle for every value from 10 to 14.
+
+4.2 Pipeline and advance
+------------------------
+
+The aligner's output register is the rotator input register. It holds one pair
+and a valid bit. In every cycle in which that bit is set, the pipeline
+advances: the phase accumulator, both rotators, the tracking loop, the GI
+detector, the correlator, the block position and the rx output register all
+load at the same clock edge, and the pair moves on. In a cycle without a valid
+pair nothing behind the rotator input moves. Each correction therefore acts
+once, after a fixed number of pairs, and the content of rx_data depends only on
+the ADC samples, the register settings and the preamble's position, never on
+where gaps fall.
+
+The loop is bounded at CORDIC_STAGES + 6 cycles when pairs arrive in every
+cycle, and at CORDIC_STAGES + 6 advances in general. Counted from the edge at
+which a pair is loaded into the rotator input register, it reaches the rotator
+outputs after CORDIC_STAGES edges, and then takes the following steps.
+
+====  ====================================  ==========================
+Edge  Register loaded                       Unit
+====  ====================================  ==========================
+S+1   phase error of each sample            tracking_loop
+S+2   pair sum, GI or data select           tracking_loop
+S+3   proportional term and integrator      tracking_loop
+S+4   correction                            tracking_loop
+S+5   step = 2 fw + correction              phase_accumulator
+S+6   accumulator += step                   phase_accumulator
+====  ====================================  ==========================
+
+S is CORDIC_STAGES. The accumulator after edge S+6 is the phase of the pair
+that follows, so the pair loaded S+6 advances after the first one is the first
+that the correction rotates.
+
+4.3 Lane FIFO
+-------------
+
+The ADC word and valid are registered at the south pins by capture flops on
+their own fclk branch, then written into an 8-entry FIFO of 32-bit words when
+valid is 1. Write and read pointers are 4-bit binary counters with Gray copies,
+and each Gray pointer crosses into the other domain through a two-flop
+synchronizer. The read side is in core_clk.
+
+*Depth.* With both clocks at 1.176 ns and one word each cycle, a word becomes
+visible to the reader at most 3 core_clk cycles after it is written (Gray
+register, two synchronizer flops and the phase between the clocks), so the
+reader holds at most 3 words in steady state. The writer sees the read pointer
+at most 3 fclk cycles late, so it counts at most 6 entries in use. Eight entries
+leave 2 entries of margin. These 2 entries absorb the cycles in which the
+aligner does not read (section 4.4): 4 repeats without a spare input cycle, or
+2 cycles of jitter between the clocks.
+
+*Accepted rate.* The design accepts at most one word per core_clk cycle on
+average, over any window of 64 cycles, with bursts of up to 2 words beyond
+that. Lane and core clocks share a reference, or the lane's valid has gaps. A
+lane that delivers more overflows.
+
+*Overflow.* A valid word that arrives while the writer counts 8 entries in use is
+dropped. The write side counts it (8 bits, saturating) and toggles an overflow
+flag, which crosses to core_clk by a synchronizer. The channel then leaves TRACK
+(section 4.10) and counts the event in the status.
+
+*Flush.* Each side has an alive flag, set while its own synchronized reset is
+released, and passes it to the other side through a bit synchronizer. A side
+is flushed (pointers held at 0, no read or write) until its own reset is
+released and it sees the other side's alive flag. A write-side flush therefore
+flushes the read side about 3 cycles later, and the channel leaves TRACK when
+the read side sees it.
+
+4.4 Sample aligner
+------------------
+
+The aligner turns the FIFO words into the sample stream of the rotator input
+register. It holds up to three samples beyond the pair it is building, and reads
+a FIFO word only when it holds fewer than two samples. It loads the rotator
+input register whenever it can build a pair, so at most one pair a cycle.
+
+A move shifts the stream by one sample. A drop discards the oldest held sample
+before the pair is built, so it consumes one extra sample and can cost one
+bubble. A repeat builds the pair from the previous pair's sample 1 and the
+oldest held sample, so it consumes one sample less, and two repeats free one
+FIFO read. Moves come from two sources:
+
+- the TRACK entry (section 4.6), which may ask for one drop at a given sample
+  number;
+- the GI detector (section 4.9), which adds +1 (drop) or -1 (repeat) to a signed
+  count of pending moves, 4 bits and saturating.
+
+A pending move is applied to the pair at block position 160 (section 4.10), one
+move a block. Moves add up without limit in both directions. A drop that finds
+fewer than three samples waits for them, so the pair at position 160 is always
+the one that carries the move.
+
+4.5 Golay correlator
+--------------------
+
+The correlator computes, for every sample n at the rotator input,
+
+   ca(n) = sum over m = 0 to 127 of Ga128(m) r(n - 127 + m)
+
+and cb(n) likewise with Gb128, where r is the complex sample. It is the
+efficient Golay correlator: with A_0 = B_0 = r,
+
+   A_k(n) = w_k A_{k-1}(n - D_k) + B_{k-1}(n)
+
+   B_k(n) = w_k A_{k-1}(n - D_k) - B_{k-1}(n)
+
+for k = 1 to 7 with the delays and weights of Ga128, and ca = A_7, cb = B_7.
+Each stage has one delay line of D_k samples and widens I and Q by one bit, so
+ca and cb are 15-bit. Both sample phases are computed in each cycle. Delay lines
+hold 1,648 bits for I and as many for Q.
+
+The correlator and its delay lines are clocked by a clock gate that opens on an
+advance while the channel is in SEARCH or ACQUIRE. Its outputs are registered,
+and the magnitude
+
+   |c| = max(|I|, |Q|) + min(|I|, |Q|) / 2 (truncated)
+
+is formed for ca and cb of both phases in a further registered stage (16-bit).
+The correlator's latency in advances is a constant of the RTL. The acquisition
+numbers samples as at the rotator input, allowing for that constant.
+
+4.6 Acquisition
+---------------
+
+The acquisition control works on the magnitudes |ca| and |cb| of every sample
+and the ring's peak threshold T_p (16-bit).
+
+*SEARCH.* After entering SEARCH the first 64 advances are ignored, which flushes
+the delay lines. A sample with |ca| >= T_p opens a window of 8 samples that
+starts with it. The sample with the largest |ca| in the window (the earlier on a
+tie) is the first peak. The channel enters ACQUIRE with one peak.
+
+*ACQUIRE.* The next peak is expected exactly 128 samples after the last one.
+At that sample:
+
+1. if |cb| >= T_p and |cb| > |ca|, it is the marker. With at least five peaks
+   (four angle differences) the channel prepares TRACK; with fewer it returns
+   to SEARCH;
+2. otherwise, if |ca| >= T_p, it is another peak;
+3. otherwise the channel returns to SEARCH.
+
+*Angles.* The angle of ca at each peak, and of cb at the marker, is computed by
+an iterative vectoring CORDIC. Its input is the 15-bit I and Q. A pre-rotation
+by 180 degrees makes x >= 0 (x = -I, y = -Q, angle 0x8000 when I < 0). Then 14
+iterations i = 0 to 13 run, one a cycle, on 18-bit x and y:
+
+- y >= 0: x += y >>> i, y -= x >>> i, angle += atan(i)
+- y < 0: x -= y >>> i, y += x >>> i, angle -= atan(i)
+
+where both updates use the values before the iteration. Angles are 16-bit
+unsigned, with 2^16 for a full turn. The atan table is the following
+(2^16 units, rounded).
+
+===  ====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==
+i    0     1     2     3     4    5    6    7   8   9   10  11  12  13
+===  ====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==
+atn  8192  4836  2555  1297  651  326  163  81  41  20  10  5   3   1
+===  ====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==
+
+*Coarse frequency.* Each new peak's angle minus the previous peak's angle, taken
+modulo 2^16 as a signed number, is one difference. The last four differences
+are kept. At the marker, the frequency word is
+
+   fw = (d_1 + d_2 + d_3 + d_4) >>> 1
+
+as a 24-bit signed number in units of 2^-24 turn per sample. The peak spacing
+of 128 samples limits the range to |fw| < 2^16. The specified range of
+frequency offset is |fw| <= 52,428 (1/320 of the sample rate, 5.3 MHz at
+1.7 GS/s).
+
+*Coarse phase and timing.* Let n_m be the sample number of the marker peak. Block
+1 starts at sample n_b = n_m + 513, and the angle of cb at the marker is the
+carrier phase at sample n_m - 63.5. The accumulator's phase for sample n_b is
+
+   acc_init = (angle_m << 8) + (fw << 9) + (fw << 6) + (fw >>> 1)
+
+modulo 2^24 (576.5 fw). The boundary pair is the pair numbered m_b = n_b / 2,
+rounded down. When n_b is odd, that pair is built with a drop, so that it starts
+with the ADC sample that would have been numbered n_b. Block 0 is not
+delivered.
+
+*TRACK entry.* At the advance that takes pair m_b - 1 into the rotators, the
+accumulator is loaded with acc_init, fw with the estimate and
+the step register with 2 fw, and the loop integrator is cleared. The next pair
+is the boundary pair. It gets block position 0, the channel enters TRACK and
+rx_locked is set.
+
+4.7 Phase accumulator
+---------------------
+
+The accumulator (acc) and the step register are 24 bits, in units of 2^-24
+turn. acc is the phase of the next pair to be rotated. On each advance,
+acc <= acc + step, and the rotators take the pair with the old acc: sample 0 is
+rotated by -acc and sample 1 by -(acc + fw). The tracking loop writes
+step <= 2 fw + correction on each advance in TRACK. Outside TRACK step holds
+2 fw, and fw keeps its last estimate (0 after core reset). All additions wrap
+modulo 2^24.
+
+4.8 CORDIC rotators
+-------------------
+
+Each of the two rotators rotates one sample by the negative of its phase in
+CORDIC_STAGES pipeline stages, one micro-rotation a stage.
+
+*Stage 1.* The phase is theta = acc (sample 0) or acc + fw (sample 1), and
+only theta[23:6] (18 bits) is used. The quadrant q = (theta + 2^15)[17:16]
+selects a pre-rotation by -q x 90 degrees, applied to (x, y) = 8 I, 8 Q:
+q = 0 gives (x, y), 1 gives (y, -x), 2 gives (-x, -y) and 3 gives (-y, x). The
+residual angle is z = -(theta - q 2^16), an 18-bit signed number within
+[-2^15, 2^15]. The first micro-rotation (i = 0) follows in the same stage.
+
+*Micro-rotation i.* With d = +1 for z >= 0 and -1 otherwise:
+x' = x - d (y >>> i), y' = y + d (x >>> i), z' = z - d atan(i), on 14-bit x and
+y and 18-bit z. The atan table for i = 0 to 13 in 2^18 units is the following.
+
+===  =====  =====  =====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==
+i    0      1      2      3     4     5     6    7    8    9   10  11  12  13
+===  =====  =====  =====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==
+atn  32768  19344  10221  5188  2604  1303  652  326  163  81  41  20  10  5
+===  =====  =====  =====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==
+
+*Output.* After stage CORDIC_STAGES, the rotated sample is x >>> 2 and y >>> 2,
+saturated to [-511, 511]. The gain is 2 K, where K is the CORDIC gain
+(1.646760 for 12 stages, 3.2935 in all), and the residual angle error is at most
+atan(2^(1 - CORDIC_STAGES)). Saturation takes effect only above a magnitude of
+155 at the input, which the ADC corners reach alone.
+
+The rotators' stage registers load on each advance, through one clock gate for
+each rotator whose enable is the advance.
+
+4.9 Tracking loop
+-----------------
+
+The loop takes the rotated samples z = (I, Q) with their block position p and
+sample phase s, so symbol index k = 2p + s.
+
+*pi/2 removal.* z' = z (-j)^k: for k mod 4 = 0, 1, 2, 3, z' is (I, Q),
+(Q, -I), (-I, -Q) and (-Q, I).
+
+*Phase error.* With sgn(v) = +1 for v >= 0 and -1 otherwise, each sample's error
+e is 11-bit:
+
+- GI (p < 32): e = Ga64(k) Q';
+- data, BPSK: e = sgn(I') Q';
+- data, QPSK: e = sgn(I') Q' - sgn(Q') I'.
+
+Samples of pairs that entered before TRACK give e = 0. The pair sum
+E = e_0 + e_1 is 12-bit.
+
+*Loop filter.* With the ring's shifts kp and ki (4 bits each):
+
+   P <= E << kp (24 bits, wrapping)
+
+   I <= I + (E << ki) (32 bits, wrapping)
+
+and one advance later
+
+   correction <= P + (I >>> 8) (24 bits, wrapping)
+
+where I on the right is the value just written. Then
+step <= 2 fw + correction. The reset values kp = 6 and ki = 5 give a loop that
+settles in about 300 pairs at the nominal input amplitude of 64.
+
+4.10 GI detector, moves and lock
+--------------------------------
+
+The GI detector correlates each block's GI at three sample offsets o = -1, 0 and
++1 from the block boundary:
+
+   C(o) = sum over k = 0 to 63 of Ga64(k) z(k + o) (-j)^k
+
+where z(k) is the rotated sample at symbol index k of the block, and z(-1) is
+the last sample of the previous block. I and Q of C are 17-bit, and M(o) is
+the magnitude of 4.5. The detector is clocked by a clock gate that opens on
+advances from block position 255 to position 32.
+
+The detector decides once a block, at the advance that takes the pair at block
+position 40 from the rotators:
+
+- if M(+1) > M(0) and M(+1) >= M(-1), the signal is late, and one drop is added
+  to the pending moves;
+- else, if M(-1) > M(0), the signal is early, and one repeat is added;
+- the block is weak if max(M(-1), M(0), M(+1)) < T_g, the ring's GI threshold.
+
+The block position counts pairs from 0 to 255 on each advance in TRACK.
+Position 0 is the first pair of a block and is flagged by rx_block_start.
+
+*Leaving TRACK.* The channel returns to SEARCH at once, and clears rx_locked,
+when its lane is flushed or overflows, when no pair has advanced for more than
+256 cycles, or when the number of consecutive weak blocks reaches the ring's
+weak limit L_w.
+
+4.11 Channel states
+-------------------
+
+The channel states are listed in the following table.
+
+=======  ==============================================  ====================
+State    Action                                          Leaves to
+=======  ==============================================  ====================
+IDLE     waits for its settings; correlator stopped      SEARCH when the
+                                                         committed enable is 1
+SEARCH   looks for the first peak                        ACQUIRE
+ACQUIRE  follows peaks to the marker                     TRACK, SEARCH
+TRACK    delivers rx words, tracks phase and timing      SEARCH
+=======  ==============================================  ====================
+
+A committed enable of 0 returns every state to IDLE at once. rx_valid is 1
+only in TRACK, on the advance of a pair that entered the rotators in TRACK.
+
+4.12 Registers and handshakes
+-----------------------------
+
+Each register group has a staging copy and a committed copy in ring_clk. Ring
+writes land in staging. A write to COMMIT copies staging to committed and
+toggles a request, which core_clk synchronizes and answers with an
+acknowledge toggle. The core loads the committed copy only on that request, and
+the committed copy does not change until the acknowledge has returned, so the
+crossing is qualified by the request's synchronizer. A COMMIT while a transfer
+is in flight is refused with the error bit.
+
+After its own reset the core sets a request-pending flag, which crosses to
+ring_clk. The ring side answers a pending flag with a transfer of the committed
+copy, as it answers a COMMIT, and the core clears the flag only when the copy
+has been loaded. The flag is core state and no ring reset clears it, so a ring
+reset that overlaps the request delays the transfer and never loses it. The
+channel leaves IDLE only after the load.
+
+Status is captured by the same kind of handshake. A write to SNAPSHOT toggles a
+request, and the core copies its status into held registers and answers. Reads
+of status registers return the held copy once the answer has arrived, and 0
+before.
+
+Both ends of each toggle pair are reset by their own domain's reset and by a
+synchronized copy of the other's, so that no reset alone makes a toggle.
+
+*Commit against the loop.* The core loads a committed copy at one clock edge.
+A loop filter step at that edge uses the old kp and ki, and every later step
+the new ones. The accumulator is never written by a commit.
+
+5 Top
+=====
+
+5.1 Units
+---------
+
+The top owns the following units.
+
+=================  ==========================================================
+Unit               Function
+=================  ==========================================================
+block_realigner    four write sides and one read side over eight SRAMs
+sram_128x64 (x8)   wrapper of the ASAP7 1R1W macro fakeregfile_128x64
+output_buffer      four entries, eq_valid/eq_ready, zero words after a drop
+pass_through       257 bits in exactly two core_clk stages, data gated by valid
+top_registers      node 0 status
+ring_node          node 0 of the ring
+=================  ==========================================================
+
+5.2 Block realigner
+-------------------
+
+Channel c writes each rx word with its block-start flag (41 bits) into a
+256-word circular buffer in SRAMs 2c and 2c + 1, at a write pointer that
+advances on every rx_valid. Address bit 7 selects the SRAM and bits 6:0 its
+row. A channel's write pointer is never reset while it is locked.
+
+*Matching.* A block start of channel c is pending from the cycle its word is
+written until it is matched or becomes older than 96 cycles, the largest
+channel skew that is accepted. A newer start of a channel replaces its pending
+one. When all four channels have a pending start, the four are matched, and
+their addresses become the read bases b_c.
+
+*Reading.* Reading starts when every channel has written four words of the
+matched block. Word n of the block (n = 0 to 255) is read from address
+b_c + n of every channel in one cycle, only while every channel has written at
+least two words beyond it and the output buffer has a free entry. After word
+255 the next block is read from the same bases without a new match, because
+each channel's next block start lies 256 words after the last.
+
+*Overflow.* A channel whose write would land on the oldest unread word
+overflows. The word is not written.
+
+*Drop.* An overflow, or rx_locked low on any channel while a block is matched
+or being read, drops the block in progress for all four channels. Once the
+first word of a block has been read, every word of it that has not been read yet
+is sent as a zero word, so the equalizer always receives whole blocks of 256
+words. The drop is counted, pending starts
+are cleared, and the realigner waits for four new starts. While any channel is
+out of lock and no block is being completed, eq_valid is 0.
+
+*Back-pressure budget.* With every lane delivering a pair each cycle, a cycle
+of eq_ready low is never won back. Each lock therefore allows at most
+256 - 4 - 96 - 4 = 152 cycles of eq_ready low in total at the largest skew,
+and 252 with no skew, before an overflow. The last 4 cover the read and
+output pipeline.
+
+5.3 SRAM
+--------
+
+The wrapper ``sram_128x64`` places one fakeregfile_128x64 (8.36 x 33.6 um,
+pins on the west edge, M4). The project's own model of the macro follows the
+LEF's pins: rclk, ren_in, raddr_in[6:0], rdata_out[63:0], wclk, wen_in,
+waddr_in[6:0], wdata_in[63:0] and wmask_in[63:0]. A write stores the masked
+bits of wdata_in at the rising edge of wclk when wen_in is 1. A read returns the
+word at the rising edge of rclk when ren_in is 1, one cycle after the address.
+With ren_in low, rdata_out keeps its last value. A read of the address being
+written in the same cycle returns an unknown word, which the realigner never
+does. The realigner writes bits 40:0 and leaves bits 63:41 at 0 with their mask
+bits at 0.
+
+5.4 Output buffer
+-----------------
+
+The buffer has four entries. A read is issued only against a free entry, which
+covers the round trip of a registered eq_ready and the one-cycle SRAM read. A
+word offered on eq_data with eq_valid 1 stays unchanged until it is taken by
+eq_ready 1 at a rising edge of core_clk. With eq_ready held at 1 and every
+lane delivering, the buffer passes one word, 8 samples, in every cycle.
+
+5.5 Pass-through
+----------------
+
+tx_in_data and tx_in_valid pass to tx_out_data and tx_out_valid through exactly
+two core_clk stages: stage 1 at the west pins and stage 2 at the east pins. The
+data flops of each stage are clock-gated by the valid of the stage before, so
+tx_out_data holds the last valid word. The valid flops are cleared by core
+reset.
+
+5.6 Ring
+--------
+
+Frames enter at ring_in on the west edge, pass node 0 in the top, then
+u_channel0 to u_channel3, and leave at ring_out on the west edge. Each node
+registers the frame at its input and forwards it from its output register one
+ring_clk cycle later. The frame format and the registers are in the interface
+specification. Node 0 accepts no frame in the first four ring_clk cycles after
+its own reset release, which covers the spread of the five nodes' releases.
+
+6 Verification plan
+===================
+
+The reference model is bit-accurate at rx_data and eq_data, and is written from
+this document. The top-level testbench is self-checking, has at most twelve runs
+in 40 s, and runs in the simulator of the sign-off command. Its runs are listed
+in the following table.
+
+====  ================================================================
+Run   Content
+====  ================================================================
+1     sustained workload, 8 samples per cycle, FIGURE samples_per_cycle
+2     frequency offsets at both ends of the range, both slicer modes
+3     timing drift with at least four moves each way
+4     core reset alone in mid-traffic, access in the first cycle after
+5     lane reset alone in mid-traffic and 16-cycle lane reset in TRACK
+6     ring reset alone in mid-traffic, after a commit
+7     equalizer back-pressure, 1- and 2-cycle drops and to overflow
+8     bubbles on the last channel just after the read starts, skew
+9     lane faster than core_clk, overflow and its count
+10    ring accesses, commit against a loop update, frame to node 1 in
+      the first accepting cycle, core reset between write and commit
+11    phase step and the loop bound, CORDIC_STAGES + 6
+12    resets overlapping, ring reset across the core's request
+====  ================================================================
+
+7 Resets of one domain
+======================
+
+*core_rst_n alone* returns every channel to IDLE, clears the realigner, the
+output buffer and the pass-through valids, and flushes every lane FIFO. After
+release each channel asks for its committed groups (section 4.12) and leaves
+IDLE when they have arrived and enable is 1. eq_valid and tx_out_valid are 0
+from the first core_clk edge of the reset until data arrive again.
+
+*fclkN_rst_n alone* flushes lane N. Channel N returns to SEARCH when its read
+side sees the flush. The other channels run on, and the realigner drops the
+block in progress by the rule of section 5.2. adcN_valid is ignored from the
+first fclkN edge of the reset until the write side is released and sees the
+read side alive.
+
+*ring_rst_n alone* returns staging and committed copies to their defaults,
+loses frames in flight and starts no transfer, so the core keeps its values
+until the next commit. Status reads return 0 until a new snapshot. ring_out_valid
+is 0 during the reset.
+
+8 Timing budgets
+================
+
+At 1.176 ns a stage has about 1,000 ps of logic after the 35 ps uncertainty, a
+5 % derate, clock-to-output, setup and the scan mux. The derivations below use
+the ASAP7 SS corner.
+
+*Partition ports.* Every partition port is registered inside the partition. Its
+SDC gives 60 % of the period (706 ps) to the outside, so a partition input has
+470 ps from its pin to a flop and an output 470 ps from its flop to the pin.
+
+*ADC lanes.* Data is stable 420 ps either side of the forwarded clock's edge at
+the pins. The forwarded-clock limit of 150 ps from the top's fclkN pin to the
+capture flops is split 40 ps at the top (port buffer and wire) and 110 ps in
+the partition (port buffer, clock mux and one leaf buffer). The capture flops
+have their own branch right after the mux, in fast-Vt clock cells, and the
+FIFO storage is clocked from a later branch, with hold fixed on the
+capture-to-storage hop. The data-minus-clock spread across each lane's 33 bits
+is held to 60 ps by matched data and clock paths, which leaves about 420 ps of
+setup and 330 ps of hold at the capture flops.
+
+*Equalizer.* eq_data and eq_valid leave from flops with 470 ps of output delay.
+eq_ready arrives 530 ps into the cycle and has about 580 ps to the output
+buffer's control.
+
+*Pass-through.* Stages 1 and 2 have about 450 ps from pin to flop and from flop
+to pin, and a full cycle to cross the die between them.
+
+*Clock insertion.* core_clk insertion is split as at most 250 ps from the north
+pin to each partition's core_clk pin and 280 ps inside a partition, with the
+top's flops and SRAMs balanced to the sum, so 530 ps against the 595 ps limit,
+with skew within 100 ps.
+
+*Crossings.* Every crossing between clock domains carries set_max_delay of one
+core_clk period (1.176 ns) with -ignore_clock_latency and set_false_path -hold.
+
+9 Floorplan
+===========
+
+The first estimate takes 0.15 um2 for each placed cell. A partition of 26,000
+cells needs about 3,900 um2 of cells, so 6,700 um2 at 58 %. The top needs about
+1,800 um2 of cells and 2,250 um2 of SRAM (8 x 8.36 x 33.6 um), so about 7,800
+um2 of placeable area at 52 %.
+
+The SRAMs stand upright (R0 or MY), because at R90 their M4 supply rails run
+parallel to the M5 straps and their pins leave the M4 track grid. That sets a
+top strip of about 40 um. Four partitions of about 63 x 106 um stand in a row
+along the south edge with 10 um channels, so that data flows north from the
+lane pins through each partition, and the die is about 292 x 146 um. Above each
+partition its two SRAMs face each other (MY, then R0) across a realigner column
+that holds their address, data and read registers. Pass-through stage 1 and
+node 0 sit at the west end, stage 2 and the output buffer at the east end.
+
+The east-west traffic of the strip (257 pass-through, 49 ring return, four
+read paths of 41 and control) is counted against M2, M4 and M6 tracks, and a
+corridor for it is held by placement blockage. The top's utilization is its
+cells and SRAMs over its core less the partitions, channels and blockages kept
+for routing, and the project's script prints each term. The east edge carries
+419 pins and the west edge about 360, on M4 and M6 at two tracks a pin. core_clk
+enters at the middle of the north edge.
+
+These figures are estimates from the plan. The first synthesis replaces them,
+and the outline is frozen with the RTL.
+
+10 Power, scan and hand-off
+===========================
+
+A partition has M1 and M2 rails, M5 and M6 straps and supply pins on M6. The top
+adds M7 straps over the whole die, joins the partitions at M6 and crosses the
+SRAMs' horizontal M4 rails with M5 straps. The 3 % static drop limit is split
+1.5 % to each level, with 2.0 mW for each SRAM. In the top's analysis each
+partition's M6 supply pins are loaded with that partition's power from the
+sustained workload.
+
+Clock gates (ICGx1 behind a ``clock_gate`` wrapper) stop the correlator outside
+SEARCH and ACQUIRE, the GI detector outside GI windows, the rotators between
+advances and the pass-through data when valid is low.
+
+Scan flops are swapped in after the floorplan and stitched by location after
+global placement: four chains in each partition and two in the top, on
+scan_in[17:0] and scan_out[17:0] at the top. Chains keep to one clock domain,
+and no chain ends on a synchronizer. In a partition two chains are on
+core_clk, one on fclk and one on ring_clk. In the top one is on core_clk and one
+on ring_clk. The flow SDC leaves scan_en and test_mode free, so that shift paths
+get hold repair, and the sign-off modes set them by case analysis.
+
+The hand-off is the partition's LEF, Liberty for each mode and corner, GDS of
+both levels, the netlists, SPEF, SDC and a forwarded-clock report for each
+lane.
