@@ -273,9 +273,10 @@ the read side sees it.
 ------------------
 
 The aligner turns the FIFO words into the sample stream of the rotator input
-register. It holds up to three samples beyond the pair it is building, and reads
-a FIFO word only when it holds fewer than two samples. It loads the rotator
-input register whenever it can build a pair, so at most one pair a cycle.
+register. It holds at most two samples between pairs, and reads a FIFO word
+when it holds fewer than two, or exactly two when a drop is due. It loads the
+rotator input register whenever it can build a pair, so at most one pair a
+cycle.
 
 A move shifts the stream by one sample. A drop discards the oldest held sample
 before the pair is built, so it consumes one extra sample and can cost one
@@ -491,7 +492,9 @@ Position 0 is the first pair of a block and is flagged by rx_block_start.
 *Leaving TRACK.* The channel returns to SEARCH at once, and clears rx_locked,
 when its lane is flushed or overflows, when no pair has advanced for more than
 256 cycles, or when the number of consecutive weak blocks reaches the ring's
-weak limit L_w.
+weak limit L_w (0 disables this rule). A lane flush or overflow in SEARCH or
+ACQUIRE restarts SEARCH as well, and abandons a prepared TRACK entry. After the
+marker the channel stays in ACQUIRE until the entry.
 
 4.11 Channel states
 -------------------
