@@ -197,10 +197,12 @@ COMMIT and a loop filter step at one edge   The step uses the old kp and ki, eve
 COMMIT while a transfer is in flight        Refused with E; staging and committed unchanged.
 COMMIT and the core's own request           One transfer serves both; the core clears its
                                             request-pending flag when it loads the copy.
-COMMIT while the core is in reset           Committed copy updated, no request sent; the core
-                                            loads it after its release.
-SNAPSHOT while one is in flight, or         Refused with E.
-while the core is in reset
+COMMIT while the core is in reset           Committed copy updated and the transfer deferred
+                                            (busy reads 1); the core loads it after its
+                                            release.
+SNAPSHOT while one is in flight, or         Refused with E. The core side counts as in reset
+while the core is in reset                  until its alive flag rises, 64 core_clk cycles
+                                            after its release.
 Ring frame during a ring reset              Lost; ring_out_valid is 0 during the reset.
 Ring frame during a core or lane reset      Served as usual.
 Ring write and ring read to one register    Frames are served in ring order.
@@ -215,11 +217,12 @@ in the following table. A release counts from the rising edge of the reset pin.
 ==============  ===============  ==========================================================
 Port            Reset            First accepting cycle
 ==============  ===============  ==========================================================
-adcN_valid      fclkN_rst_n      The fclkN edge after the write side is released (the
-                                 third fclkN edge after the release) and sees the read
-                                 side alive.
-adcN_valid      core_rst_n       As above, once the write side sees the read side alive
-                                 again, about three fclkN cycles after the core release.
+adcN_valid      fclkN_rst_n      The third fclkN edge after the release, for a reset of
+                                 at least 10 fclkN cycles; after a shorter pulse, 4 to 23
+                                 edges after the release (the alive flag's low time).
+adcN_valid      core_rst_n       About the sixth fclkN edge after the core release: the
+                                 read side runs at the third core_clk edge, and the
+                                 write side sees it three fclkN edges later.
 ring_in_valid   ring_rst_n       Node 0: the fifth ring_clk edge after its own release.
                                  A partition's node: the first edge after its release.
 eq_valid        core_rst_n       0 until a block has been matched again.
@@ -228,4 +231,5 @@ tx_in_valid     core_rst_n       The first core_clk edge after the core release.
 
 What a read returns after a ring reset: staging and committed registers read
 their reset values, SNAPSHOT reads 0, and status registers read 0 until a new
-SNAPSHOT completes.
+SNAPSHOT completes. Status registers also read 0 while a SNAPSHOT is in flight.
+A core reset leaves the last completed snapshot readable.

@@ -258,16 +258,19 @@ that. Lane and core clocks share a reference, or the lane's valid has gaps. A
 lane that delivers more overflows.
 
 *Overflow.* A valid word that arrives while the writer counts 8 entries in use is
-dropped. The write side counts it (8 bits, saturating) and toggles an overflow
-flag, which crosses to core_clk by a synchronizer. The channel then leaves TRACK
-(section 4.10) and counts the event in the status.
+dropped. The first word of each run of dropped words toggles an overflow flag,
+which crosses to core_clk by a synchronizer. The channel then leaves TRACK
+(section 4.10) and counts the event in its status (EVENTS).
 
 *Flush.* Each side has an alive flag, set while its own synchronized reset is
 released, and passes it to the other side through a bit synchronizer. A side
 is flushed (pointers held at 0, no read or write) until its own reset is
 released and it sees the other side's alive flag. A write-side flush therefore
 flushes the read side about 3 cycles later, and the channel leaves TRACK when
-the read side sees it.
+the read side sees it. Each alive flag stays low for at least 12 cycles of its
+own clock from the first edge of its reset, and a side clears its pointers one
+cycle after its flag falls, so that a reset shorter than the synchronizer's
+latency is still seen by the other side before it resumes.
 
 4.4 Sample aligner
 ------------------
@@ -538,7 +541,12 @@ of status registers return the held copy once the answer has arrived, and 0
 before.
 
 Both ends of each toggle pair are reset by their own domain's reset and by a
-synchronized copy of the other's, so that no reset alone makes a toggle.
+synchronized copy of the other's, so that no reset alone makes a toggle. To
+make even the shortest core reset visible in ring_clk, the core's alive flag
+rises 64 core_clk cycles after its release, and the ring's 3 ring_clk cycles
+after its own. A COMMIT while the ring end waits for the pair to run is
+deferred, not refused: the committed copy is updated, busy reads 1, and the
+transfer starts when the pair runs.
 
 *Commit against the loop.* The core loads a committed copy at one clock edge.
 A loop filter step at that edge uses the old kp and ki, and every later step
