@@ -223,8 +223,10 @@ adcN_valid      fclkN_rst_n      The third fclkN edge after the release, for a r
 adcN_valid      core_rst_n       About the sixth fclkN edge after the core release: the
                                  read side runs at the third core_clk edge, and the
                                  write side sees it three fclkN edges later.
-ring_in_valid   ring_rst_n       Node 0: the fifth ring_clk edge after its own release.
-                                 A partition's node: the first edge after its release.
+ring_in_valid   ring_rst_n       Node 0: the seventh ring_clk edge after the pin's
+                                 release (two synchronizer edges, then four cycles of
+                                 holdoff). A partition's node: the third edge after the
+                                 pin's release.
 eq_valid        core_rst_n       0 until a block has been matched again.
 tx_in_valid     core_rst_n       The first core_clk edge after the core release.
 ==============  ===============  ==========================================================

@@ -649,7 +649,9 @@ u_channel0 to u_channel3, and leave at ring_out on the west edge. Each node
 registers the frame at its input and forwards it from its output register one
 ring_clk cycle later. The frame format and the registers are in the interface
 specification. Node 0 accepts no frame in the first four ring_clk cycles after
-its own reset release, which covers the spread of the five nodes' releases.
+its synchronized reset release, which covers the spread of the five nodes'
+releases, so it first accepts at the seventh ring_clk edge after the pin's
+release.
 
 6 Verification plan
 ===================

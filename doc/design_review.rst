@@ -1,0 +1,97 @@
+.. ===========================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ===========================================================================
+
+==============================
+Dawlish-SYNC design review
+==============================
+
+1 Scope
+=======
+
+The plan was reviewed twice against the requirements alone, before the RTL,
+by working concrete cases through it: area and pin counts against the
+floorplan, budgets across boundaries and corners, clock and power plans, and
+the design's own hazards. Each finding below gives the failing case, its
+severity, the fix now in the specification or the reason for none, and the
+testbench run or layout run that covers it. Testbench runs are named by their
+plusarg (for example ``test=workload``).
+
+2 First review
+==============
+
+The findings of the first review are listed in the following table.
+
+====  ========  ====================================================  ==================================================  =============================
+No.   Severity  Failing case                                          Fix                                                 Covered by
+====  ========  ====================================================  ==================================================  =============================
+R1    high      A lane 100 ppm faster than core_clk gains one FIFO    The specification derives the FIFO depth (8         ``test=fast_lane``;
+                entry every 10,000 cycles and overflows after about   entries, 2 of margin), states the accepted rate     ``test=workload`` at equal
+                40,000 cycles with no stated outcome.                 and gives the outcome of an overflow: the word is   frequency with phase offsets
+                                                                      dropped and counted, the channel returns to
+                                                                      SEARCH (specification, section 4.3).
+R2    high      With one sample of holdover, a second timing move in  Two-sample holdover, a signed count of pending      ``test=drift``
+                the same direction repeats where it must drop, and    moves, one move a block at a fixed block
+                the block stays two samples off while locked.         position, advance-qualified pipeline (4.4).
+R3    high      A 16-cycle lane reset in TRACK loses about 26 pairs   A lane flush or overflow returns the channel to     ``test=lane_reset``
+                and leaves the block counter 52 samples late with     SEARCH at once, and a GI lock detector with a
+                eq_valid high.                                        ring threshold does so after L_w weak blocks.
+R4    high      A ring reset after a commit, or a core reset between  Staging and committed copies, request and           ``test=ring_reset``,
+                a write and its commit, makes the core load wrong     acknowledge toggles reset by both domains, a        ``test=ring``; crossings
+                values through an unqualified crossing.               core load only on a request (4.12).                 check of the sign-off command
+R5    high      A read that starts one word behind the last channel's Read a word only while every channel has written    ``test=bubbles``
+                writer meets the write on one address after one       two words beyond it; start four words after the
+                bubble and overtakes it after two.                    last channel's boundary (5.2).
+R6    medium    A two-entry output buffer loses a word when a         Four entries, reads issued against free entries,    ``test=backpressure``,
+                registered eq_ready drops for two cycles.             a stated back-pressure budget (5.2, 5.4).           ``test=workload``
+R7    medium    A separate pre-rotation stage makes the loop          Pre-rotation and the sample-1 phase add share the   ``test=phase_step``
+                CORDIC_STAGES + 7 cycles, over the bound.             first micro-rotation's stage (4.8).
+R8    medium    Separately synchronized ring resets release a cycle   Node 0 accepts no frame for four ring_clk cycles    ``test=ring``
+                apart, so a frame taken by node 0 at once reaches     after its release (5.6).
+                node 1 in reset and is lost.
+R9    high      At R90 the SRAMs' M4 supply rails run parallel to the SRAMs upright (R0 or MY), crossed by M5 straps;    top floorplan and the
+                M5 straps and miss them, and their pins leave the M4  the top strip grows to about 40 um (9).             floorplan check script
+                track grid.
+R10   high      Five RVT cells on the forwarded clock take 172 to     No fclk mux at the top, capture flops on their own  per-lane forwarded-clock
+                195 ps at SS, over the 150 ps limit.                  branch after the partition's mux in fast-Vt clock   report on the routed layout
+                                                                      cells, split 40 ps top and 110 ps partition (8).    (not yet run)
+R11   medium    About 367 nets cross the strip above u_channel1,      Track count for the strip and a routing corridor    top global route (not yet
+                against about 282 usable M6 tracks over the SRAMs.    held by placement blockage (9).                     run)
+R12   medium    The top's utilization target was undefined (33, 79    Utilization is the top's cells and SRAMs over its   floorplan check script on
+                or 52 % by three readings).                           core less partitions, channels and routing          each level's placement
+                                                                      blockages, printed term by term (9).
+====  ========  ====================================================  ==================================================  =============================
+
+3 Second review
+===============
+
+The second review worked the cases below through the plan. Each held for the
+plan, and each is fixed in the specification.
+
+====  ========  ====================================================  ==================================================  =============================
+No.   Severity  Failing case                                          Fix                                                 Covered by
+====  ========  ====================================================  ==================================================  =============================
+R13   high      The equalizer counts 256 words to find block          Once the first word of a block has been read, the   ``test=lane_reset``,
+                boundaries. A block dropped after 100 words and a     rest of the block is sent as zero words, and an     ``test=backpressure``
+                restart at word 0 shifts every later boundary by 100  offered word is held until taken, over the
+                words, and eq_valid falling with a word offered       out-of-lock rule (5.2, 5.4).
+                breaks valid/ready.
+R14   high      A restart between one channel's block start and the   Block starts are matched only within a window of    ``test=bubbles``
+                others' pairs block N+1 of one channel with block N   96 cycles; a newer start replaces an older one,
+                of the others, with no error shown.                   and a start older than the window is discarded
+                                                                      (5.2).
+R15   high      Only the coarse frequency is loaded on entry to       The marker's correlation angle, advanced by 576.5   ``test=frequency`` (checks
+                TRACK, so a residual phase of 180 degrees holds: the  fw to the first tracked boundary, is loaded into    decisions against the sent
+                decision-directed detector sees no error and the      the accumulator (4.6).                              symbols, not only the model)
+                channel locks with inverted data.
+R16   medium    A ring reset that overlaps the core's request for     The core keeps a request-pending flag that no       ``test=reset_overlap``
+                settings after core reset clears the toggle, and the  ring reset clears, and the ring side answers it
+                channel waits in IDLE until the next commit.          whenever it sees it (4.12).
+R17   high      Step is written when a pair leaves the loop; during   One shared advance moves the accumulator,           ``test=phase_step``,
+                a lane gap about 17 corrections overwrite each other  rotators, loop and detector; the rx stream depends  ``test=bubbles``
+                and the last is then added 17 times, so rx_data       only on samples and settings (4.2).
+                depends on where gaps fall.
+R18   medium    The top's drop analysis has 2.0 mW per SRAM but no    Each partition's M6 supply pins are loaded with     top static IR drop run
+                load for the partitions, about 90 % of the cells.     that partition's power from the sustained           (not yet run)
+                                                                      workload (10).
+====  ========  ====================================================  ==================================================  =============================

@@ -1,0 +1,30 @@
+// ===========================================================================
+// sram_128x64.v : wrapper of the 128x64 1R1W SRAM macro
+// ===========================================================================
+
+module sram_128x64 (
+    input  wire        clock,
+
+    input  wire        read_enable,
+    input  wire [6:0]  read_address,
+    output wire [63:0] read_data,
+
+    input  wire        write_enable,
+    input  wire [6:0]  write_address,
+    input  wire [63:0] write_data,
+    input  wire [63:0] write_mask
+);
+
+    fakeregfile_128x64 u_macro (
+        .rclk      (clock),
+        .ren_in    (read_enable),
+        .raddr_in  (read_address),
+        .rdata_out (read_data),
+        .wclk      (clock),
+        .wen_in    (write_enable),
+        .waddr_in  (write_address),
+        .wdata_in  (write_data),
+        .wmask_in  (write_mask)
+    );
+
+endmodule
