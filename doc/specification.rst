@@ -464,7 +464,10 @@ and one advance later
 
    correction <= P + (I >>> 8) (24 bits, wrapping)
 
-where I on the right is the value just written. Then
+where I on the right is the value just written. While the channel is not in
+TRACK the correction register loads 0, and the integrator is cleared at the
+entry advance, so the first step of every TRACK is 2 fw and nothing of an
+earlier lock carries over. Then
 step <= 2 fw + correction. The reset values kp = 6 and ki = 5 give a loop that
 settles in about 300 pairs at the nominal input amplitude of 64.
 
@@ -477,9 +480,10 @@ The GI detector correlates each block's GI at three sample offsets o = -1, 0 and
    C(o) = sum over k = 0 to 63 of Ga64(k) z(k + o) (-j)^k
 
 where z(k) is the rotated sample at symbol index k of the block, and z(-1) is
-the last sample of the previous block. I and Q of C are 17-bit, and M(o) is
-the magnitude of 4.5. The detector is clocked by a clock gate that opens on
-advances from block position 255 to position 32.
+the last sample of the previous block, taken as 0 in the first block after a
+TRACK entry. I and Q of C are 17-bit, and M(o) is the magnitude of 4.5. The
+detector is clocked by a clock gate that opens on advances from block position
+255 to position 36.
 
 The detector decides once a block, at the advance that takes the pair at block
 position 40 from the rotators:
@@ -488,6 +492,10 @@ position 40 from the rotators:
   to the pending moves;
 - else, if M(-1) > M(0), the signal is early, and one repeat is added;
 - the block is weak if max(M(-1), M(0), M(+1)) < T_g, the ring's GI threshold.
+
+Moves are issued in weak blocks too. The count of consecutive weak blocks is
+4 bits and saturating, is cleared at each TRACK entry and by a block that is
+not weak, and keeps its value when the channel leaves TRACK.
 
 The block position counts pairs from 0 to 255 on each advance in TRACK.
 Position 0 is the first pair of a block and is flagged by rx_block_start.
