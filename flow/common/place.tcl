@@ -1,0 +1,62 @@
+# ===========================================================================
+# place.tcl : global placement, scan stitch and detailed placement
+# ===========================================================================
+
+source $flow_dir/common/platform.tcl
+source $flow_dir/common/stage.tcl
+source $flow_dir/common/report.tcl
+
+open_stage floorplan
+
+# ---------------------------------------------------------------------------
+# First global placement
+# ---------------------------------------------------------------------------
+
+global_placement -density $placement_density
+
+# ---------------------------------------------------------------------------
+# Scan stitch and enable tree
+# ---------------------------------------------------------------------------
+
+source $flow_dir/common/scan_stitch.tcl
+source $flow_dir/common/scan_enable.tcl
+
+# ---------------------------------------------------------------------------
+# Timing-driven global placement
+# ---------------------------------------------------------------------------
+
+global_placement -timing_driven -incremental -density $placement_density
+
+# ---------------------------------------------------------------------------
+# Electrical repair
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set_max_fanout $max_fanout [current_design]
+repair_design
+report_net_tree scan_en
+
+# ---------------------------------------------------------------------------
+# Detailed placement
+# ---------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Reports and checks
+# ---------------------------------------------------------------------------
+
+# The DEF, netlist and reports are written ahead of the checks, so that a
+# failed run can be looked at. The database, the stage's target, comes last.
+write_def [stage_path place def]
+write_verilog $build_dir/place.v
+report_clock_slack $build_dir/place.timing.rpt
+
+check_constraints
+check_supplies
+check_blocks {R0 MY}
+
+write_db [stage_path place odb]

@@ -1,0 +1,178 @@
+# ===========================================================================
+# stage.tcl : stage databases, netlist queries and stage checks
+# ===========================================================================
+
+proc stage_path {stage suffix} {
+    return $::build_dir/$stage.$suffix
+}
+
+proc save_stage {stage} {
+    write_db  [stage_path $stage odb]
+    write_def [stage_path $stage def]
+}
+
+proc open_stage {stage} {
+    read_db [stage_path $stage odb]
+    read_constraints $::sdc_file
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# A constraint whose object is not found is an error here, not a warning,
+# because it would leave its paths unconstrained without notice.
+proc read_constraints {file} {
+    utl::teeStringBegin
+    read_sdc $file
+    set messages [utl::teeStringEnd]
+    set missing [regexp -all -line {^\[WARNING STA-[0-9]+\].* not found} $messages]
+    if {$missing > 0} {
+        error "$file: $missing constraints match nothing"
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Netlist queries
+# ---------------------------------------------------------------------------
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc instances_of {master_name} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend names [$inst getName]
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+# Clock of each register, by the functional clocks named.
+proc map_scan_domains {clock_names} {
+    array unset ::scan_domain
+    foreach clock_name $clock_names {
+        foreach cell [all_registers -clock [get_clocks $clock_name] -cells] {
+            set ::scan_domain([[sta::sta_to_db_inst $cell] getName]) $clock_name
+        }
+    }
+}
+
+# A flop whose D comes, through buffers and inverters only, from a register
+# of another clock domain is the first stage of a synchronizer.
+proc first_stage {inst} {
+    set clock  $::scan_domain([$inst getName])
+    set net    [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 6 && $net ne "NULL"} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set source [$driver getInst]
+        if {[[$source getMaster] isSequential]} {
+            set name [$source getName]
+            return [expr {[info exists ::scan_domain($name)] && $::scan_domain($name) ne $clock}]
+        }
+        if {![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
+            return 0
+        }
+        set net [[$source findITerm A] getNet]
+    }
+    return 0
+}
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+# check_setup returns 0 on an unconstrained endpoint, a missing clock, a loop
+# or a bad generated clock.
+proc check_constraints {} {
+    if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]} {
+        error "check_setup: constraints incomplete"
+    }
+}
+
+proc check_supplies {} {
+    set block [ord::get_db_block]
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set sig [[$iterm getMTerm] getSigType]
+            if {$sig ni {POWER GROUND}} {
+                continue
+            }
+            if {[$iterm getNet] eq "NULL" || ![[$iterm getNet] isSpecial]} {
+                incr open
+                if {$open <= 10} {
+                    puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+    }
+    if {$open > 0} {
+        error "$open supply pins are not on a supply net"
+    }
+    foreach net {VDD VSS} {
+        check_power_grid -net $net
+    }
+}
+
+# Blocks (SRAMs and partitions) must lie in the core, on the placement grid,
+# apart from each other and upright.
+proc check_blocks {orientations} {
+    set block  [ord::get_db_block]
+    set core   [$block getCoreArea]
+    set site   [[lindex [$block getRows] 0] getSite]
+    set boxes  {}
+    set bad    0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name  [$inst getName]
+        set box   [$inst getBBox]
+        set x     [$box xMin]
+        set y     [$box yMin]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            puts "block $name is not fixed"
+            incr bad
+        }
+        if {[$inst getOrient] ni $orientations} {
+            puts "block $name stands [$inst getOrient]"
+            incr bad
+        }
+        if {$x < [$core xMin] || $y < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            puts "block $name leaves the core"
+            incr bad
+        }
+        if {($x - [$core xMin]) % [$site getWidth] != 0 || ($y - [$core yMin]) % [$site getHeight] != 0} {
+            puts "block $name is off the site grid"
+            incr bad
+        }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                puts "block $name overlaps $other"
+                incr bad
+            }
+        }
+        lappend boxes $name $box
+    }
+    if {$bad > 0} {
+        error "$bad block placement faults"
+    }
+}

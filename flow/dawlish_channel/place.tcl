@@ -1,0 +1,6 @@
+# ===========================================================================
+# place.tcl : dawlish_channel placement
+# ===========================================================================
+
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/common/place.tcl
