@@ -743,6 +743,15 @@ with skew within 100 ps.
 *Crossings.* Every crossing between clock domains carries set_max_delay of one
 core_clk period (1.176 ns) with -ignore_clock_latency and set_false_path -hold.
 
+*Partition ADC window.* The partition's ADC inputs count from its fclk pin. The
+clock can reach that pin up to 40 ps after the top's pin while the matched data
+is delayed no more than the clock, so only the early edge of the window moves:
+the partition is given [0.380, 0.756] ns.
+
+*Scan ports.* In shift the scan ports are timed on scan_clk (10 ns) with 40 %
+of the period outside at the top (4.0 ns) and 60 % at a partition (6.0 ns), as
+for the partition's functional ports.
+
 9 Floorplan
 ===========
 
@@ -779,7 +788,9 @@ adds M7 straps over the whole die, joins the partitions at M6 and crosses the
 SRAMs' horizontal M4 rails with M5 straps. The 3 % static drop limit is split
 1.5 % to each level, with 2.0 mW for each SRAM. In the top's analysis each
 partition's M6 supply pins are loaded with that partition's power from the
-sustained workload.
+sustained workload. The top is fed at 21 named points a net on its M7 straps:
+every fifth strap pair (43.2 um apart) at three heights 40 um apart. A
+partition is fed over its M6 supply pins.
 
 Clock gates (ICGx1 behind a ``clock_gate`` wrapper) stop the correlator outside
 SEARCH and ACQUIRE, the GI detector outside GI windows, the rotators between

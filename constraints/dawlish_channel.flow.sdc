@@ -1,0 +1,21 @@
+# ===========================================================================
+# dawlish_channel.flow.sdc : partition constraints for synthesis and layout
+# ===========================================================================
+
+set constraints [file dirname [info script]]
+
+# Both modes at once. test_mode and scan_en stay free, so that the layout
+# repairs the shift paths as well as the functional ones.
+source [file join $constraints dawlish_channel.boundary.sdc]
+source [file join $constraints dawlish_channel.clocks.sdc]
+source [file join $constraints dawlish_channel.scan.sdc]
+
+# ---------------------------------------------------------------------------
+# Clock muxes
+# ---------------------------------------------------------------------------
+
+# scan_clk and the functional clocks reach the flops only through the clock
+# muxes, which pass one of them at a time, so no path runs between the two.
+set_clock_groups -logically_exclusive -group [get_clocks {core_clk fclk ring_clk}] -group [get_clocks scan_clk]
+
+source [file join $constraints dawlish_channel.ports.sdc]
