@@ -1,0 +1,150 @@
+# ===========================================================================
+# Makefile : Dawlish-SYNC build from RTL to layout
+# ===========================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eo pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# ---------------------------------------------------------------------------
+# Levels and folders
+# ---------------------------------------------------------------------------
+
+PARTITION := dawlish_channel
+TOP       := dawlish_top
+LEVELS    := $(PARTITION) $(TOP)
+LEVEL     ?= $(PARTITION)
+
+BUILD     := build
+KIT       := $(BUILD)/kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM  := $(FLOW_HOME)/platforms/asap7
+
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of: $(LEVELS))
+endif
+
+# ---------------------------------------------------------------------------
+# Sources by level
+# ---------------------------------------------------------------------------
+
+RTL_COMMON  := $(sort $(wildcard rtl/common/*.v))
+RTL_CHANNEL := $(sort $(wildcard rtl/channel/*.v))
+RTL_TOP     := $(sort $(wildcard rtl/top/*.v))
+
+RTL_FILES_dawlish_channel := $(RTL_COMMON) $(RTL_CHANNEL)
+RTL_FILES_dawlish_top     := $(RTL_COMMON) $(RTL_CHANNEL) $(RTL_TOP)
+
+FLOW_SDC = constraints/$(1).flow.sdc
+
+# The top sees the partition as a hardened block and the SRAM as a macro.
+BLACKBOXES_dawlish_channel :=
+BLACKBOXES_dawlish_top     := $(PARTITION)
+MACROS_dawlish_channel     :=
+MACROS_dawlish_top         := fakeregfile_128x64
+
+CLOCKS_dawlish_channel := core_clk fclk ring_clk scan_clk
+CLOCKS_dawlish_top     := core_clk fclk0 fclk1 fclk2 fclk3 ring_clk scan_clk
+
+SCAN_ENABLE  := scan_en
+SCAN_OUTPUTS := scan_out
+
+# ---------------------------------------------------------------------------
+# Kit libraries
+# ---------------------------------------------------------------------------
+
+# Slow corner only, in the two flavours that synthesis may mix.
+CORNER      := SS
+VT_FLAVOURS := RVT LVT
+
+KIT_SOURCES := $(foreach vt,$(VT_FLAVOURS), \
+                 $(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(CORNER)_nldm_2*.lib*)))
+CELL_LIBERTY := $(addprefix $(KIT)/,$(patsubst %.gz,%,$(notdir $(KIT_SOURCES))))
+MACRO_LIBERTY = $(foreach macro,$(MACROS_$(1)),$(KIT)/$(macro).lib)
+
+$(KIT)/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gzip -dc $< > $@
+
+$(KIT)/%.lib: $(PLATFORM)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+kit: $(CELL_LIBERTY) $(call MACRO_LIBERTY,$(TOP))
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A stamp holds the sha256 of a stage's input files and settings. It is
+# rewritten only when that content changes, so stages follow content, not
+# dates. Each stamp is remade on every run and its stage depends on it.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Outputs by level
+# ---------------------------------------------------------------------------
+
+synth_dir       = $(BUILD)/$(1)/synth
+synth_netlist   = $(BUILD)/$(1)/synth/$(1).v
+equivalence_dir = $(BUILD)/$(1)/equivalence
+
+# The layout include sets FLOW_NETLIST_<level> to the last netlist that its
+# flow writes. Equivalence is proved on that netlist, else on synthesis.
+flow_netlist    = $(or $(FLOW_NETLIST_$(1)),$(call synth_netlist,$(1)))
+
+# ---------------------------------------------------------------------------
+# Tools and layout
+# ---------------------------------------------------------------------------
+
+include tools/tools.mk
+-include flow/layout.mk
+
+ifeq ($(wildcard flow/layout.mk),)
+floorplan place layout:
+	@echo "The layout scripts (flow/layout.mk) are not in this checkout."
+	@exit 1
+endif
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+
+.PHONY: all kit synth synth-all equivalence ci signoff clean
+
+# The top's layout needs the partition's views, so the partition goes first.
+all:
+	$(MAKE) synth layout equivalence LEVEL=$(PARTITION)
+	$(MAKE) synth layout equivalence LEVEL=$(TOP)
+
+synth: $(call synth_netlist,$(LEVEL))
+
+synth-all: $(foreach level,$(LEVELS),$(call synth_netlist,$(level)))
+
+equivalence: $(call equivalence_dir,$(LEVEL))/pass
+
+# CI runs the partition's flow through global placement, then proves the
+# netlist of that flow against the RTL.
+ci: synth-all
+	$(MAKE) place equivalence LEVEL=$(PARTITION)
+
+# Sign-off judges the partition first, because the top's check of levels
+# needs the partition's passing run.
+signoff: all
+	@for level in $(LEVELS); do \
+	  test -f signoff/$$level.toml || { echo "signoff/$$level.toml is missing"; exit 1; }; \
+	done
+	signoff run signoff/$(PARTITION).toml
+	signoff run signoff/$(TOP).toml
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(KIT)
