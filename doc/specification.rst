@@ -199,7 +199,11 @@ ring_node              ring_clk           ring frame service
 
 CORDIC_STAGES is the sizing parameter of the partition. It is set once in
 ``dawlish_channel`` and never overridden at an instance. Throughput is two
-samples per cycle for every value from 10 to 14.
+samples per cycle for every value from 10 to 14. It is 14: the first synthesis
+gave 18,054 cells a partition at 12 stages, each stage adds about 250, and
+even 14 leaves the design below the planned 116,000 cells, so the largest
+accepted value comes nearest (run record 01). The loop bound is then 20
+cycles.
 
 4.2 Pipeline and advance
 ------------------------
@@ -312,8 +316,9 @@ efficient Golay correlator: with A_0 = B_0 = r,
    B_k(n) = w_k A_{k-1}(n - D_k) - B_{k-1}(n)
 
 for k = 1 to 7 with the delays and weights of Ga128, and ca = A_7, cb = B_7.
-Each stage has one delay line of D_k samples and widens I and Q by one bit, so
-ca and cb are 15-bit. Both sample phases are computed in each cycle. Delay lines
+An input of -128 enters as -127, so that the inputs are symmetric. Each stage
+has one delay line of D_k samples and widens I and Q by one bit, so ca and cb
+are 15-bit and never overflow. Both sample phases are computed in each cycle. Delay lines
 hold 1,648 bits for I and as many for Q.
 
 The correlator and its delay lines are clocked by a clock gate that opens on an
@@ -428,7 +433,7 @@ atn  32768  19344  10221  5188  2604  1303  652  326  163  81  41  20  10  5
 
 *Output.* After stage CORDIC_STAGES, the rotated sample is x >>> 2 and y >>> 2,
 saturated to [-511, 511]. The gain is 2 K, where K is the CORDIC gain
-(1.646760 for 12 stages, 3.2935 in all), and the residual angle error is at most
+(1.646760 for 14 stages, 3.2935 in all), and the residual angle error is at most
 atan(2^(1 - CORDIC_STAGES)). Saturation takes effect only above a magnitude of
 155 at the input, which the ADC corners reach alone.
 

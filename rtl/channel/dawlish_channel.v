@@ -34,7 +34,7 @@ module dawlish_channel (
     // Sizing
     // -----------------------------------------------------------------------
 
-    localparam CORDIC_STAGES = 12;
+    localparam CORDIC_STAGES = 14;
 
     // -----------------------------------------------------------------------
     // Clocks and resets

@@ -48,16 +48,23 @@ module golay_correlator (
     wire [13:0] s6_a0_i, s6_a0_q, s6_a1_i, s6_a1_q, s6_b0_i, s6_b0_q, s6_b1_i, s6_b1_q;
     wire [14:0] s7_a0_i, s7_a0_q, s7_a1_i, s7_a1_q, s7_b0_i, s7_b0_q, s7_b1_i, s7_b1_q;
 
+    // A full-scale -128 would overflow the first stage's width, so it
+    // enters as -127 and every stage keeps the one-bit growth.
+    wire [7:0] limited0_i = (pair_data[7:0]   == 8'h80) ? 8'h81 : pair_data[7:0];
+    wire [7:0] limited0_q = (pair_data[15:8]  == 8'h80) ? 8'h81 : pair_data[15:8];
+    wire [7:0] limited1_i = (pair_data[23:16] == 8'h80) ? 8'h81 : pair_data[23:16];
+    wire [7:0] limited1_q = (pair_data[31:24] == 8'h80) ? 8'h81 : pair_data[31:24];
+
     golay_stage #(.WIDTH(8), .DELAY(1), .NEGATIVE(1)) u_stage1 (
         .clock     (correlator_clock),
-        .a0_i      (pair_data[7:0]),
-        .a0_q      (pair_data[15:8]),
-        .a1_i      (pair_data[23:16]),
-        .a1_q      (pair_data[31:24]),
-        .b0_i      (pair_data[7:0]),
-        .b0_q      (pair_data[15:8]),
-        .b1_i      (pair_data[23:16]),
-        .b1_q      (pair_data[31:24]),
+        .a0_i      (limited0_i),
+        .a0_q      (limited0_q),
+        .a1_i      (limited1_i),
+        .a1_q      (limited1_q),
+        .b0_i      (limited0_i),
+        .b0_q      (limited0_q),
+        .b1_i      (limited1_i),
+        .b1_q      (limited1_q),
         .next_a0_i (s1_a0_i),
         .next_a0_q (s1_a0_q),
         .next_a1_i (s1_a1_i),
