@@ -132,10 +132,11 @@ synth-all: $(foreach level,$(LEVELS),$(call synth_netlist,$(level)))
 
 equivalence: $(call equivalence_dir,$(LEVEL))/pass
 
-# CI runs the partition's flow through global placement, then proves the
-# netlist of that flow against the RTL.
-ci: synth-all
-	$(MAKE) place equivalence LEVEL=$(PARTITION)
+# CI runs the function checks of both levels, the partition's flow through
+# global placement with its equivalence proof and floorplan check, and the
+# constraint checks before routing. It ends with a pass and fail count.
+ci:
+	bash scripts/ci.sh
 
 # Sign-off judges the partition first, because the top's check of levels
 # needs the partition's passing run.

@@ -37,16 +37,16 @@ R3    high      A 16-cycle lane reset in TRACK loses about 26 pairs   A lane flu
                 and leaves the block counter 52 samples late with     SEARCH at once, and a GI lock detector with a
                 eq_valid high.                                        ring threshold does so after L_w weak blocks.
 R4    high      A ring reset after a commit, or a core reset between  Staging and committed copies, request and           ``test=ring_reset``,
-                a write and its commit, makes the core load wrong     acknowledge toggles reset by both domains, a        ``test=ring``; crossings
+                a write and its commit, makes the core load wrong     acknowledge toggles reset by both domains, a        ``test=ring_access``; crossings
                 values through an unqualified crossing.               core load only on a request (4.12).                 check of the sign-off command
 R5    high      A read that starts one word behind the last channel's Read a word only while every channel has written    ``test=bubbles``
                 writer meets the write on one address after one       two words beyond it; start four words after the
                 bubble and overtakes it after two.                    last channel's boundary (5.2).
 R6    medium    A two-entry output buffer loses a word when a         Four entries, reads issued against free entries,    ``test=backpressure``,
                 registered eq_ready drops for two cycles.             a stated back-pressure budget (5.2, 5.4).           ``test=workload``
-R7    medium    A separate pre-rotation stage makes the loop          Pre-rotation and the sample-1 phase add share the   ``test=phase_step``
+R7    medium    A separate pre-rotation stage makes the loop          Pre-rotation and the sample-1 phase add share the   ``test=loop_bound``
                 CORDIC_STAGES + 7 cycles, over the bound.             first micro-rotation's stage (4.8).
-R8    medium    Separately synchronized ring resets release a cycle   Node 0 accepts no frame for four ring_clk cycles    ``test=ring``
+R8    medium    Separately synchronized ring resets release a cycle   Node 0 accepts no frame for four ring_clk cycles    ``test=ring_access``
                 apart, so a frame taken by node 0 at once reaches     after its release (5.6).
                 node 1 in reset and is lost.
 R9    high      At R90 the SRAMs' M4 supply rails run parallel to the SRAMs upright (R0 or MY), crossed by M5 straps;    top floorplan and the
@@ -84,10 +84,10 @@ R15   high      Only the coarse frequency is loaded on entry to       The marker
                 TRACK, so a residual phase of 180 degrees holds: the  fw to the first tracked boundary, is loaded into    decisions against the sent
                 decision-directed detector sees no error and the      the accumulator (4.6).                              symbols, not only the model)
                 channel locks with inverted data.
-R16   medium    A ring reset that overlaps the core's request for     The core keeps a request-pending flag that no       ``test=reset_overlap``
+R16   medium    A ring reset that overlaps the core's request for     The core keeps a request-pending flag that no       ``test=overlap``
                 settings after core reset clears the toggle, and the  ring reset clears, and the ring side answers it
                 channel waits in IDLE until the next commit.          whenever it sees it (4.12).
-R17   high      Step is written when a pair leaves the loop; during   One shared advance moves the accumulator,           ``test=phase_step``,
+R17   high      Step is written when a pair leaves the loop; during   One shared advance moves the accumulator,           ``test=loop_bound``,
                 a lane gap about 17 corrections overwrite each other  rotators, loop and detector; the rx stream depends  ``test=bubbles``
                 and the last is then added 17 times, so rx_data       only on samples and settings (4.2).
                 depends on where gaps fall.

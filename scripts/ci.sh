@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# ===========================================================================
+# ci.sh : checks of every landing, with a pass and fail count
+# ===========================================================================
+set -u
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+
+passed=0
+failed=0
+failures=()
+
+# Each step's log goes to build/ci; a step that cannot run counts as failed.
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name (log: $out/$name.log)"
+    fi
+    tail -n 3 "$out/$name.log"
+}
+
+# Verdicts other than PARTIAL or OPEN fail the step.
+signoff_step() {
+    local name=$1
+    shift
+    step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -E "^SIGNOFF (PARTIAL|OPEN|PASS)"' _ "$@"
+}
+
+# ---------------------------------------------------------------------------
+# Function: descriptions, testbench and mutants
+# ---------------------------------------------------------------------------
+
+signoff_step top_function     signoff/dawlish_top.toml     --only lock,design,bench,mutants --out "$out/top_function"
+signoff_step channel_function signoff/dawlish_channel.toml --only lock,design,bench         --out "$out/channel_function"
+
+# ---------------------------------------------------------------------------
+# Flow: synthesis, the partition through global placement, equivalence
+# ---------------------------------------------------------------------------
+
+step synthesis        make synth-all
+step channel_place    make place LEVEL=dawlish_channel
+step channel_equal    make equivalence LEVEL=dawlish_channel
+step channel_floorplan make check-floorplan LEVEL=dawlish_channel
+
+# ---------------------------------------------------------------------------
+# Constraints before routing
+# ---------------------------------------------------------------------------
+
+signoff_step channel_early signoff/dawlish_channel.toml --early build/dawlish_channel/place.def    --out "$out/channel_early"
+signoff_step top_early     signoff/dawlish_top.toml     --early build/dawlish_top/synth/dawlish_top.v --out "$out/top_early"
+
+# ---------------------------------------------------------------------------
+# Summary
+# ---------------------------------------------------------------------------
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
