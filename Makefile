@@ -108,6 +108,7 @@ flow_netlist    = $(or $(FLOW_NETLIST_$(1)),$(call synth_netlist,$(1)))
 
 include tools/tools.mk
 -include flow/layout.mk
+include scripts/checks.mk
 
 ifeq ($(wildcard flow/layout.mk),)
 floorplan place layout:
@@ -146,6 +147,7 @@ signoff: all
 	done
 	signoff run signoff/$(PARTITION).toml
 	signoff run signoff/$(TOP).toml
+	$(MAKE) checks
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(KIT)

@@ -1,0 +1,154 @@
+# ===========================================================================
+# checks.mk : the project's own checks beside sign-off
+# ===========================================================================
+
+include tools/checks.mk
+
+.PHONY: checks check-scan check-xprop check-flat-timing check-forwarded-clock check-slvt
+
+CHECK_DIR := $(BUILD)/checks
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+
+# Flat timing reads the netlists and parasitics that sign-off writes for
+# each level. CORNER in a parasitics path stands for the corner's name.
+FLAT_NETLIST_dawlish_channel ?= $(BUILD)/signoff/dawlish_channel/layout/final.v
+FLAT_NETLIST_dawlish_top     ?= $(BUILD)/signoff/dawlish_top/layout/final.v
+FLAT_SPEF_dawlish_channel    ?= $(BUILD)/signoff/dawlish_channel/parasitics/CORNER.spef
+FLAT_SPEF_dawlish_top        ?= $(BUILD)/signoff/dawlish_top/parasitics/CORNER.spef
+
+CHECK_MODES   := func shift
+CHECK_CORNERS := SS FF
+CHECK_VT      := RVT LVT SLVT
+SLVT_LIMIT    := 32
+XPROP_SEEDS   := 1 2
+
+# Each corner's files are named as the slow ones, because the kit ships a
+# second, newer fast library of some groups that the flow does not use.
+SLOW_CHECK_LIBERTY := $(addprefix $(KIT)/,$(patsubst %.gz,%,$(notdir $(foreach vt,$(CHECK_VT), \
+                        $(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))))))
+corner_liberty      = $(subst _SS_,_$(1)_,$(SLOW_CHECK_LIBERTY))
+CHECK_LIBERTY       = $(foreach corner,$(CHECK_CORNERS),$(call corner_liberty,$(corner)))
+
+MACRO_MODELS_dawlish_channel :=
+MACRO_MODELS_dawlish_top     := macros/fakeregfile_128x64.v
+
+# A level's netlist by the named function, with the partition's beside the
+# top's.
+level_netlists = $(call $(2),$(1)) $(if $(filter $(TOP),$(1)),$(call $(2),$(PARTITION)))
+
+# ---------------------------------------------------------------------------
+# Benches
+# ---------------------------------------------------------------------------
+
+SCAN_BENCH_TOP_dawlish_channel  := scan_channel_tb
+SCAN_BENCH_TOP_dawlish_top      := scan_top_tb
+XPROP_BENCH_TOP_dawlish_channel := xprop_channel_tb
+XPROP_BENCH_TOP_dawlish_top     := xprop_top_tb
+
+scan_bench  = tests/scan/scan_shifter.sv tests/scan/$(SCAN_BENCH_TOP_$(1)).sv
+xprop_bench = tests/xprop/xprop_monitor.sv tests/xprop/xprop_stimulus.sv tests/xprop/$(XPROP_BENCH_TOP_$(1)).sv
+
+# ---------------------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------------------
+
+# Each level's last netlist from the flow, with the chains stitched.
+define scan_run
+RUN_DIR=$(CHECK_DIR)/scan/$(1) \
+LEVEL=$(1) \
+BENCH_TOP=$(SCAN_BENCH_TOP_$(1)) \
+BENCH_FILES='$(call scan_bench,$(1))' \
+NETLISTS='$(call level_netlists,$(1),flow_netlist)' \
+MACRO_MODELS='$(MACRO_MODELS_$(1))' \
+PLATFORM_DIR=$(PLATFORM) \
+SIMULATOR=$(SIMULATOR) \
+SIM_THREADS=$(SIM_THREADS) \
+$(SCAN_SIMULATION)
+endef
+
+check-scan:
+	@status=0; \
+	$(foreach level,$(LEVELS),$(call scan_run,$(level)) || status=1;) \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Four-state reset
+# ---------------------------------------------------------------------------
+
+# Synthesized netlists, then the flow's last netlists.
+define xprop_run
+RUN_DIR=$(CHECK_DIR)/xprop/$(1).$(2) \
+RUN_NAME=$(1).$(2) \
+BENCH_TOP=$(XPROP_BENCH_TOP_$(1)) \
+BENCH_FILES='$(call xprop_bench,$(1))' \
+NETLISTS='$(call level_netlists,$(1),$(3))' \
+MACRO_MODELS='$(MACRO_MODELS_$(1))' \
+SEEDS='$(XPROP_SEEDS)' \
+PLATFORM_DIR=$(PLATFORM) \
+SIMULATOR=$(SIMULATOR) \
+SIM_THREADS=$(SIM_THREADS) \
+$(XPROP_SIMULATION)
+endef
+
+check-xprop:
+	@status=0; \
+	$(foreach level,$(LEVELS),$(call xprop_run,$(level),synth,synth_netlist) || status=1;) \
+	$(foreach level,$(LEVELS),$(call xprop_run,$(level),flow,flow_netlist) || status=1;) \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# SLVT share
+# ---------------------------------------------------------------------------
+
+check-slvt:
+	@status=0; \
+	$(foreach level,$(LEVELS),python3 scripts/vt_share.py --level $(level) --limit $(SLVT_LIMIT) $(call flow_netlist,$(level)) || status=1;) \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Flat timing
+# ---------------------------------------------------------------------------
+
+# One session a mode and corner, which prints its PASS and FAIL lines. A
+# session that ends without its verdict fails too.
+define flat_session
+{ mkdir -p $(dir $(4)); \
+  CHECK_MODE=$(1) \
+  CHECK_CORNER=$(2) \
+  TOP_NETLIST=$(FLAT_NETLIST_$(TOP)) \
+  PARTITION_NETLIST=$(FLAT_NETLIST_$(PARTITION)) \
+  TOP_SPEF=$(subst CORNER,$(2),$(FLAT_SPEF_$(TOP))) \
+  PARTITION_SPEF=$(subst CORNER,$(2),$(FLAT_SPEF_$(PARTITION))) \
+  CORNER_LIBERTY='$(call corner_liberty,$(2))' \
+  MACRO_LIBERTY='$(call MACRO_LIBERTY,$(TOP))' \
+  SDC_FILE=constraints/$(TOP).$(1).sdc \
+  REPORT=$(basename $(4)).rpt \
+  THREADS=$(LAYOUT_THREADS) \
+  $(call timing_session,$(3),$(4)) && result=0 || result=$$?; \
+  grep -E '^(PASS|FAIL|     )' $(4) || true; \
+  grep -qE '^(PASS|FAIL) .*: [0-9]+ failures$$' $(4) || echo "FAIL $(notdir $(basename $(4))) session ended with status $$result, see $(4)"; \
+  test $$result -eq 0 && grep -qE '^PASS .*: 0 failures$$' $(4); }
+endef
+
+check-flat-timing: $(CHECK_LIBERTY)
+	@status=0; \
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),echo "flat timing, $(mode) mode, $(corner) corner"; \
+	  $(call flat_session,$(mode),$(corner),scripts/flat_timing.tcl,$(CHECK_DIR)/flat_timing/$(mode)_$(corner).log) || status=1;)) \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Forwarded clocks
+# ---------------------------------------------------------------------------
+
+# The lane report of the hand-off, at the slow corner in functional mode.
+check-forwarded-clock: $(call corner_liberty,SS)
+	@$(call flat_session,func,SS,scripts/forwarded_clocks.tcl,$(CHECK_DIR)/forwarded_clocks/lanes.log)
+
+# ---------------------------------------------------------------------------
+# All
+# ---------------------------------------------------------------------------
+
+checks: check-scan check-xprop check-slvt check-flat-timing check-forwarded-clock
