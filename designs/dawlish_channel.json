@@ -6,7 +6,7 @@
     {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
     {"port": "fclk",     "period_ns": 1.176, "target_ns": 1.176},
     {"port": "ring_clk", "period_ns": 8.0,   "target_ns": 8.0},
-    {"port": "scan_clk", "period_ns": null,  "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0,  "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [

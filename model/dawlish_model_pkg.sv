@@ -217,6 +217,8 @@ package dawlish_model_pkg;
     int          first_symbol;
     int          count;
     bit [39:0]   words [BLOCK_PAIRS];
+    int          symbols0 [BLOCK_PAIRS];
+    int          symbols1 [BLOCK_PAIRS];
 
     function new(int channel_number, int session_number, int block_index, int symbol);
       channel      = channel_number;
@@ -253,6 +255,7 @@ package dawlish_model_pkg;
     int      position;
     bit      tracked;
     int      symbol;
+    int      symbol1;
     longint  number;
   } rotated_t;
 
@@ -390,7 +393,8 @@ package dawlish_model_pkg;
       repeats            = 0;
       entry_drops        = 0;
       track_entries      = 0;
-      lane_events        = 0;
+      // the read side leaves a core reset flushed, one lane event
+      lane_events        = 1;
       weak_losses        = 0;
       decisions_late     = 0;
       decisions_early    = 0;
@@ -423,9 +427,11 @@ package dawlish_model_pkg;
     // Lane events
     // ========================================================================
 
-    function void lane_flush();
+    // A flush that starts in core reset merges with the core's own.
+    function void lane_flush(bit counted = 1);
       held.delete();
-      lane_events = lane_events + 1;
+      if (counted)
+        lane_events = lane_events + 1;
       leave_track();
       if (state != STATE_IDLE)
         enter_search();
@@ -449,7 +455,6 @@ package dawlish_model_pkg;
       aligner_tracking = 0;
       entry_armed      = 0;
       pending_moves    = 0;
-      weak_count       = 0;
     endfunction
 
     function void enter_search();
@@ -716,7 +721,8 @@ package dawlish_model_pkg;
       is_weak = strongest < settings.gi_threshold;
       if (is_weak) begin
         weak_blocks = weak_blocks + 1;
-        weak_count  = weak_count + 1;
+        if (weak_count < 15)
+          weak_count = weak_count + 1;
       end
       else
         weak_count = 0;
@@ -777,7 +783,7 @@ package dawlish_model_pkg;
 
       // rotator output of the pair S advances older
       have_output = 0;
-      output_pair = '{0, 0, 0, 0, 0, 0, 0, 0};
+      output_pair = '{0, 0, 0, 0, 0, 0, 0, 0, 0};
       if (rotator_pipe.size() >= CORDIC_STAGES) begin
         output_pair = rotator_pipe.pop_front();
         have_output = 1;
@@ -826,6 +832,7 @@ package dawlish_model_pkg;
       input_pair.position = pair.position;
       input_pair.tracked  = pair.tracked;
       input_pair.symbol   = pair.s0.symbol;
+      input_pair.symbol1  = pair.s1.symbol;
       input_pair.number   = pair.number;
       rotator_pipe.push_back(input_pair);
 
@@ -877,7 +884,9 @@ package dawlish_model_pkg;
       if (current == null)
         return;
       if (current.count < BLOCK_PAIRS) begin
-        current.words[current.count] = word;
+        current.words[current.count]    = word;
+        current.symbols0[current.count] = value.symbol;
+        current.symbols1[current.count] = value.symbol1;
         current.count                = current.count + 1;
       end
     endfunction
@@ -946,6 +955,8 @@ package dawlish_model_pkg;
         duplicate       = new(channel, blocks[k].session, blocks[k].index, blocks[k].first_symbol);
         duplicate.count = blocks[k].count;
         duplicate.words = blocks[k].words;
+        duplicate.symbols0 = blocks[k].symbols0;
+        duplicate.symbols1 = blocks[k].symbols1;
         other.blocks.push_back(duplicate);
         if (blocks[k] == current)
           other.current = duplicate;
