@@ -39,9 +39,9 @@ R3    high      A 16-cycle lane reset in TRACK loses about 26 pairs   A lane flu
 R4    high      A ring reset after a commit, or a core reset between  Staging and committed copies, request and           ``test=ring_reset``,
                 a write and its commit, makes the core load wrong     acknowledge toggles reset by both domains, a        ``test=ring_access``; crossings
                 values through an unqualified crossing.               core load only on a request (4.12).                 check of the sign-off command
-R5    high      A read that starts one word behind the last channel's Read a word only while every channel has written    ``test=bubbles``
-                writer meets the write on one address after one       two words beyond it; start four words after the
-                bubble and overtakes it after two.                    last channel's boundary (5.2).
+R5    high      A read that starts one word behind the last           Read a word only while every channel has written    ``test=bubbles``
+                channel's writer meets the write on one address       two words beyond it; start four words after the
+                after one bubble and overtakes it after two.          last channel's boundary (5.2).
 R6    medium    A two-entry output buffer loses a word when a         Four entries, reads issued against free entries,    ``test=backpressure``,
                 registered eq_ready drops for two cycles.             a stated back-pressure budget (5.2, 5.4).           ``test=workload``
 R7    medium    A separate pre-rotation stage makes the loop          Pre-rotation and the sample-1 phase add share the   ``test=loop_bound``
@@ -49,9 +49,9 @@ R7    medium    A separate pre-rotation stage makes the loop          Pre-rotati
 R8    medium    Separately synchronized ring resets release a cycle   Node 0 accepts no frame for four ring_clk cycles    ``test=ring_access``
                 apart, so a frame taken by node 0 at once reaches     after its release (5.6).
                 node 1 in reset and is lost.
-R9    high      At R90 the SRAMs' M4 supply rails run parallel to the SRAMs upright (R0 or MY), crossed by M5 straps;    top floorplan and the
-                M5 straps and miss them, and their pins leave the M4  the top strip grows to about 40 um (9).             floorplan check script
-                track grid.
+R9    high      At R90 the SRAMs' M4 supply rails run parallel to     SRAMs upright (R0 or MY), crossed by M5 straps;     top floorplan and the
+                the M5 straps and miss them, and their pins leave     the top strip grows to about 40 um (9).             floorplan check script
+                the M4 track grid.
 R10   high      Five RVT cells on the forwarded clock take 172 to     No fclk mux at the top, capture flops on their own  per-lane forwarded-clock
                 195 ps at SS, over the 150 ps limit.                  branch after the partition's mux in fast-Vt clock   report on the routed layout
                                                                       cells, split 40 ps top and 110 ps partition (8).    (not yet run)
@@ -94,4 +94,20 @@ R17   high      Step is written when a pair leaves the loop; during   One shared
 R18   medium    The top's drop analysis has 2.0 mW per SRAM but no    Each partition's M6 supply pins are loaded with     top static IR drop run
                 load for the partitions, about 90 % of the cells.     that partition's power from the sustained           (not yet run)
                                                                       workload (10).
+====  ========  ====================================================  ==================================================  =============================
+
+4 Found by the testbench
+========================
+
+The testbench's decision check, which slices the delivered words and compares
+them with the symbols sent, found the following case in the plan.
+
+====  ========  ====================================================  ==================================================  =============================
+No.   Severity  Failing case                                          Fix                                                 Covered by
+====  ========  ====================================================  ==================================================  =============================
+R19   high      After a sample slip the pairs stay one symbol off     Each GI decision turns the phase by the quadrant    ``test=drift`` (454 of 6,382
+                until the move at block position 160, which the       of the winning GI correlation, and the move turns   decisions wrong before, 0
+                pi/2 removal turns into a quarter-turn error; the     back by its own quarter, so the loop never sees     after, on every channel)
+                BPSK loop then settles 180 degrees off and delivers   the stretch as a phase error (4.10).
+                inverted data while locked.
 ====  ========  ====================================================  ==================================================  =============================

@@ -230,7 +230,7 @@ S+1   phase error of each sample            tracking_loop
 S+2   pair sum, GI or data select           tracking_loop
 S+3   proportional term and integrator      tracking_loop
 S+4   correction                            tracking_loop
-S+5   step = 2 fw + correction              phase_accumulator
+S+5   step = 2 fw + correction + t 2^22     phase_accumulator
 S+6   accumulator += step                   phase_accumulator
 ====  ====================================  ==========================
 
@@ -325,7 +325,7 @@ The correlator and its delay lines are clocked by a clock gate that opens on an
 advance while the channel is in SEARCH or ACQUIRE. Its outputs are registered,
 and the magnitude
 
-   |c| = max(|I|, |Q|) + min(|I|, |Q|) / 2 (truncated)
+   M = max(abs(I), abs(Q)) + min(abs(I), abs(Q)) / 2 (truncated)
 
 is formed for ca and cb of both phases in a further registered stage (16-bit).
 The correlator's latency in advances is a constant of the RTL. The acquisition
@@ -334,21 +334,21 @@ numbers samples as at the rotator input, allowing for that constant.
 4.6 Acquisition
 ---------------
 
-The acquisition control works on the magnitudes |ca| and |cb| of every sample
+The acquisition control works on the magnitudes M(ca) and M(cb) of every sample
 and the ring's peak threshold T_p (16-bit).
 
 *SEARCH.* After entering SEARCH the first 64 advances are ignored, which flushes
-the delay lines. A sample with |ca| >= T_p opens a window of 8 samples that
-starts with it. The sample with the largest |ca| in the window (the earlier on a
+the delay lines. A sample with M(ca) >= T_p opens a window of 8 samples that
+starts with it. The sample with the largest M(ca) in the window (the earlier on a
 tie) is the first peak. The channel enters ACQUIRE with one peak.
 
 *ACQUIRE.* The next peak is expected exactly 128 samples after the last one.
 At that sample:
 
-1. if |cb| >= T_p and |cb| > |ca|, it is the marker. With at least five peaks
+1. if M(cb) >= T_p and M(cb) > M(ca), it is the marker. With at least five peaks
    (four angle differences) the channel prepares TRACK; with fewer it returns
    to SEARCH;
-2. otherwise, if |ca| >= T_p, it is another peak;
+2. otherwise, if M(ca) >= T_p, it is another peak;
 3. otherwise the channel returns to SEARCH.
 
 *Angles.* The angle of ca at each peak, and of cb at the marker, is computed by
@@ -376,8 +376,8 @@ are kept. At the marker, the frequency word is
    fw = (d_1 + d_2 + d_3 + d_4) >>> 1
 
 as a 24-bit signed number in units of 2^-24 turn per sample. The peak spacing
-of 128 samples limits the range to |fw| < 2^16. The specified range of
-frequency offset is |fw| <= 52,428 (1/320 of the sample rate, 5.3 MHz at
+of 128 samples limits the range to abs(fw) < 2^16. The specified range of
+frequency offset is abs(fw) <= 52,428 (1/320 of the sample rate, 5.3 MHz at
 1.7 GS/s).
 
 *Coarse phase and timing.* Let n_m be the sample number of the marker peak. Block
@@ -404,9 +404,10 @@ The accumulator (acc) and the step register are 24 bits, in units of 2^-24
 turn. acc is the phase of the next pair to be rotated. On each advance,
 acc <= acc + step, and the rotators take the pair with the old acc: sample 0 is
 rotated by -acc and sample 1 by -(acc + fw). The tracking loop writes
-step <= 2 fw + correction on each advance in TRACK. Outside TRACK step holds
-2 fw, and fw keeps its last estimate (0 after core reset). All additions wrap
-modulo 2^24.
+step <= 2 fw + correction + t 2^22 on each advance in TRACK, where t is the
+quarter turn of the GI detector (section 4.10), 0 to 3 and 0 on most advances.
+Outside TRACK step holds 2 fw, and fw keeps its last estimate (0 after core
+reset). All additions wrap modulo 2^24.
 
 4.8 CORDIC rotators
 -------------------
@@ -501,6 +502,39 @@ position 40 from the rotators:
 Moves are issued in weak blocks too. The count of consecutive weak blocks is
 4 bits and saturating, is cleared at each TRACK entry and by a block that is
 not weak, and keeps its value when the channel leaves TRACK.
+
+*Quarter turns.* The loop's slicer cannot tell a BPSK phase from one turned by
+180 degrees, nor a QPSK phase from one turned by 90. A timing slip leaves the
+samples one symbol off until the move, so the pi/2 removal of section 4.9 turns
+them by a quarter in that stretch, and the loop can settle a half or a quarter
+turn off after the move. The GI is known, so the angle of its correlation is
+the carrier phase left after derotation, without that ambiguity. Each decision
+therefore turns the phase by whole quarters.
+
+The winning offset is o = +1 for a late block, -1 for an early one and 0
+otherwise, and m is +1, -1 or 0 likewise. The quadrant q of C(o) is given in
+the following table, where I and Q are those of C(o). A point on a diagonal
+goes to the I axis, and C(o) = 0 gives q = 0.
+
+=================  ========  ===
+Magnitudes         Sign      q
+=================  ========  ===
+abs(Q) <= abs(I)   I >= 0    0
+abs(Q) > abs(I)    Q > 0     1
+abs(Q) <= abs(I)   I < 0     2
+abs(Q) > abs(I)    Q < 0     3
+=================  ========  ===
+
+The decision gives the turn t = (q - m) modulo 4, with q taken as 0 in a weak
+block. At the next advance the step register loads 2 fw + correction +
+t 2^22, so from the second advance after the decision the accumulator carries
+t quarter turns more. A move of the GI detector is turned back in the same
+way, with t = m modulo 4 entering the step register at the advance that takes
+the pair at block position 158 into the rotators, so the pair at position 160,
+which carries the move, is the first to be rotated with it. On every other
+advance t is 0. Between the decision and the move the loop then sees the
+phase left from the GI, within 45 degrees either way, and after the move it
+sees the same phase with the samples in step.
 
 The block position counts pairs from 0 to 255 on each advance in TRACK.
 Position 0 is the first pair of a block and is flagged by rx_block_start.

@@ -301,6 +301,8 @@ package dawlish_model_pkg;
     longint   fw;
     longint   pending_acc;
     longint   pending_fw;
+    int       quarter_turn;
+    int       next_quarter_turn;
 
     // rotators and loop
     rotated_t rotator_pipe [$];
@@ -373,6 +375,7 @@ package dawlish_model_pkg;
       differences.delete();
       acc                = 0;
       step               = 0;
+      quarter_turn       = 0;
       fw                 = 0;
       rotator_pipe.delete();
       error_tracked      = 0;
@@ -688,6 +691,11 @@ package dawlish_model_pkg;
       int     derotated_q;
       int     strongest;
       bit     is_weak;
+      int     winner;
+      int     move;
+      longint absolute_i;
+      longint absolute_q;
+      int     quadrant;
       for (int o = 0; o < 3; o++) begin
         sum_i[o] = 0;
         sum_q[o] = 0;
@@ -702,15 +710,21 @@ package dawlish_model_pkg;
       end
 
       // measure[0] is offset -1, [1] on time, [2] offset +1
+      winner = 1;
+      move   = 0;
       if (measure[2] > measure[1] && measure[2] >= measure[0]) begin
         decisions_late = decisions_late + 1;
         if (pending_moves < 7)
           pending_moves = pending_moves + 1;
+        winner = 2;
+        move   = 1;
       end
       else if (measure[0] > measure[1]) begin
         decisions_early = decisions_early + 1;
         if (pending_moves > -8)
           pending_moves = pending_moves - 1;
+        winner = 0;
+        move   = -1;
       end
 
       strongest = measure[0];
@@ -719,6 +733,17 @@ package dawlish_model_pkg;
       if (measure[2] > strongest)
         strongest = measure[2];
       is_weak = strongest < settings.gi_threshold;
+
+      // quarter turn of the phase, from the winning offset's quadrant
+      absolute_i = (sum_i[winner] < 0) ? -sum_i[winner] : sum_i[winner];
+      absolute_q = (sum_q[winner] < 0) ? -sum_q[winner] : sum_q[winner];
+      if (absolute_q > absolute_i)
+        quadrant = (sum_q[winner] < 0) ? 3 : 1;
+      else
+        quadrant = (sum_i[winner] < 0) ? 2 : 0;
+      if (is_weak)
+        quadrant = 0;
+      next_quarter_turn = (quadrant - move) & 3;
       if (is_weak) begin
         weak_blocks = weak_blocks + 1;
         if (weak_count < 15)
@@ -795,9 +820,9 @@ package dawlish_model_pkg;
       if (phase_load)
         next_step = wrap_unsigned(2 * pending_fw, 24);
       else if (state == STATE_TRACK)
-        next_step = wrap_unsigned(2 * fw + correction, 24);
+        next_step = wrap_unsigned(2 * fw + correction + (longint'(quarter_turn) << 22), 24);
       else
-        next_step = wrap_unsigned(2 * fw, 24);
+        next_step = wrap_unsigned(2 * fw + (longint'(quarter_turn) << 22), 24);
       // The correction loaded with the TRACK entry sees the integrator already
       // cleared, so no step of a new lock carries the last lock's integrator.
       if (phase_load)
@@ -807,6 +832,11 @@ package dawlish_model_pkg;
       next_proportional = wrap_signed(longint'(pair_sum) << settings.kp, 24);
       next_integrator   = phase_load ? 0 : wrap_signed(integrator + (longint'(pair_sum) << settings.ki), 32);
       next_sum          = int'(wrap_signed(error0 + error1, 12));
+
+      // quarter turn back for a GI move, three pairs ahead of its pair
+      next_quarter_turn = 0;
+      if (pair.tracked && pair.position == MOVE_PAIR - 3 && pending_moves != 0)
+        next_quarter_turn = (pending_moves > 0) ? 1 : 3;
 
       // phase error of the rotated pair
       next_error0        = 0;
@@ -840,6 +870,7 @@ package dawlish_model_pkg;
       acc           = next_acc;
       fw            = next_fw;
       step          = next_step;
+      quarter_turn  = next_quarter_turn;
       correction    = next_correction;
       proportional  = next_proportional;
       integrator    = next_integrator;
@@ -925,6 +956,7 @@ package dawlish_model_pkg;
       other.marker_sample      = marker_sample;
       other.acc                = acc;
       other.step               = step;
+      other.quarter_turn       = quarter_turn;
       other.fw                 = fw;
       other.pending_acc        = pending_acc;
       other.pending_fw         = pending_fw;

@@ -258,6 +258,7 @@ module dawlish_channel (
     wire [23:0] phase;
     wire [23:0] frequency_word;
     wire [23:0] correction;
+    wire [1:0]  quarter_turn;
 
     phase_accumulator u_phase_accumulator (
         .clock          (core_clock),
@@ -267,6 +268,7 @@ module dawlish_channel (
         .load_acc       (load_acc),
         .load_fw        (load_fw),
         .correction     (correction),
+        .quarter_turn   (quarter_turn),
         .phase          (phase),
         .frequency_word (frequency_word)
     );
@@ -350,10 +352,12 @@ module dawlish_channel (
         .rotated1_i   (rotated1_i),
         .rotated1_q   (rotated1_q),
         .tag          (rotator_tag),
+        .input_tag    ({pair_tracked, pair_position}),
         .move_drop    (move_drop),
         .move_repeat  (move_repeat),
         .lock_lost    (lock_lost),
-        .weak_count   (weak_count)
+        .weak_count   (weak_count),
+        .quarter_turn (quarter_turn)
     );
 
     // -----------------------------------------------------------------------

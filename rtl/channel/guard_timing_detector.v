@@ -15,10 +15,12 @@ module guard_timing_detector (
     input  wire [9:0]  rotated1_i,
     input  wire [9:0]  rotated1_q,
     input  wire [8:0]  tag,
+    input  wire [8:0]  input_tag,
     output reg         move_drop,
     output reg         move_repeat,
     output reg         lock_lost,
-    output reg  [3:0]  weak_count
+    output reg  [3:0]  weak_count,
+    output reg  [1:0]  quarter_turn
 );
 
     // Ga64, symbol 0 in the top bit, a 1 for -1
@@ -155,10 +157,14 @@ module guard_timing_detector (
     // C stays within 64 x 511, so 16 bits hold its absolute values.
     reg [15:0] absolute_i;
     reg [15:0] absolute_q;
+    reg        negative_i;
+    reg        negative_q;
 
     always @(posedge window_clock) begin
         absolute_i <= selected_i[16] ? 16'd0 - selected_i[15:0] : selected_i[15:0];
         absolute_q <= selected_q[16] ? 16'd0 - selected_q[15:0] : selected_q[15:0];
+        negative_i <= selected_i[16];
+        negative_q <= selected_q[16];
     end
 
     wire [15:0] larger;
@@ -169,19 +175,31 @@ module guard_timing_detector (
     assign half_smaller = (absolute_i > absolute_q) ? absolute_q[15:1] : absolute_i[15:1];
     assign magnitude    = larger + {1'b0, half_smaller};
 
+    // quadrant, diagonals to the I axis
+    wire [1:0] quadrant;
+
+    assign quadrant = (absolute_q > absolute_i) ? {negative_q, 1'b1} : {negative_i, 1'b0};
+
     reg [15:0] magnitude_early;
     reg [15:0] magnitude_on_time;
     reg [15:0] magnitude_late;
 
+    reg [1:0]  quadrant_early;
+    reg [1:0]  quadrant_on_time;
+    reg [1:0]  quadrant_late;
+
     always @(posedge window_clock) begin
         if (position == 8'd34) begin
             magnitude_early <= magnitude;
+            quadrant_early  <= quadrant;
         end
         if (position == 8'd35) begin
             magnitude_on_time <= magnitude;
+            quadrant_on_time  <= quadrant;
         end
         if (position == 8'd36) begin
             magnitude_late <= magnitude;
+            quadrant_late  <= quadrant;
         end
     end
 
@@ -229,6 +247,44 @@ module guard_timing_detector (
             weak_count <= 4'd0;
         end else if (decide) begin
             weak_count <= weak_block ? weak_next : 4'd0;
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Quarter turns of the phase
+    // -----------------------------------------------------------------------
+
+    // From a slip until the aligner's move at position 160 the loop's pi/2
+    // removal is a quarter turn off. The decision turns the phase by the
+    // winning quadrant less the move, and the moved pair turns it back.
+    localparam [7:0] TURN_POSITION = 8'd157;
+
+    wire [1:0] move_quarters;
+    wire [1:0] winning_quadrant;
+    wire [1:0] decision_turn;
+    wire       move_point;
+    reg  [1:0] move_turn;
+
+    assign move_quarters    = late ? 2'd1 : (early ? 2'd3 : 2'd0);
+    assign winning_quadrant = late ? quadrant_late : (early ? quadrant_early : quadrant_on_time);
+    assign decision_turn    = (weak_block ? 2'd0 : winning_quadrant) - move_quarters;
+    assign move_point       = input_tag[8] && input_tag[7:0] == TURN_POSITION;
+
+    always @(posedge clock) begin
+        if (!reset_n) begin
+            move_turn <= 2'd0;
+        end else if (decide) begin
+            move_turn <= move_quarters;
+        end
+    end
+
+    // The turn passes the step register and then the accumulator, so it is
+    // loaded three pairs ahead of the moved pair.
+    always @(posedge clock) begin
+        if (!reset_n) begin
+            quarter_turn <= 2'd0;
+        end else if (advance) begin
+            quarter_turn <= decide ? decision_turn : (move_point ? move_turn : 2'd0);
         end
     end
 

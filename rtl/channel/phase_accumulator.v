@@ -10,6 +10,7 @@ module phase_accumulator (
     input  wire [23:0] load_acc,
     input  wire [23:0] load_fw,
     input  wire [23:0] correction,
+    input  wire [1:0]  quarter_turn,
     output wire [23:0] phase,
     output wire [23:0] frequency_word
 );
@@ -29,7 +30,7 @@ module phase_accumulator (
             fw   <= load_fw;
         end else if (advance) begin
             acc  <= acc + step;
-            step <= {fw[22:0], 1'b0} + correction;
+            step <= {fw[22:0], 1'b0} + correction + {quarter_turn, 22'd0};
         end
     end
 
