@@ -1,11 +1,11 @@
 # ===========================================================================
-# layout.mk : floorplan and placement stages of both levels
+# layout.mk : layout stages, GDS and views of both levels
 # ===========================================================================
 
 # Included by the top Makefile, which gives LEVEL, BUILD, PLATFORM, the kit
 # libraries and the layout tool with its thread count.
 
-.PHONY: floorplan place clock eco eco-run layout check-floorplan picture abstract
+.PHONY: floorplan place clock route final gds views eco eco-run layout check-floorplan picture abstract
 
 layout_dir        = $(BUILD)/$(1)
 floorplan_scripts = $(addprefix flow/common/,platform.tcl tracks.tcl stage.tcl pins.tcl regions.tcl scan_swap.tcl) \
@@ -13,18 +13,40 @@ floorplan_scripts = $(addprefix flow/common/,platform.tcl tracks.tcl stage.tcl p
 place_scripts     = $(addprefix flow/common/,platform.tcl stage.tcl report.tcl place.tcl scan_stitch.tcl scan_enable.tcl) \
                     $(addprefix flow/$(1)/,setup.tcl place.tcl)
 clock_scripts     = $(addprefix flow/common/,platform.tcl stage.tcl report.tcl clock.tcl) \
-                    $(addprefix flow/$(1)/,setup.tcl clock.tcl)
+                    $(addprefix flow/$(1)/,setup.tcl clock.tcl clock_tree.tcl)
+route_scripts     = $(addprefix flow/common/,platform.tcl stage.tcl report.tcl route.tcl) \
+                    $(addprefix flow/$(1)/,setup.tcl route.tcl)
+final_scripts     = $(addprefix flow/common/,platform.tcl stage.tcl report.tcl final.tcl) \
+                    $(addprefix flow/$(1)/,setup.tcl final.tcl)
 
 FLOW_NETLIST_dawlish_channel := $(BUILD)/dawlish_channel/place.v
 FLOW_NETLIST_dawlish_top     := $(BUILD)/dawlish_top/place.v
+
+# ---------------------------------------------------------------------------
+# Corners
+# ---------------------------------------------------------------------------
+
+# Hold is repaired at FF from the clock tree on, and the views are written
+# for SS, FF and TT. The kit rules of the main Makefile unpack them.
+FAST_LIBERTY    := $(subst _SS_,_FF_,$(CELL_LIBERTY))
+TYPICAL_LIBERTY := $(subst _SS_,_TT_,$(CELL_LIBERTY))
 
 # CI runs the partition's flow, so its placement includes the floorplan
 # check. The top's check runs on its own target.
 PLACE_CHECK_dawlish_channel := $(BUILD)/dawlish_channel/check.txt
 PLACE_CHECK_dawlish_top     :=
 
-# The partition's abstract and timing view stand in for it at the top.
-PARTITION_VIEWS := $(BUILD)/dawlish_channel/dawlish_channel.lef $(BUILD)/dawlish_channel/dawlish_channel.lib
+# The partition's abstract and timing views stand in for it at the top. The
+# views without a mode come from the flow's constraints, which hold both
+# modes, and are the ones that the top's layout reads. VIEW_STAGE=place
+# gives early views, for a first pass of the top.
+VIEW_STAGE      ?= final
+VIEW_CORNERS    := SS FF TT
+VIEW_MODES      := flow func shift
+view_name        = $(BUILD)/dawlish_channel/dawlish_channel$(if $(filter flow,$(1)),,_$(1))_$(2).lib
+PARTITION_LEF   := $(BUILD)/dawlish_channel/dawlish_channel.lef
+PARTITION_LIBS  := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_name,$(mode),$(corner))))
+PARTITION_VIEWS := $(PARTITION_LEF) $(foreach corner,$(VIEW_CORNERS),$(call view_name,flow,$(corner)))
 
 EXTRA_VIEWS_dawlish_channel :=
 EXTRA_VIEWS_dawlish_top     := $(PARTITION_VIEWS)
@@ -34,22 +56,26 @@ EXTRA_VIEWS_dawlish_top     := $(PARTITION_VIEWS)
 # ---------------------------------------------------------------------------
 
 # A stage's script runs in the layout tool with the level's files in its
-# environment, and its log stays beside its database.
+# environment, and its log stays beside its database. A third argument adds
+# settings to the environment, and a fourth names the log.
 define run_layout
 	@mkdir -p $(call layout_dir,$(1))
-	@echo "$(2) of $(1)"
+	@echo "$(2) of $(1) $(4)"
 	@start=$$(date +%s); \
 	BUILD_DIR=$(call layout_dir,$(1)) \
 	NETLIST=$(call synth_netlist,$(1)) \
 	SDC_FILE=$(call FLOW_SDC,$(1)) \
 	PLATFORM_DIR=$(PLATFORM) \
 	CELL_LIBERTY='$(CELL_LIBERTY)' \
+	FAST_LIBERTY='$(FAST_LIBERTY)' \
+	TYPICAL_LIBERTY='$(TYPICAL_LIBERTY)' \
 	MACRO_LIBERTY='$(call MACRO_LIBERTY,$(1))' \
 	PARTITION_DIR=$(call layout_dir,$(PARTITION)) \
 	THREADS=$(LAYOUT_THREADS) \
-	$(OPENROAD_EXE) -exit flow/$(1)/$(2).tcl > $(call layout_dir,$(1))/$(2).log 2>&1 \
-	  || { tail -n 30 $(call layout_dir,$(1))/$(2).log; exit 1; }; \
-	echo "$(2) wall_s $$(( $$(date +%s) - start ))" >> $(call layout_dir,$(1))/times.txt
+	$(3) \
+	$(OPENROAD_EXE) -exit flow/$(1)/$(2).tcl > $(call layout_dir,$(1))/$(or $(4),$(2)).log 2>&1 \
+	  || { tail -n 30 $(call layout_dir,$(1))/$(or $(4),$(2)).log; exit 1; }; \
+	echo "$(or $(4),$(2)) wall_s $$(( $$(date +%s) - start ))" >> $(call layout_dir,$(1))/times.txt
 endef
 
 # ---------------------------------------------------------------------------
@@ -65,8 +91,33 @@ $(call layout_dir,$(1))/place.odb: $(call layout_dir,$(1))/floorplan.odb $(call 
 	$$(call run_layout,$(1),place)
 	@grep -E '^clock |^scan chain|^outline|^utilization' $(call layout_dir,$(1))/place.log || true
 
-$(call layout_dir,$(1))/clock.odb: $(call layout_dir,$(1))/place.odb $(call clock_scripts,$(1))
+$(call layout_dir,$(1))/clock.odb: $(call layout_dir,$(1))/place.odb $(call clock_scripts,$(1)) $(FAST_LIBERTY)
 	$$(call run_layout,$(1),clock)
+	@cat $(call layout_dir,$(1))/tree.figures $(call layout_dir,$(1))/clock.figures
+
+$(call layout_dir,$(1))/route.odb: $(call layout_dir,$(1))/clock.odb $(call route_scripts,$(1))
+	$$(call run_layout,$(1),route)
+	@cat $(call layout_dir,$(1))/global_route.figures $(call layout_dir,$(1))/route.figures
+
+$(call layout_dir,$(1))/final.odb: $(call layout_dir,$(1))/route.odb $(call final_scripts,$(1))
+	$$(call run_layout,$(1),final)
+	@cat $(call layout_dir,$(1))/final.figures
+
+$(call layout_dir,$(1))/final.def $(call layout_dir,$(1))/final.v: $(call layout_dir,$(1))/final.odb
+	@test -f $$@
+
+$(call layout_dir,$(1))/$(1).gds: $(call layout_dir,$(1))/final.odb flow/common/gds.py $(GDS_EXTRA_$(1))
+	@echo "GDS of $(1)"
+	@cd $(call layout_dir,$(1)) && \
+	GDS_TOP=$(1) \
+	GDS_DEF=final.def \
+	GDS_OUT=$(1).gds \
+	GDS_LEFS='$(LEVEL_LEFS_$(1))' \
+	GDS_CELLS='$(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(abspath $(GDS_EXTRA_$(1)))' \
+	GDS_LAYER_MAP=$(PLATFORM)/KLayout/asap7.lyt \
+	GDS_ALLOW_EMPTY='fakeregfile_.*' \
+	klayout -zz -r $(abspath flow/common/gds.py) > gds.log 2>&1 \
+	  || { tail -n 30 gds.log; exit 1; }
 
 $(call layout_dir,$(1))/place.v: $(call layout_dir,$(1))/place.odb
 	@test -f $$@
@@ -74,17 +125,44 @@ $(call layout_dir,$(1))/place.v: $(call layout_dir,$(1))/place.odb
 $(call layout_dir,$(1))/check.txt: $(call layout_dir,$(1))/place.odb scripts/check_floorplan.tcl
 	$$(call run_check,$(1))
 
-$(call layout_dir,$(1))/$(1).png: $(call layout_dir,$(1))/place.odb flow/common/picture.tcl
-	@LAYOUT_DEF=$(call layout_dir,$(1))/place.def \
-	LAYOUT_LEFS='$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(filter %.lef,$(EXTRA_VIEWS_$(1))) $(if $(MACROS_$(1)),$(PLATFORM)/lef/$(MACROS_$(1)).lef)' \
+$(call layout_dir,$(1))/$(1).png: $(call layout_dir,$(1))/$(PICTURE_STAGE).odb flow/common/picture.tcl
+	@LAYOUT_DEF=$(call layout_dir,$(1))/$(PICTURE_STAGE).def \
+	LAYOUT_LEFS='$(LEVEL_LEFS_$(1))' \
 	LAYOUT_PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit flow/common/picture.tcl > $(call layout_dir,$(1))/picture.log 2>&1
 endef
 
+# Physical views that each level's DEF is read with.
+KIT_LEFS                 := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                            $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+LEVEL_LEFS_dawlish_channel = $(KIT_LEFS)
+LEVEL_LEFS_dawlish_top     = $(KIT_LEFS) $(abspath $(PARTITION_LEF)) $(PLATFORM)/lef/fakeregfile_128x64.lef
+
+# The top's GDS takes in the partition's. The SRAMs have no layout.
+GDS_EXTRA_dawlish_channel :=
+GDS_EXTRA_dawlish_top     := $(BUILD)/dawlish_channel/dawlish_channel.gds
+
+PICTURE_STAGE ?= final
+
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 
-$(PARTITION_VIEWS): $(BUILD)/dawlish_channel/place.odb flow/dawlish_channel/abstract.tcl
-	$(call run_layout,dawlish_channel,abstract)
+# ---------------------------------------------------------------------------
+# Partition views
+# ---------------------------------------------------------------------------
+
+# Each corner and mode is written in a session of its own.
+VIEW_INPUTS := $(BUILD)/dawlish_channel/$(VIEW_STAGE).odb flow/dawlish_channel/abstract.tcl \
+               $(wildcard constraints/dawlish_channel.*.sdc) $(FAST_LIBERTY) $(TYPICAL_LIBERTY)
+
+$(PARTITION_LEF): $(VIEW_INPUTS)
+	$(call run_layout,dawlish_channel,abstract,VIEW_STAGE=$(VIEW_STAGE) VIEW_MODE=lef,abstract_lef)
+
+define view_rule
+$(call view_name,$(1),$(2)): $(VIEW_INPUTS)
+	$$(call run_layout,dawlish_channel,abstract,VIEW_STAGE=$(VIEW_STAGE) VIEW_MODE=$(1) VIEW_CORNER=$(2),abstract_$(1)_$(2))
+endef
+
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(mode),$(corner)))))
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan check
@@ -118,6 +196,12 @@ check-floorplan: $(call layout_dir,$(LEVEL))/check.txt
 
 clock: $(call layout_dir,$(LEVEL))/clock.odb
 
+route: $(call layout_dir,$(LEVEL))/route.odb
+
+final: $(call layout_dir,$(LEVEL))/final.odb
+
+gds: $(call layout_dir,$(LEVEL))/$(LEVEL).gds
+
 # An edit round: make eco ECO_SCRIPT=FILE [ECO_FROM=STAGE] runs the script
 # on that stage's database and writes the eco stage beside it.
 ECO_FROM ?= place
@@ -130,6 +214,8 @@ eco-run:
 
 abstract: $(PARTITION_VIEWS)
 
+views: $(PARTITION_LEF) $(PARTITION_LIBS)
+
 picture: $(call layout_dir,$(LEVEL))/$(LEVEL).png
 
-layout: place picture $(if $(filter $(PARTITION),$(LEVEL)),abstract)
+layout: place final gds picture $(if $(filter $(PARTITION),$(LEVEL)),views)

@@ -1,27 +1,41 @@
 # ===========================================================================
-# clock.tcl : clock trees built on the placed design
+# clock.tcl : clock trees, then timing repair behind them
 # ===========================================================================
+
+set timing_corners {slow fast}
 
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/stage.tcl
 source $flow_dir/common/report.tcl
 
 open_stage place
+set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
 # Tree
 # ---------------------------------------------------------------------------
 
-# Clock wires are priced on M5, where the trunks run, because the platform's
-# default clock wire is over twice as resistive.
-set_wire_rc -clock -layer M5
+# The level's own script builds the trees and whatever branches it wires by
+# hand around them.
+source $flow_dir/$design/clock_tree.tcl
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -max_skew $clock_max_skew
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# ---------------------------------------------------------------------------
+# Port budgets behind the tree
+# ---------------------------------------------------------------------------
+
+follow_clock_tree
+report_stage_figures tree $tree_clocks $figure_nets
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
 # Reports
@@ -29,7 +43,8 @@ check_placement -verbose
 
 write_def [stage_path clock def]
 report_clock_slack $build_dir/clock.timing.rpt
-report_clock_skew -setup -clocks [get_clocks $tree_clocks] >> $build_dir/clock.timing.rpt
-report_clock_latency -clock [get_clocks $tree_clocks] >> $build_dir/clock.timing.rpt
+report_stage_figures clock $tree_clocks $figure_nets
+report_clock_skew -clocks [get_clocks $tree_clocks] >> $build_dir/clock.timing.rpt
+report_clock_latency -clocks [get_clocks $tree_clocks] >> $build_dir/clock.timing.rpt
 
 write_db [stage_path clock odb]

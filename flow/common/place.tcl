@@ -22,6 +22,15 @@ source $flow_dir/common/scan_stitch.tcl
 source $flow_dir/common/scan_enable.tcl
 
 # ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+
+# Every switching port gets a buffer of its own, so that no port meets logic
+# directly and the block's outputs drive the wires outside it. Clock ports
+# are left to the tree.
+buffer_ports -inputs -outputs
+
+# ---------------------------------------------------------------------------
 # Timing-driven global placement
 # ---------------------------------------------------------------------------
 

@@ -1,5 +1,5 @@
 # ===========================================================================
-# platform.tcl : ASAP7 libraries for the slow corner
+# platform.tcl : ASAP7 libraries by timing corner
 # ===========================================================================
 
 set platform_dir  $::env(PLATFORM_DIR)
@@ -19,12 +19,37 @@ foreach macro_lef $extra_lefs {
 }
 
 # ---------------------------------------------------------------------------
-# Timing libraries, slow corner
+# Timing libraries
 # ---------------------------------------------------------------------------
 
+# Placement times the slow corner alone. From the clock tree on, a stage
+# sets timing_corners to {slow fast}, so that hold is repaired at FF while
+# setup is held at SS. A view of one corner is written with that corner
+# alone, because a second one loaded changes its clock-to-output figures.
+if {![info exists timing_corners]} {
+    set timing_corners {slow}
+}
+
+set corner_liberty(slow)     $::env(CELL_LIBERTY)
+set corner_liberty(fast)     [expr {[info exists ::env(FAST_LIBERTY)] ? $::env(FAST_LIBERTY) : ""}]
+set corner_liberty(typical)  [expr {[info exists ::env(TYPICAL_LIBERTY)] ? $::env(TYPICAL_LIBERTY) : ""}]
+
 # The cell libraries go first, because the first one read sets the time unit.
-foreach liberty [concat $::env(CELL_LIBERTY) $extra_libs] {
-    read_liberty $liberty
+if {[llength $timing_corners] == 1} {
+    set corner [lindex $timing_corners 0]
+    foreach liberty [concat $corner_liberty($corner) $extra_libs($corner)] {
+        read_liberty $liberty
+    }
+} else {
+    define_corners {*}$timing_corners
+    foreach corner $timing_corners {
+        if {$corner_liberty($corner) eq ""} {
+            error "no cell libraries given for the $corner corner"
+        }
+        foreach liberty [concat $corner_liberty($corner) $extra_libs($corner)] {
+            read_liberty -corner $corner $liberty
+        }
+    }
 }
 
 # ---------------------------------------------------------------------------

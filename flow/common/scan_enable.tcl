@@ -41,9 +41,10 @@ while {[llength $loads] > $max_fanout} {
     foreach group [split_loads $loads $max_fanout] {
         set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
-        set name   "scan_en_tree_${level}_$index"
-        set buffer [odb::dbInst_create $block $enable_buffer $name]
-        set net    [odb::dbNet_create $block $name]
+        # Buffer and net take different names: a netlist reader refuses an
+        # instance that shares its name with a net.
+        set buffer [odb::dbInst_create $block $enable_buffer "scan_en_tree_${level}_$index"]
+        set net    [odb::dbNet_create $block "scan_en_net_${level}_$index"]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         [$buffer findITerm Y] connect $net

@@ -66,8 +66,18 @@ source $flow_dir/dawlish_channel/pdn.tcl
 # forwarded clock branch and the 33 data wires stay short and alike.
 set lane_ports  [concat [bus_bits adc_data 0 31] adc_valid]
 set lane_x      [expr {$partition_width / 2.0}]
-set band_box    [list [expr {$lane_x - 12.0}] $core_margin [expr {$lane_x + 12.0}] [expr {$core_margin + 6.48}]]
+set band_box    [list [expr {$lane_x - 12.0}] $core_margin [expr {$lane_x + 12.0}] [expr {$core_margin + $capture_band_height}]]
 hold_port_registers lane_capture $lane_ports $band_box
+
+# capture_valid has a synchronous clear ahead of it, so it is found by name
+# and joins the data registers in the band.
+set capture_group [$block findGroup lane_capture]
+foreach inst [$block getInsts] {
+    if {[regexp {^u_lane_fifo\.capture_} [$inst getName]] && [[$inst getMaster] isSequential] && [$inst getGroup] eq "NULL"} {
+        $capture_group addInst $inst
+        puts "region lane_capture: [$inst getName] added by name"
+    }
+}
 
 # ---------------------------------------------------------------------------
 # Scan swap

@@ -8,7 +8,10 @@ set build_dir     $::env(BUILD_DIR)
 set netlist       $::env(NETLIST)
 set sdc_file      $::env(SDC_FILE)
 set extra_lefs    {}
-set extra_libs    {}
+
+foreach corner {slow fast typical} {
+    set extra_libs($corner) {}
+}
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -23,6 +26,7 @@ set target_utilization   0.58
 set site_name            asap7sc7p5t
 set tap_master           TAPCELL_ASAP7_75t_R
 set tap_distance         24
+set capture_band_height  6.48
 
 set signal_layers        M2-M6
 set clock_layers         M4-M6
@@ -52,7 +56,46 @@ set max_fanout           24
 # Clock trees
 # ---------------------------------------------------------------------------
 
+# A BUFx12 tree priced on M5 gives core_clk about 285 ps inside, its share
+# of the insertion budget. The capture branch is one BUFx12f in LVT.
 set tree_clocks          {core_clk fclk ring_clk}
 set clock_root_buffer    BUFx12f_ASAP7_75t_L
-set clock_buffers        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_buffers        {BUFx12_ASAP7_75t_L}
 set clock_max_skew       30
+set capture_buffer_cell  BUFx12f_ASAP7_75t_L
+
+# Branches reported apart from their clock: label, clock and net.
+set figure_nets          {capture fclk fclk_capture}
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+
+# A block's hold reads 4 to 6 ps worse in flat timing than alone, so hold
+# keeps 10 ps in hand.
+set setup_margin         10
+set hold_margin          10
+set hold_buffer_percent  20
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# The platform's flat 0.25 over every layer, with M2 held back a little
+# more, because the rails and pin access crowd it.
+set layer_adjustment     0.25
+set layer_adjustments    {M2 0.35}
+set macro_adjustments    {}
+set route_iterations     64
+set route_calls          3
+set route_time_limit     1200
+set route_repair_design  1
+
+# ---------------------------------------------------------------------------
+# Finish
+# ---------------------------------------------------------------------------
+
+# Each row takes fill of its own threshold implant, so both flavours are
+# offered.
+set fill_cells           {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+                          DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}

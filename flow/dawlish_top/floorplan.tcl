@@ -35,15 +35,15 @@ proc master_size {name} {
 # ---------------------------------------------------------------------------
 
 # Over an SRAM only M6 runs east-west, since the macro blocks M1 to M4 and
-# M5 is vertical. About 55 % of the tracks are left once straps, vias and
-# the router's margin are taken. The nets that M6 over the SRAM rows cannot
-# carry cross in a corridor above them on M2 (six tracks a row), M4 and M6.
+# M5 is vertical. The nets that M6 over the SRAM rows cannot carry cross in
+# a corridor above them on M2 (six tracks a row), M4 and M6, at the share
+# of tracks that the setup gives.
 lassign [master_size $sram] sram_width sram_height
 lassign [master_size $partition] partition_width partition_height
 set tech             [[ord::get_db] getTech]
 set m4_pitch         [ord::dbu_to_microns [[$tech findLayer M4] getPitch]]
 set m6_pitch         [ord::dbu_to_microns [[$tech findLayer M6] getPitch]]
-set track_share      0.55
+set track_share      $corridor_track_share
 set tracks_over_sram [expr {int($sram_height / $m6_pitch * $track_share)}]
 set tracks_per_um    [expr {(6.0 / $row_height + 1.0 / $m4_pitch + 1.0 / $m6_pitch) * $track_share}]
 set corridor_height  [snap_up [expr {($corridor_nets - $tracks_over_sram) / $tracks_per_um}] $y_grid]
@@ -104,7 +104,7 @@ for {set c 0} {$c < 4} {incr c} {
 
     set middle   [expr {$x + $partition_width / 2.0}]
     set west_x   [snap_down [expr {$middle - $realigner_column / 2.0 - $sram_width}] $x_grid]
-    set east_x   [snap_up [expr {$middle + $realigner_column / 2.0}] $x_grid]
+    set east_x   [expr {[snap_up [expr {$middle + $realigner_column / 2.0}] $x_grid] + $sram_pin_offset}]
     place_macro -macro_name [lindex $srams [expr {2 * $c}]]     -location [list $west_x $sram_y] -orientation MY
     place_macro -macro_name [lindex $srams [expr {2 * $c + 1}]] -location [list $east_x $sram_y] -orientation R0
 

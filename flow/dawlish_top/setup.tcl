@@ -10,7 +10,11 @@ set sdc_file      $::env(SDC_FILE)
 set partition     dawlish_channel
 set sram          fakeregfile_128x64
 set extra_lefs    [list $::env(PARTITION_DIR)/$partition.lef $::env(PLATFORM_DIR)/lef/$sram.lef]
-set extra_libs    [concat [list $::env(PARTITION_DIR)/$partition.lib] $::env(MACRO_LIBERTY)]
+
+# The partition's timing view of each corner, and the SRAM's one view.
+foreach {corner suffix} {slow SS fast FF typical TT} {
+    set extra_libs($corner) [concat [list $::env(PARTITION_DIR)/${partition}_$suffix.lib] $::env(MACRO_LIBERTY)]
+}
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -27,6 +31,13 @@ set south_margin         4.32
 set channel_width        10.368
 set sram_gap             2.16
 set realigner_column     10.8
+
+# The SRAM's pins are 24 nm squares on its pin edge. On the 0.432 um grid
+# an R0 SRAM's west edge falls on an M5 track, so the router reached every
+# pin by a via up to that one track and left 1,400 markers along the edges.
+# Four sites more (0.216 um) put the pins between two M5 tracks, as the MY
+# SRAM's east edge already is, and they are reached on M4.
+set sram_pin_offset      0.216
 set north_margin         2.16
 set target_utilization   0.52
 set site_name            asap7sc7p5t
@@ -39,8 +50,11 @@ set clock_layers         M4-M7
 set top_layer            M7
 
 # East-west nets of the strip: pass-through, ring return, four read paths
-# and control.
+# and control. At 55 % of the tracks the corridor came out 6.48 um high,
+# and detailed routing then left 3,000 M6 shorts over the SRAM rows and at
+# the east end. 35 % counts the SRAM pins' access and the straps' vias.
 set corridor_nets        [expr {257 + 49 + 4 * 41 + 16}]
+set corridor_track_share 0.35
 
 # ---------------------------------------------------------------------------
 # Scan
@@ -65,5 +79,52 @@ set max_fanout           24
 
 set tree_clocks          {core_clk ring_clk}
 set clock_root_buffer    BUFx12f_ASAP7_75t_L
-set clock_buffers        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_buffers        {BUFx12_ASAP7_75t_L}
 set clock_max_skew       30
+set sram_clock_names     {rclk wclk}
+set sram_clock           core_clk
+set lane_clock_buffer    BUFx12f_ASAP7_75t_L
+set figure_nets          {}
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+
+# The SRAMs want about 50 ps of hold on every input, and the partitions'
+# inputs theirs, so hold repair here takes up to 40 % of the cells.
+set setup_margin         10
+set hold_margin          10
+set hold_buffer_percent  40
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Every strip net leaves by the east end, where M6 over the last SRAM and
+# the corridor carry all of them. With the platform's 0.25 held back there,
+# global routing overflowed by 4,450 tracks at (260-271, 96-146) um and
+# nowhere else. Capacity is left whole, and detailed routing takes the
+# margin that it needs.
+set layer_adjustment     0.0
+set layer_adjustments    {}
+
+# M6 over the SRAMs keeps a third of its tracks back, so that the corridor
+# takes the strip's traffic before the rows over the macros fill.
+set macro_adjustments    [list $sram M6 0.35]
+# One call of the router ended with about 100 markers at the east end, and
+# a second call cleared them.
+set route_iterations     64
+set route_calls          3
+set route_time_limit     2400
+
+# Electrical repair on global routes buffered 19,000 nets of this level
+# against crosstalk that no limit asks for, and routing then overflowed.
+# Placement's repair stands, and setup and hold repair still run.
+set route_repair_design  0
+
+# ---------------------------------------------------------------------------
+# Finish
+# ---------------------------------------------------------------------------
+
+set fill_cells           {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+                          DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}

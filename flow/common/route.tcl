@@ -1,0 +1,112 @@
+# ===========================================================================
+# route.tcl : global route, repair on routes and detailed route
+# ===========================================================================
+
+set timing_corners   {slow fast}
+set clock_tree_built 1
+
+source $flow_dir/common/platform.tcl
+source $flow_dir/common/stage.tcl
+source $flow_dir/common/report.tcl
+
+open_stage clock
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+foreach {master layer adjustment} $macro_adjustments {
+    foreach name [instances_of $master] {
+        set box [[[ord::get_db_block] findInst $name] getBBox]
+        set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}] \
+            -layer $layer -adjustment $adjustment
+    }
+}
+
+utl::teeStringBegin
+global_route -congestion_report_file $build_dir/congestion.rpt -verbose
+set route_messages [utl::teeStringEnd]
+estimate_parasitics -global_routing
+report_stage_figures global_route $tree_clocks $figure_nets
+
+# Global routing stops with an error only where tracks run out. Overflow
+# against the adjusted capacity alone passes, so the last counts are kept
+# beside the figures.
+set stream [open $build_dir/global_route.figures a]
+foreach line [split $route_messages \n] {
+    if {[regexp {GRT-9038|GRT-9011} $line]} {
+        puts $stream "global_route $line"
+    }
+}
+close $stream
+
+# ---------------------------------------------------------------------------
+# Repair on global routes
+# ---------------------------------------------------------------------------
+
+global_route -start_incremental
+if {$route_repair_design} {
+    repair_design
+}
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_repaired.rpt
+estimate_parasitics -global_routing
+check_placement -verbose
+report_stage_figures repaired $tree_clocks $figure_nets
+write_db $build_dir/global_route.odb
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+
+# The router ends a call once its rounds stop closing places by the
+# hundred, and a further call goes on from what it left. Calls repeat while
+# markers remain, up to route_calls.
+proc route_markers {file} {
+    set stream [open $file]
+    set count [regexp -all {violation type:} [read $stream]]
+    close $stream
+    return $count
+}
+
+for {set call 1} {$call <= $route_calls} {incr call} {
+    detailed_route -output_drc $build_dir/route_drc.rpt \
+        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer $top_layer \
+        -droute_end_iter $route_iterations \
+        -droute_time_limit $route_time_limit \
+        -verbose 1
+    set markers [route_markers $build_dir/route_drc.rpt]
+    puts "detailed route call $call: $markers markers"
+    if {$markers == 0} {
+        break
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Repair on extracted wires
+# ---------------------------------------------------------------------------
+
+# At the top, hold read 50 ps worse on extracted wires than on global
+# routes, at the realigner's registers and the SRAMs' addresses. Setup and
+# hold are repaired once more on the routed design, which is routed again.
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -route_args [list -droute_time_limit $route_time_limit]
+detailed_route -check_only -output_drc $build_dir/route_drc.rpt
+puts "after repair on extracted wires: [route_markers $build_dir/route_drc.rpt] markers"
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+write_def [stage_path route def]
+report_stage_figures route $tree_clocks $figure_nets
+write_db [stage_path route odb]
