@@ -827,9 +827,10 @@ adds M7 straps over the whole die, joins the partitions at M6 and crosses the
 SRAMs' horizontal M4 rails with M5 straps. The 3 % static drop limit is split
 1.5 % to each level, with 2.0 mW for each SRAM. In the top's analysis each
 partition's M6 supply pins are loaded with that partition's power from the
-sustained workload. The top is fed at 21 named points a net on its M7 straps:
-every fifth strap pair (43.2 um apart) at three heights 40 um apart. A
-partition is fed over its M6 supply pins.
+sustained workload. The top is fed at 28 named points a net on its M7 straps:
+every fifth strap pair (43.2 um apart) at four heights 40 um apart, three over
+the partitions and one over the SRAM strip. A partition is fed over its M6
+supply pins.
 
 Clock gates (ICGx1 behind a ``clock_gate`` wrapper) stop the correlator outside
 SEARCH and ACQUIRE, the GI detector outside GI windows, the rotators between

@@ -61,18 +61,20 @@ model = ["rtl/common/*.v", "rtl/channel/*.v"]
 
 # The M7 straps are 0.544 um wide and come in pairs every 8.64 um, centred
 # 2.16 um (VSS) and 2.896 um (VDD) inside the core. Every fifth pair is fed,
-# 43.2 um apart across the die, at three heights 40 um apart over the
-# partitions.
+# 43.2 um apart across the die, at four heights 40 um apart: three over the
+# partitions and one over the SRAM strip, which draws the SRAMs' 16 mW.
 [power]
 sources.VDD = [
     ["M7",  12.616,  25.0], ["M7",  55.816,  25.0], ["M7",  99.016,  25.0], ["M7", 142.216,  25.0], ["M7", 185.416,  25.0], ["M7", 228.616,  25.0], ["M7", 271.816,  25.0],
     ["M7",  12.616,  65.0], ["M7",  55.816,  65.0], ["M7",  99.016,  65.0], ["M7", 142.216,  65.0], ["M7", 185.416,  65.0], ["M7", 228.616,  65.0], ["M7", 271.816,  65.0],
     ["M7",  12.616, 105.0], ["M7",  55.816, 105.0], ["M7",  99.016, 105.0], ["M7", 142.216, 105.0], ["M7", 185.416, 105.0], ["M7", 228.616, 105.0], ["M7", 271.816, 105.0],
+    ["M7",  12.616, 145.0], ["M7",  55.816, 145.0], ["M7",  99.016, 145.0], ["M7", 142.216, 145.0], ["M7", 185.416, 145.0], ["M7", 228.616, 145.0], ["M7", 271.816, 145.0],
 ]
 sources.VSS = [
     ["M7",  11.880,  25.0], ["M7",  55.080,  25.0], ["M7",  98.280,  25.0], ["M7", 141.480,  25.0], ["M7", 184.680,  25.0], ["M7", 227.880,  25.0], ["M7", 271.080,  25.0],
     ["M7",  11.880,  65.0], ["M7",  55.080,  65.0], ["M7",  98.280,  65.0], ["M7", 141.480,  65.0], ["M7", 184.680,  65.0], ["M7", 227.880,  65.0], ["M7", 271.080,  65.0],
     ["M7",  11.880, 105.0], ["M7",  55.080, 105.0], ["M7",  98.280, 105.0], ["M7", 141.480, 105.0], ["M7", 184.680, 105.0], ["M7", 227.880, 105.0], ["M7", 271.080, 105.0],
+    ["M7",  11.880, 145.0], ["M7",  55.080, 145.0], ["M7",  98.280, 145.0], ["M7", 141.480, 145.0], ["M7", 184.680, 145.0], ["M7", 227.880, 145.0], ["M7", 271.080, 145.0],
 ]
 
 # ---------------------------------------------------------------------------
