@@ -816,8 +816,27 @@ for routing, and the project's script prints each term. The east edge carries
 419 pins and the west edge about 360, on M4 and M6 at two tracks a pin. core_clk
 enters at the middle of the north edge.
 
-These figures are estimates from the plan. The first synthesis replaces them,
-and the outline is frozen with the RTL.
+The figures above are the plan's estimates. The RTL was frozen at commit
+bf97c9a, and the outline that its synthesis gives is frozen with it. After
+the freeze an RTL change needs a reason from a report, a review or a failing
+test.
+
+*Partition.* The partition synthesizes to 18,524 cells and 3,264 um2. At the
+starting utilization of 58 % this needs 5,627 um2 of core. The core is
+60.912 um wide, which lets four partitions and three 10.368 um channels fill
+the top's width, so it needs 343 rows of 0.27 um: a core of 60.912 x 92.61 um
+(5,641.1 um2) in a die of 63.072 x 94.77 um (5,977.3 um2), with 1.08 um of
+margin all round.
+
+*Top.* Four partitions and three channels, with 4.32 um to each side edge,
+make the die 292.032 um wide. In height the die holds the partitions (94.77
+um from 4.32 um up), the upright SRAMs (33.6 um), the east-west routing
+corridor (15.12 um, sized for 35 % of the M6 tracks over the SRAM rows) and
+margins, so it is 155.52 um: 292.032 x 155.52 um (45,416.8 um2), 1.88:1. The
+top's starting utilization by the definition above is 26.7 % (840.3 um2 of
+cells and 2,247.2 um2 of SRAM over 11,556.5 um2). The 52 % of the
+requirements is not reached, because the top's own logic came to 5,591 cells
+against the 12,000 planned and the SRAM rows fix the strip's height.
 
 10 Power, scan and hand-off
 ===========================

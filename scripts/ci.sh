@@ -39,7 +39,7 @@ signoff_step() {
 # Function: descriptions, testbench and mutants
 # ---------------------------------------------------------------------------
 
-signoff_step top_function     signoff/dawlish_top.toml     --only lock,design,bench,mutants --out "$out/top_function"
+signoff_step top_function     signoff/dawlish_top.toml     --only lock,design,bench,coverage,mutants --out "$out/top_function"
 signoff_step channel_function signoff/dawlish_channel.toml --only lock,design,bench         --out "$out/channel_function"
 
 # ---------------------------------------------------------------------------

@@ -1,0 +1,30 @@
+.. ===========================================================================
+.. runs.rst : table of the runs that decided something
+.. ===========================================================================
+
+====
+Runs
+====
+
+Each row is one run, named by its record in this folder. Timing is at the
+SS corner for setup and the FF corner for hold, in ps; area is the cell
+area in um2 (taps, fill and macros aside); DRC counts the router's markers.
+
+====  ===============  ==========  =============  ======  ======  =====  ========  =====  ======
+Run   Level            CORDIC      Stage          WNS     TNS     Hold   Overflow  DRC    Area
+====  ===============  ==========  =============  ======  ======  =====  ========  =====  ======
+01    dawlish_channel  12          synthesis      --      --      --     --        --     3,176
+01    dawlish_channel  14          synthesis      --      --      --     --        --     3,271
+01    dawlish_top      14          synthesis      --      --      --     --        --     836
+02    dawlish_channel  12          placement      +19.7   0       --     --        --     3,748
+02    dawlish_top      12          placement      +53.9   0       --     --        --     1,432
+02    dawlish_channel  14          placement      +10.6   0       --     --        --     3,747
+02    dawlish_top      14          placement      -3.8    -3.8    --     --        --     1,665
+03    dawlish_channel  14          routed         +39.9   0       +8.1   0         0      3,950
+03    dawlish_channel  14          sign-off       +51.5   0       -27.3  --        --     3,950
+04    dawlish_channel  14          routed         +49.2   0       +10.1  0         0      3,989
+04    dawlish_channel  14          sign-off       +55.5   0       +12.9  --        0      3,989
+05    dawlish_top      14          routed         +6.8    0       +10.4  0         0      2,073
+05    dawlish_top      14          sign-off       +14.7   0       +9.0   --        0      2,073
+06    both, flat       14          flat timing    -5.6    -5.6    +9.0   --        --     --
+====  ===============  ==========  =============  ======  ======  =====  ========  =====  ======
