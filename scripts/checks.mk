@@ -4,7 +4,7 @@
 
 include tools/checks.mk
 
-.PHONY: checks check-scan check-xprop check-flat-timing check-forwarded-clock check-slvt
+.PHONY: checks check-scan check-xprop check-flat-timing check-forwarded-clock check-slvt check-ir
 
 CHECK_DIR := $(BUILD)/checks
 
@@ -151,4 +151,11 @@ check-forwarded-clock: $(call corner_liberty,SS)
 # All
 # ---------------------------------------------------------------------------
 
-checks: check-scan check-xprop check-slvt check-flat-timing check-forwarded-clock
+checks: check-scan check-xprop check-slvt check-flat-timing check-forwarded-clock check-ir
+
+# The drops of the two levels add up, since the partitions hang on the top's
+# grid. The requirements allow 3 % per rail in all.
+IR_LIMIT := 3.0
+
+check-ir:
+	python3 scripts/ir_sum.py --limit $(IR_LIMIT) $(foreach level,$(LEVELS),$(BUILD)/signoff/$(level)/report.json)
