@@ -53,10 +53,10 @@ R9    high      At R90 the SRAMs' M4 supply rails run parallel to     SRAMs upri
                 the M5 straps and miss them, and their pins leave     the top strip grows to about 40 um (9).             floorplan check script
                 the M4 track grid.
 R10   high      Five RVT cells on the forwarded clock take 172 to     No fclk mux at the top, capture flops on their own  per-lane forwarded-clock
-                195 ps at SS, over the 150 ps limit.                  branch after the partition's mux in fast-Vt clock   report on the routed layout
-                                                                      cells, split 40 ps top and 110 ps partition (8).    (not yet run)
-R11   medium    About 367 nets cross the strip above u_channel1,      Track count for the strip and a routing corridor    top global route (not yet
-                against about 282 usable M6 tracks over the SRAMs.    held by placement blockage (9).                     run)
+                195 ps at SS, over the 150 ps limit.                  branch after the partition's mux in fast-Vt clock   report on the routed layout,
+                                                                      cells, split 40 ps top and 110 ps partition (8).    (run 06: 101.7 ps)
+R11   medium    About 367 nets cross the strip above u_channel1,      Track count for the strip and a routing corridor    top global and detailed
+                against about 282 usable M6 tracks over the SRAMs.    held by placement blockage (9).                     route (run 05)
 R12   medium    The top's utilization target was undefined (33, 79    Utilization is the top's cells and SRAMs over its   floorplan check script on
                 or 52 % by three readings).                           core less partitions, channels and routing          each level's placement
                                                                       blockages, printed term by term (9).
@@ -91,8 +91,8 @@ R17   high      Step is written when a pair leaves the loop; during   One shared
                 a lane gap about 17 corrections overwrite each other  rotators, loop and detector; the rx stream depends  ``test=bubbles``
                 and the last is then added 17 times, so rx_data       only on samples and settings (4.2).
                 depends on where gaps fall.
-R18   medium    The top's drop analysis has 2.0 mW per SRAM but no    Each partition's M6 supply pins are loaded with     top static IR drop run
-                load for the partitions, about 90 % of the cells.     that partition's power from the sustained           (not yet run)
+R18   medium    The top's drop analysis has 2.0 mW per SRAM but no    Each partition's M6 supply pins are loaded with     top static IR drop
+                load for the partitions, about 90 % of the cells.     that partition's power from the sustained           (run 05: 3.47 %, open)
                                                                       workload (10).
 ====  ========  ====================================================  ==================================================  =============================
 

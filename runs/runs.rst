@@ -28,4 +28,5 @@ Run   Level            CORDIC      Stage          WNS     TNS     Hold   Overflo
 05    dawlish_top      14          sign-off       +14.7   0       +9.0   --        0      2,073
 06    both, flat       14          flat timing    -5.6    -5.6    +9.0   --        --     --
 07    dawlish_channel  14          sign-off PASS  +55.5   0       +12.9  --        0      3,989
+08    dawlish_top      14          sign-off OPEN  +14.7   0       +9.0   --        0      2,073
 ====  ===============  ==========  =============  ======  ======  =====  ========  =====  ======
