@@ -169,6 +169,30 @@ verdict utilization.placed [expr {$utilization <= 0.80}] \
     [format "%.1f %% after placement, at most 80 %%" [expr {100 * $utilization}]]
 
 # ---------------------------------------------------------------------------
+# Channels between partitions
+# ---------------------------------------------------------------------------
+
+# The partitions stand in one row, so each channel is the gap between two
+# neighbours' outlines.
+if {$level eq "dawlish_top"} {
+    set partition_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $partition_master} {
+            set box [$inst getBBox]
+            lappend partition_boxes [list [$box xMin] [$box xMax]]
+        }
+    }
+    set partition_boxes [lsort -integer -index 0 $partition_boxes]
+    set widest 0.0
+    for {set index 1} {$index < [llength $partition_boxes]} {incr index} {
+        set gap [microns [expr {[lindex $partition_boxes $index 0] - [lindex $partition_boxes [expr {$index - 1}] 1]}]]
+        set widest [expr {max($widest, $gap)}]
+    }
+    verdict channels.width [expr {[llength $partition_boxes] == 4 && $widest <= 12.0}] \
+        [format "%d partitions, widest channel %.3f um, at most 12 um" [llength $partition_boxes] $widest]
+}
+
+# ---------------------------------------------------------------------------
 # Keep-outs
 # ---------------------------------------------------------------------------
 
