@@ -5,33 +5,8 @@
 
 set -uo pipefail
 
-run_dir=$RUN_DIR
-models_dir=$PLATFORM_DIR/verilog/stdcell
-kit_models=("$models_dir"/asap7sc7p5t_*.v "$models_dir/empty.v")
-read -r -a bench_files <<< "$BENCH_FILES"
-read -r -a netlists <<< "$NETLISTS"
-read -r -a macro_models <<< "${MACRO_MODELS:-}"
-
-# ---------------------------------------------------------------------------
-# Inputs
-# ---------------------------------------------------------------------------
-
-missing=0
-for input in "${netlists[@]}" "${macro_models[@]}" "${bench_files[@]}" "${kit_models[@]}"; do
-    if [ ! -r "$input" ]; then
-        echo "FAIL scan.$LEVEL input missing: $input"
-        missing=1
-    fi
-done
-if ! command -v "${SIMULATOR:-}" > /dev/null; then
-    echo "FAIL scan.$LEVEL simulator not found: ${SIMULATOR:-none given}"
-    missing=1
-fi
-[ ${#netlists[@]} -gt 0 ] || { echo "FAIL scan.$LEVEL no netlist given"; missing=1; }
-[ $missing -eq 0 ] || exit 1
-
-rm -rf "$run_dir"
-mkdir -p "$run_dir"
+check_name="scan.$LEVEL"
+source "$(dirname "$0")/sim_inputs.sh"
 
 # ---------------------------------------------------------------------------
 # Chain table

@@ -5,34 +5,9 @@
 
 set -uo pipefail
 
-run_dir=$RUN_DIR
-models_dir=$PLATFORM_DIR/verilog/stdcell
-kit_models=("$models_dir"/asap7sc7p5t_*.v "$models_dir/empty.v")
-read -r -a bench_files <<< "$BENCH_FILES"
-read -r -a netlists <<< "$NETLISTS"
-read -r -a macro_models <<< "${MACRO_MODELS:-}"
+check_name="xprop.$RUN_NAME"
+source "$(dirname "$0")/sim_inputs.sh"
 read -r -a seeds <<< "$SEEDS"
-
-# ---------------------------------------------------------------------------
-# Inputs
-# ---------------------------------------------------------------------------
-
-missing=0
-for input in "${netlists[@]}" "${macro_models[@]}" "${bench_files[@]}" "${kit_models[@]}"; do
-    if [ ! -r "$input" ]; then
-        echo "FAIL xprop.$RUN_NAME input missing: $input"
-        missing=1
-    fi
-done
-if ! command -v "${SIMULATOR:-}" > /dev/null; then
-    echo "FAIL xprop.$RUN_NAME simulator not found: ${SIMULATOR:-none given}"
-    missing=1
-fi
-[ ${#netlists[@]} -gt 0 ] || { echo "FAIL xprop.$RUN_NAME no netlist given"; missing=1; }
-[ $missing -eq 0 ] || exit 1
-
-rm -rf "$run_dir"
-mkdir -p "$run_dir"
 
 # ---------------------------------------------------------------------------
 # Netlists
