@@ -50,8 +50,8 @@ Starting utilization                   58 % per partition, 52 % at the top
 Channels between partitions            at most 12 um
 Routing layers                         M1-M6 in a partition, M1-M7 at the top
 SLVT share                             at most 32 % of cells per level
-Static IR drop                         3 % per rail in total, 1.5 % per level
-Cells                                  26,000 per partition, 12,000 top, 116,000
+Static IR drop                         3 % per rail: 0.75 % partition, 2.25 % top
+Cells                                  18,524 per partition, 5,591 top, 79,687
 =====================================  ==========================================
 
 2 Clocks, modes and resets
@@ -201,8 +201,10 @@ CORDIC_STAGES is the sizing parameter of the partition. It is set once in
 ``dawlish_channel`` and never overridden at an instance. Throughput is two
 samples per cycle for every value from 10 to 14. It is 14: the first synthesis
 gave 18,054 cells a partition at 12 stages, each stage adds about 250, and
-even 14 leaves the design below the planned 116,000 cells, so the largest
-accepted value comes nearest (run record 01). The loop bound is then 20
+even 14 leaves the design below the first estimate of 116,000 cells, so the
+largest accepted value comes nearest (run record 01). The sizes measured at
+RTL freeze are the planned size, and the specification's cell limits are
+ceilings at twice them. The loop bound is then 20
 cycles.
 
 4.2 Pipeline and advance
