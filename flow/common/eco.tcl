@@ -46,6 +46,6 @@ report_clock_slack $build_dir/eco.timing.rpt
 check_placement -verbose
 check_constraints
 check_supplies
-check_blocks {R0 MY}
+check_blocks $block_orientations
 
 write_db [stage_path eco odb]

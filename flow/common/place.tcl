@@ -31,10 +31,14 @@ source $flow_dir/common/scan_enable.tcl
 buffer_ports -inputs -outputs
 
 # ---------------------------------------------------------------------------
-# Timing-driven global placement
+# Second global placement
 # ---------------------------------------------------------------------------
 
-global_placement -timing_driven -incremental -density $placement_density
+if {$timing_driven} {
+    global_placement -timing_driven -incremental -density $placement_density
+} else {
+    global_placement -incremental -density $placement_density
+}
 
 # ---------------------------------------------------------------------------
 # Electrical repair
@@ -42,7 +46,11 @@ global_placement -timing_driven -incremental -density $placement_density
 
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
-repair_design
+if {$max_wire_length ne ""} {
+    repair_design -max_wire_length $max_wire_length
+} else {
+    repair_design
+}
 report_net_tree scan_en
 
 # ---------------------------------------------------------------------------
@@ -66,6 +74,6 @@ report_clock_slack $build_dir/place.timing.rpt
 
 check_constraints
 check_supplies
-check_blocks {R0 MY}
+check_blocks $block_orientations
 
 write_db [stage_path place odb]

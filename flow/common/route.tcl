@@ -76,19 +76,32 @@ proc route_markers {file} {
     return $count
 }
 
-for {set call 1} {$call <= $route_calls} {incr call} {
-    detailed_route -output_drc $build_dir/route_drc.rpt \
-        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-        -top_routing_layer $top_layer \
-        -droute_end_iter $route_iterations \
-        -droute_time_limit $route_time_limit \
-        -verbose 1
-    set markers [route_markers $build_dir/route_drc.rpt]
-    puts "detailed route call $call: $markers markers"
-    if {$markers == 0} {
-        break
+# Vias into the pins of the given layers stay inside the pins, where a
+# level's macros have pins too close to their own supply rails for a via's
+# enclosure.
+proc route_details {} {
+    set pin_vias {}
+    if {$::via_in_pin_layers ne ""} {
+        lassign $::via_in_pin_layers bottom top
+        set pin_vias [list -via_in_pin_bottom_layer $bottom -via_in_pin_top_layer $top]
+    }
+    for {set call 1} {$call <= $::route_calls} {incr call} {
+        detailed_route -output_drc $::build_dir/route_drc.rpt \
+            -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+            -top_routing_layer $::top_layer \
+            -droute_end_iter $::route_iterations \
+            -droute_time_limit $::route_time_limit \
+            {*}$pin_vias \
+            -verbose 1
+        set markers [route_markers $::build_dir/route_drc.rpt]
+        puts "detailed route call $call: $markers markers"
+        if {$markers == 0} {
+            break
+        }
     }
 }
+
+route_details
 
 # ---------------------------------------------------------------------------
 # Repair on extracted wires
@@ -96,11 +109,28 @@ for {set call 1} {$call <= $route_calls} {incr call} {
 
 # At the top, hold read 50 ps worse on extracted wires than on global
 # routes, at the realigner's registers and the SRAMs' addresses. Setup and
-# hold are repaired once more on the routed design, which is routed again.
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-    -route_args [list -droute_time_limit $route_time_limit]
-detailed_route -check_only -output_drc $build_dir/route_drc.rpt
+# hold are repaired once more on the extracted design. Cells that stand
+# keep their places, and the nets that the repair changed are routed again.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+global_route -start_incremental
+set standing {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend standing $inst
+    }
+}
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+foreach inst $standing {
+    if {[$inst isValid] && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+global_connect
+global_route -end_incremental
+route_details
 puts "after repair on extracted wires: [route_markers $build_dir/route_drc.rpt] markers"
 
 # ---------------------------------------------------------------------------

@@ -104,25 +104,34 @@ proc map_scan_domains {clock_names} {
     }
 }
 
-# A flop whose D comes, through buffers and inverters only, from a register
-# of another clock domain is the first stage of a synchronizer.
+# A flop whose D cone, within a few cells, holds a register of another clock
+# domain is the first stage of a synchronizer. The cone is searched through
+# every input, since a synchronizer may have a reset or enable gate at D.
 proc first_stage {inst} {
     set clock  $::scan_domain([$inst getName])
-    set net    [[$inst findITerm D] getNet]
-    for {set depth 0} {$depth < 6 && $net ne "NULL"} {incr depth} {
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} {
-            return 0
+    set nets   [list [[$inst findITerm D] getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+        set next {}
+        foreach net $nets {
+            set driver [net_driver $net]
+            if {$net eq "NULL" || $driver eq "NULL"} {
+                continue
+            }
+            set source [$driver getInst]
+            if {[[$source getMaster] isSequential]} {
+                set name [$source getName]
+                if {[info exists ::scan_domain($name)] && $::scan_domain($name) ne $clock} {
+                    return 1
+                }
+                continue
+            }
+            foreach iterm [$source getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend next [$iterm getNet]
+                }
+            }
         }
-        set source [$driver getInst]
-        if {[[$source getMaster] isSequential]} {
-            set name [$source getName]
-            return [expr {[info exists ::scan_domain($name)] && $::scan_domain($name) ne $clock}]
-        }
-        if {![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
-            return 0
-        }
-        set net [[$source findITerm A] getNet]
+        set nets $next
     }
     return 0
 }
@@ -164,8 +173,34 @@ proc check_supplies {} {
     }
 }
 
-# Blocks (SRAMs and partitions) must lie in the core, on the placement grid,
-# apart from each other and upright.
+# Center of each signal pin of a block that lies off the tracks of its own
+# layer or of the layer above, across each one's direction.
+proc pins_off_tracks {inst} {
+    set tech [[ord::get_db] getTech]
+    set off  {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set box    [$iterm getBBox]
+        set center [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set mpin   [lindex [[$iterm getMTerm] getMPins] 0]
+        set layer  [[lindex [$mpin getGeometry] 0] getTechLayer]
+        foreach each [list $layer [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]] {
+            set across [expr {[$each getDirection] eq "HORIZONTAL" ? 1 : 0}]
+            if {([lindex $center $across] - [$each getWidth] / 2) % [$each getPitch] != 0} {
+                lappend off [[$iterm getMTerm] getName]
+                break
+            }
+        }
+    }
+    return $off
+}
+
+# Blocks (SRAMs and partitions) must lie in the core, apart from each other,
+# in one of the given orientations and on the placement grid. A turned SRAM
+# stands off the rows instead, where its pins meet the tracks that reach
+# them.
 proc check_blocks {orientations} {
     set block  [ord::get_db_block]
     set core   [$block getCoreArea]
@@ -192,8 +227,13 @@ proc check_blocks {orientations} {
             puts "block $name leaves the core"
             incr bad
         }
-        if {($x - [$core xMin]) % [$site getWidth] != 0 || ($y - [$core yMin]) % [$site getHeight] != 0} {
-            puts "block $name is off the site grid"
+        if {[$inst getOrient] in {R0 MY MX R180}} {
+            if {($x - [$core xMin]) % [$site getWidth] != 0 || ($y - [$core yMin]) % [$site getHeight] != 0} {
+                puts "block $name is off the site grid"
+                incr bad
+            }
+        } elseif {[llength [set off [pins_off_tracks $inst]]] > 0} {
+            puts "block $name has [llength $off] pins off the tracks, such as [lindex $off 0]"
             incr bad
         }
         foreach {other other_box} $boxes {

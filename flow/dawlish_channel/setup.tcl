@@ -27,6 +27,7 @@ set site_name            asap7sc7p5t
 set tap_master           TAPCELL_ASAP7_75t_R
 set tap_distance         24
 set capture_band_height  6.48
+set block_orientations   {R0}
 
 set signal_layers        M2-M6
 set clock_layers         M4-M6
@@ -50,7 +51,9 @@ set scan_chains {
 
 set scan_enable_buffer   BUFx4_ASAP7_75t_R
 set placement_density    0.70
+set timing_driven        1
 set max_fanout           24
+set max_wire_length      {}
 
 # ---------------------------------------------------------------------------
 # Clock trees
@@ -89,6 +92,7 @@ set macro_adjustments    {}
 set route_iterations     64
 set route_calls          3
 set route_time_limit     1200
+set via_in_pin_layers     {}
 set route_repair_design  1
 
 # ---------------------------------------------------------------------------
