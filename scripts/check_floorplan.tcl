@@ -48,12 +48,14 @@ set targets(dawlish_channel) {
     top_layer    M6
     chains       {core_clk core_clk fclk ring_clk}
     orientations {}
+    regions      1
 }
 set targets(dawlish_top) {
     utilization  0.52
     top_layer    M7
     chains       {core_clk ring_clk}
-    orientations {R0 MY}
+    orientations {MYR90 R270}
+    regions      0
 }
 array set target $targets($level)
 
@@ -75,7 +77,8 @@ set sides(dawlish_top) {
 # Design
 # ---------------------------------------------------------------------------
 
-read_db [stage_path place odb]
+# CHECK_DATABASE names another database, such as a copy with a fault in it.
+read_db [expr {[info exists ::env(CHECK_DATABASE)] ? $::env(CHECK_DATABASE) : [stage_path place odb]}]
 read_constraints $sdc_file
 
 set block  [ord::get_db_block]
@@ -120,7 +123,7 @@ foreach inst [$block getInsts] {
 }
 
 # Blockages are counted once where they overlap each other or a block.
-array set blocked {keepout 0.0 channel 0.0 corridor 0.0}
+array set blocked {keepout 0.0 channel 0.0 corridor 0.0 margin 0.0}
 set kinds {}
 catch {set kinds [[odb::dbStringProperty_find $block floorplan_blockages] getValue]}
 set block_boxes {}
@@ -130,6 +133,7 @@ foreach inst [$block getInsts] {
     }
 }
 set seen {}
+set obstacles $block_boxes
 foreach {kind box} $kinds {
     lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
     set rect [odb::Rect x $x1 $y1 $x2 $y2]
@@ -139,17 +143,20 @@ foreach {kind box} $kinds {
     }
     set blocked($kind) [expr {$blocked($kind) + $area}]
     lappend seen $rect
+    if {$kind ne "margin"} {
+        lappend obstacles $rect
+    }
 }
 
 set start_area [[odb::dbDoubleProperty_find $block synthesized_cell_area] getValue]
 note [format "core                 %10.1f um2" $core_area]
 if {$level eq "dawlish_top"} {
-    set placeable [expr {$core_area - $block_area - $blocked(channel) - $blocked(corridor) - $blocked(keepout)}]
+    set placeable [expr {$core_area - $block_area - $blocked(channel) - $blocked(corridor) - $blocked(margin)}]
     note [format "partitions           %10.1f um2" $block_area]
     note [format "channels             %10.1f um2" $blocked(channel)]
     note [format "routing corridor     %10.1f um2" $blocked(corridor)]
-    note [format "keep-outs            %10.1f um2" $blocked(keepout)]
-    note [format "placeable            %10.1f um2" $placeable]
+    note [format "margins              %10.1f um2" $blocked(margin)]
+    note [format "placeable            %10.1f um2, of which %.1f um2 keep-outs" $placeable $blocked(keepout)]
     note [format "SRAMs                %10.1f um2" $macro_area]
     note [format "synthesized cells    %10.1f um2" $start_area]
     note [format "placed cells         %10.1f um2" $cell_area]
@@ -163,6 +170,25 @@ if {$level eq "dawlish_top"} {
     set start_utilization [expr {$start_area / $core_area}]
     set utilization [expr {($cell_area + $tap_area) / $core_area}]
 }
+# The corridor spans the core and is as high as the strip's east-west nets
+# need, rounded up to a row, plus what the east edge's pins add.
+if {$level eq "dawlish_top"} {
+    lassign [[odb::dbStringProperty_find $block corridor_derivation] getValue] nets strip_tracks tracks_per_um extra
+    set needed  [expr {($nets - $strip_tracks) / $tracks_per_um + $extra}]
+    set height  0.0
+    set spans   1
+    foreach {kind box} $kinds {
+        if {$kind eq "corridor"} {
+            lassign $box x1 y1 x2 y2
+            set height [expr {$height + $y2 - $y1}]
+            set spans  [expr {$spans && $x1 <= [microns [$core xMin]] && $x2 >= [microns [$core xMax]]}]
+        }
+    }
+    set row [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+    verdict corridor.height [expr {$spans && $height >= $needed && $height < $needed + $row}] \
+        [format "%.2f um across the core, %.2f um needed by %d nets with %d over the strip and %.2f um for pins" $height $needed $nets $strip_tracks $extra]
+}
+
 verdict utilization.start [expr {abs($start_utilization - $target(utilization)) <= 0.02}] \
     [format "%.1f %% at the floorplan, specification %.0f %%" [expr {100 * $start_utilization}] [expr {100 * $target(utilization)}]]
 verdict utilization.placed [expr {$utilization <= 0.80}] \
@@ -198,7 +224,6 @@ if {$level eq "dawlish_top"} {
 
 # No cell may stand on a block, in a channel, in the corridor or in a
 # block's keep-out, and every region's cells must lie inside it.
-set obstacles [concat $seen $block_boxes]
 set intruders 0
 foreach inst $cells {
     set box [$inst getBBox]
@@ -235,7 +260,7 @@ foreach region [$block getRegions] {
         note "region [$region getName]: [llength [$group getInsts]] port registers"
     }
 }
-verdict keepouts.regions [expr {$regions > 0 && $strays == 0}] "$regions regions, $strays cells outside their region"
+verdict keepouts.regions [expr {$regions == $target(regions) && $strays == 0}] "$regions regions, $strays cells outside their region"
 
 # ---------------------------------------------------------------------------
 # Pin sides
@@ -302,8 +327,8 @@ verdict pins.supplies [expr {$supply_layers eq [list $target(top_layer)]}] "supp
 # Macros
 # ---------------------------------------------------------------------------
 
-# SRAMs stand upright, and each pair faces its realigner column: the west
-# one mirrored, the east one not.
+# The SRAMs lie turned, pin edge north, and each pair over its partition
+# mirrors itself: MYR90 to the west, R270 to the east.
 set macros 0
 set bad_macros 0
 foreach inst [$block getInsts] {
@@ -321,20 +346,49 @@ if {$level eq "dawlish_top"} {
         set span [[$block findInst $name] getBBox]
         set pair {}
         foreach sram_name [instances_of $sram] {
-            set inst [$block findInst $sram_name]
-            set box  [$inst getBBox]
-            if {[$box xMin] >= [$span xMin] && [$box xMax] <= [$span xMax]} {
+            set inst   [$block findInst $sram_name]
+            set box    [$inst getBBox]
+            set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+            if {$middle >= [$span xMin] && $middle <= [$span xMax] && [$box yMin] >= [$span yMax]} {
                 lappend pair [list [$box xMin] [$inst getOrient]]
             }
         }
         set orients [lmap entry [lsort -integer -index 0 $pair] {lindex $entry 1}]
-        if {$orients ne {MY R0}} {
+        if {$orients ne $target(orientations)} {
             incr bad_macros
-            note "SRAMs above $name stand {$orients}, wanted {MY R0}"
+            note "SRAMs above $name stand {$orients}, wanted {$target(orientations)}"
         }
     }
 }
 verdict macros.orientation [expr {$bad_macros == 0}] "$macros macros, $bad_macros faults"
+
+# The core's M5 straps stop at each SRAM's grid halo, so that they leave the
+# M5 tracks over the pin edge to the pins.
+if {$level eq "dawlish_top"} {
+    set crossings 0
+    set halo      [ord::microns_to_dbu $block_halo]
+    set north     [ord::microns_to_dbu $sram_north_halo]
+    foreach sram_name [instances_of $sram] {
+        set box [[$block findInst $sram_name] getBBox]
+        set x1 [expr {[$box xMin] - $halo}]
+        set y1 [expr {[$box yMin] - $halo}]
+        set x2 [expr {[$box xMax] + $halo}]
+        set y2 [expr {[$box yMax] + $north}]
+        foreach net {VDD VSS} {
+            foreach swire [[$block findNet $net] getSWires] {
+                foreach wire [$swire getWires] {
+                    if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} {
+                        continue
+                    }
+                    if {[$wire xMin] < $x2 && [$wire xMax] > $x1 && [$wire yMin] < $y2 && [$wire yMax] > $y1} {
+                        incr crossings
+                    }
+                }
+            }
+        }
+    }
+    verdict macros.strap_cut [expr {$crossings == 0}] "$crossings M5 supply shapes over an SRAM or its halo"
+}
 
 # ---------------------------------------------------------------------------
 # Scan chains

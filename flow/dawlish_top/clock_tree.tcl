@@ -1,26 +1,6 @@
 # ===========================================================================
-# clock_tree.tcl : dawlish_top trees, SRAM clocks and lane port buffers
+# clock_tree.tcl : dawlish_top trees and lane port buffers
 # ===========================================================================
-
-# ---------------------------------------------------------------------------
-# SRAM clocks off the tree
-# ---------------------------------------------------------------------------
-
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well ahead of the registers that they talk to. Their clock pins come off
-# the clock before the tree is built and join the register tree after.
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram} {
-        continue
-    }
-    foreach pin $sram_clock_names {
-        set iterm [$inst findITerm $pin]
-        lappend sram_clock_pins $iterm [$iterm getNet]
-        $iterm disconnect
-    }
-}
-puts "SRAM clock pins taken off the tree: [expr {[llength $sram_clock_pins] / 2}]"
 
 # ---------------------------------------------------------------------------
 # Clock muxes
@@ -36,55 +16,12 @@ foreach inst [$block getInsts] {
 # Trees
 # ---------------------------------------------------------------------------
 
+# The SRAMs stay on the register tree, and the partitions' views give their
+# insertion (max_clock_tree_path), so the tree clocks the top's registers and
+# SRAMs with the partitions' registers. The first full pass hung the SRAMs
+# on the nearest leaves after the tree: their wires made those leaves 20 to
+# 70 ps late, and hold repair took 2,550 cells.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
-
-# ---------------------------------------------------------------------------
-# SRAM clocks on the register tree
-# ---------------------------------------------------------------------------
-
-# Each SRAM takes the leaf of the tree that it was on, among those that
-# drive registers, whose buffer stands nearest its clock pins.
-proc tree_leaves {root} {
-    set leaves {}
-    set nets   [list $root]
-    while {[llength $nets] > 0} {
-        set net  [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set master [[$iterm getInst] getMaster]
-            if {[regexp {^(BUF|INV)} [$master getName]]} {
-                lappend nets [output_net [$iterm getInst]]
-            } elseif {[$master isSequential] && $net ni $leaves} {
-                lappend leaves $net
-            }
-        }
-    }
-    return $leaves
-}
-
-proc nearest_leaf {leaves iterm} {
-    lassign [$iterm getAvgXY] - x y
-    set best      NULL
-    set distance  1e18
-    foreach net $leaves {
-        lassign [[net_driver $net] getAvgXY] - driver_x driver_y
-        set d [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$d < $distance} {
-            set best     $net
-            set distance $d
-        }
-    }
-    return $best
-}
-
-foreach {iterm net} $sram_clock_pins {
-    set leaf [nearest_leaf [tree_leaves $net] $iterm]
-    $iterm connect $leaf
-    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
-}
 
 # ---------------------------------------------------------------------------
 # Lane clock port buffers

@@ -29,30 +29,30 @@ set die_width            292.032
 set core_margin          1.08
 set south_margin         4.32
 set channel_width        10.368
-set sram_gap             2.16
-set realigner_column     10.8
-
-# The SRAM's pins are 24 nm squares on its pin edge. On the 0.432 um grid
-# an R0 SRAM's west edge falls on an M5 track, so the router reached every
-# pin by a via up to that one track and left 1,400 markers along the edges.
-# Four sites more (0.216 um) put the pins between two M5 tracks, as the MY
-# SRAM's east edge already is, and they are reached on M4.
-set sram_pin_offset      0.216
-set north_margin         2.16
-set target_utilization   0.52
+set block_halo           1.08
 set site_name            asap7sc7p5t
 set tap_master           TAPCELL_ASAP7_75t_R
 set tap_distance         24
-set block_halo           1.08
+set target_utilization   0.52
 
 set signal_layers        M2-M7
 set clock_layers         M4-M7
 set top_layer            M7
 
+# The SRAMs lie turned in one row above the partitions, pin edge north. The
+# two of a pair mirror each other, so that their pins meet in the middle.
+set sram_orientations    {MYR90 R270}
+set block_orientations   [concat R0 $sram_orientations]
+
+# Pitch of the M6 strap pairs over an SRAM, and the SRAM grid's halo on the
+# pin edge: three rows, so that the first row above the keep-out still gets
+# its vias up to the M5 straps.
+set sram_strap_pitch     2.16
+set sram_north_halo      0.81
+
 # East-west nets of the strip: pass-through, ring return, four read paths
-# and control. At 55 % of the tracks the corridor came out 6.48 um high,
-# and detailed routing then left 3,000 M6 shorts over the SRAM rows and at
-# the east end. 35 % counts the SRAM pins' access and the straps' vias.
+# and control. 35 % of the tracks is what the first full pass could use over
+# the SRAM rows, once the pins' access and the straps' vias were counted.
 set corridor_nets        [expr {257 + 49 + 4 * 41 + 16}]
 set corridor_track_share 0.35
 
@@ -73,6 +73,13 @@ set scan_enable_buffer   BUFx4_ASAP7_75t_R
 set placement_density    0.60
 set max_fanout           24
 
+# Timing-driven placement buffered 4,926 nets of this level for limits that
+# electrical repair meets anyway, 421 um2 in all. Placement here is driven
+# by wire length alone, and every wire longer than 80 um is buffered by
+# electrical repair, which also meets slew at every corner.
+set timing_driven        0
+set max_wire_length      80
+
 # ---------------------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------------------
@@ -81,8 +88,6 @@ set tree_clocks          {core_clk ring_clk}
 set clock_root_buffer    BUFx12f_ASAP7_75t_L
 set clock_buffers        {BUFx12_ASAP7_75t_L}
 set clock_max_skew       30
-set sram_clock_names     {rclk wclk}
-set sram_clock           core_clk
 set lane_clock_buffer    BUFx12f_ASAP7_75t_L
 set figure_nets          {}
 
@@ -108,14 +113,16 @@ set hold_buffer_percent  40
 set layer_adjustment     0.0
 set layer_adjustments    {}
 
-# M6 over the SRAMs keeps a third of its tracks back, so that the corridor
-# takes the strip's traffic before the rows over the macros fill.
-set macro_adjustments    [list $sram M6 0.35]
+set macro_adjustments    {}
 # One call of the router ended with about 100 markers at the east end, and
 # a second call cleared them.
 set route_iterations     64
 set route_calls          3
 set route_time_limit     2400
+
+# A turned SRAM's pins are 24 nm M4 squares 24 nm from the ends of its M4
+# supply rails, so a via's M4 enclosure must stay inside the pin.
+set via_in_pin_layers     {M4 M4}
 
 # Electrical repair on global routes buffered 19,000 nets of this level
 # against crosstalk that no limit asks for, and routing then overflowed.
