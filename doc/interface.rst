@@ -84,6 +84,11 @@ ring_out_data       out  48     east      ring_clk      frame
 
 scan_out is tied to 0 in the RTL, and the chains are stitched in the layout.
 
+rx_data and rx_block_start carry a pair only in a cycle with rx_valid 1. In
+other cycles their values have no meaning: rx_data loads at every advance of
+the rotators, also outside TRACK and for the pairs that were not yet tracked,
+and the realigner samples both only together with rx_valid.
+
 2 Equalizer interface
 =====================
 

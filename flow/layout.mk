@@ -5,7 +5,7 @@
 # Included by the top Makefile, which gives LEVEL, BUILD, PLATFORM, the kit
 # libraries and the layout tool with its thread count.
 
-.PHONY: floorplan place clock route final gds views eco eco-run layout check-floorplan picture abstract
+.PHONY: floorplan place clock route final gds views eco eco-run layout check-floorplan check-floorplan-fault picture abstract
 
 layout_dir        = $(BUILD)/$(1)
 floorplan_scripts = $(addprefix flow/common/,platform.tcl tracks.tcl stage.tcl pins.tcl regions.tcl scan_swap.tcl) \
@@ -193,6 +193,25 @@ floorplan: $(call layout_dir,$(LEVEL))/floorplan.odb
 place: $(call layout_dir,$(LEVEL))/place.odb $(PLACE_CHECK_$(LEVEL))
 
 check-floorplan: $(call layout_dir,$(LEVEL))/check.txt
+
+# The top's floorplan check, seen to fail on a copy with one SRAM turned.
+check-floorplan-fault: $(call layout_dir,$(TOP))/place.odb tests/floorplan/turned_sram.tcl scripts/check_floorplan.tcl
+	@mkdir -p $(BUILD)/checks/floorplan_fault
+	@FAULT_SOURCE=$< FAULT_DATABASE=$(BUILD)/checks/floorplan_fault/place.odb \
+	$(OPENROAD_EXE) -exit tests/floorplan/turned_sram.tcl > $(BUILD)/checks/floorplan_fault/fault.log 2>&1
+	@echo "floorplan check of $(TOP) with u_sram1 turned"
+	@! CHECK_DATABASE=$(BUILD)/checks/floorplan_fault/place.odb \
+	BUILD_DIR=$(call layout_dir,$(TOP)) \
+	LEVEL=$(TOP) \
+	NETLIST=$(call synth_netlist,$(TOP)) \
+	SDC_FILE=$(call FLOW_SDC,$(TOP)) \
+	PLATFORM_DIR=$(PLATFORM) \
+	CELL_LIBERTY='$(CELL_LIBERTY)' \
+	MACRO_LIBERTY='$(call MACRO_LIBERTY,$(TOP))' \
+	PARTITION_DIR=$(call layout_dir,$(PARTITION)) \
+	THREADS=$(LAYOUT_THREADS) \
+	$(OPENROAD_EXE) -exit scripts/check_floorplan.tcl > $(BUILD)/checks/floorplan_fault/check.log 2>&1
+	@grep '^FAIL macros.orientation' $(BUILD)/checks/floorplan_fault/check.log
 
 clock: $(call layout_dir,$(LEVEL))/clock.odb
 

@@ -54,8 +54,8 @@ set targets(dawlish_top) {
     utilization  0.52
     top_layer    M7
     chains       {core_clk ring_clk}
-    orientations {MYR90 R270}
-    regions      0
+    orientations {MY R0}
+    regions      2
 }
 array set target $targets($level)
 
@@ -327,8 +327,8 @@ verdict pins.supplies [expr {$supply_layers eq [list $target(top_layer)]}] "supp
 # Macros
 # ---------------------------------------------------------------------------
 
-# The SRAMs lie turned, pin edge north, and each pair over its partition
-# mirrors itself: MYR90 to the west, R270 to the east.
+# The SRAMs stand upright, and each pair over its partition faces its
+# realigner column: MY to the west, R0 to the east.
 set macros 0
 set bad_macros 0
 foreach inst [$block getInsts] {
@@ -362,9 +362,10 @@ if {$level eq "dawlish_top"} {
 }
 verdict macros.orientation [expr {$bad_macros == 0}] "$macros macros, $bad_macros faults"
 
-# The core's M5 straps stop at each SRAM's grid halo, so that they leave the
-# M5 tracks over the pin edge to the pins.
-if {$level eq "dawlish_top"} {
+# Over a turned SRAM the core's M5 straps must stop at the SRAM grid's
+# halo, so that they leave the M5 tracks over the pin edge to the pins.
+set turned [lmap orientation $target(orientations) {expr {$orientation ni {R0 MY} ? $orientation : [continue]}}]
+if {$level eq "dawlish_top" && [llength $turned] > 0} {
     set crossings 0
     set halo      [ord::microns_to_dbu $block_halo]
     set north     [ord::microns_to_dbu $sram_north_halo]

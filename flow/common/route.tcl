@@ -100,7 +100,42 @@ proc route_details {} {
         if {$markers == 0} {
             break
         }
+        if {$call > 1} {
+            tear_up_marked_nets $::build_dir/route_drc.rpt
+        }
     }
+}
+
+# Where further calls leave the same markers, the signal nets at them and
+# those whose wires pass within a micron lose their wires and are routed
+# afresh, so that the router may take the neighbours' tracks too.
+proc tear_up_marked_nets {file} {
+    set stream [open $file]
+    set text   [read $stream]
+    close $stream
+    set block  [ord::get_db_block]
+    set reach  [ord::microns_to_dbu 1.0]
+    set places {}
+    foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+        lappend places [lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}]
+    }
+    set torn 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set box [[$net getWire] getBBox]
+        foreach place $places {
+            lassign $place x1 y1 x2 y2
+            if {[$box xMin] < $x2 + $reach && [$box xMax] > $x1 - $reach &&
+                [$box yMin] < $y2 + $reach && [$box yMax] > $y1 - $reach} {
+                odb::dbWire_destroy [$net getWire]
+                incr torn
+                break
+            }
+        }
+    }
+    puts "nets torn up at the markers: $torn"
 }
 
 route_details

@@ -6,6 +6,7 @@ source [file dirname [info script]]/setup.tcl
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/stage.tcl
 source $flow_dir/common/pins.tcl
+source $flow_dir/common/regions.tcl
 
 read_verilog $netlist
 link_design $design
@@ -24,95 +25,45 @@ proc snap_down {value grid} {
     return [expr {floor($value / $grid + 1e-9) * $grid}]
 }
 
-# Lowest y from the given one at which a turned SRAM's pins, 24 nm squares
-# on its north edge, lie on an M4 track.
-proc sram_on_tracks {y} {
-    set layer  [[[ord::get_db] getTech] findLayer M4]
-    set pitch  [ord::dbu_to_microns [$layer getPitch]]
-    set offset [expr {[ord::dbu_to_microns [$layer getWidth]] / 2.0}]
-    set height [lindex [master_size $::sram] 0]
-    set pin    0.024
-    set center [expr {$y + $height - $pin / 2.0}]
-    return [expr {$y + [snap_up [expr {$center - $offset}] $pitch] + $offset - $center}]
-}
-
 proc master_size {name} {
     set master [[ord::get_db] findMaster $name]
     return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
 # ---------------------------------------------------------------------------
-# Strip
-# ---------------------------------------------------------------------------
-
-# The strip above the partitions holds the SRAM row and the rows of logic.
-# Its height gives the starting utilization over the core width.
-lassign [master_size $sram] sram_height sram_width
-lassign [master_size $partition] partition_width partition_height
-set core_width [expr {$die_width - 2 * $core_margin}]
-
-set cell_area  0.0
-set sram_area  0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area   [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    if {[$master getName] eq $sram} {
-        set sram_area [expr {$sram_area + $area}]
-    } elseif {![$master isBlock]} {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
-
-set partition_y  $south_margin
-set strip_y      [expr {$partition_y + $partition_height}]
-set strip_height [snap_up [expr {($cell_area + $sram_area) / $target_utilization / $core_width}] $row_height]
-set sram_y       [sram_on_tracks [expr {$strip_y + $block_halo}]]
-set rows_y       [expr {$core_margin + [snap_up [expr {$sram_y + $sram_height + $block_halo - $core_margin}] $row_height]}]
-set corridor_y   [expr {$strip_y + $strip_height}]
-puts [format "strip: %.1f um2 of cells and %.1f um2 of SRAM at %.0f %%, %.2f um high, rows of logic %.2f um" \
-    $cell_area $sram_area [expr {100 * $target_utilization}] $strip_height [expr {$corridor_y - $rows_y}]]
-
-# ---------------------------------------------------------------------------
 # Corridor
 # ---------------------------------------------------------------------------
 
-# M6 runs east-west over the whole strip, M2 (six tracks a row) and M4 only
-# over the rows of logic, since the SRAMs block M1 to M4. The nets that the
-# strip cannot carry at the given share of its tracks cross in a corridor
-# above it on M2, M4 and M6.
+# Over an SRAM only M6 runs east-west, since the macro blocks M1 to M4 and
+# M5 is vertical. The nets that M6 over the SRAM rows cannot carry cross in
+# a corridor above them on M2 (six tracks a row), M4 and M6, at the share
+# of tracks that the setup gives.
+lassign [master_size $sram] sram_width sram_height
+lassign [master_size $partition] partition_width partition_height
 set tech             [[ord::get_db] getTech]
 set m4_pitch         [ord::dbu_to_microns [[$tech findLayer M4] getPitch]]
 set m6_pitch         [ord::dbu_to_microns [[$tech findLayer M6] getPitch]]
-set rows_tracks      [expr {6.0 / $row_height + 1.0 / $m4_pitch}]
-set strip_tracks     [expr {int(($strip_height / $m6_pitch + ($corridor_y - $rows_y) * $rows_tracks) * $corridor_track_share)}]
-set tracks_per_um    [expr {($rows_tracks + 1.0 / $m6_pitch) * $corridor_track_share}]
-set corridor_height  [snap_up [expr {($corridor_nets - $strip_tracks) / $tracks_per_um}] $row_height]
-puts [format "corridor: %d nets, %d over the strip, %.1f tracks per um, %.2f um high" \
-    $corridor_nets $strip_tracks $tracks_per_um $corridor_height]
+set track_share      $corridor_track_share
+set tracks_over_sram [expr {int($sram_height / $m6_pitch * $track_share)}]
+set tracks_per_um    [expr {(6.0 / $row_height + 1.0 / $m4_pitch + 1.0 / $m6_pitch) * $track_share}]
+set corridor_height  [snap_up [expr {($corridor_nets - $tracks_over_sram) / $tracks_per_um}] $row_height]
+puts [format "corridor: %d nets, %d over the SRAM rows, %.1f tracks per um, %.2f um high" \
+    $corridor_nets $tracks_over_sram $tracks_per_um $corridor_height]
+odb::dbStringProperty_create $block corridor_derivation [list $corridor_nets $tracks_over_sram $tracks_per_um 0.0]
 
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
 
-# The corridor reaches the core's north edge, where only pins stand. The
-# east edge must also hold its pins above the SRAM row on M4 and M6 at two
-# tracks a pin, which may make the die taller.
-set pin_band_y   [expr {$sram_y + $sram_height}]
-set east_pins    [llength [concat eq_ready eq_valid [bus_bits eq_data 0 159] tx_out_valid [bus_bits tx_out_data 0 255]]]
-set pins_per_um  [expr {1.0 / (2 * $m4_pitch) + 1.0 / (2 * $m6_pitch)}]
-set pin_top      [expr {$pin_band_y + $east_pins / $pins_per_um + $core_margin}]
-set die_height   [expr {$corridor_y + $corridor_height + $core_margin}]
-if {$die_height < $pin_top} {
-    set extra          [snap_up [expr {$pin_top - $die_height}] $row_height]
-    set corridor_height [expr {$corridor_height + $extra}]
-    set die_height     [expr {$die_height + $extra}]
-    puts [format "pins: %d on the east edge need %.2f um above the SRAM row, corridor %.2f um" \
-        $east_pins [expr {$east_pins / $pins_per_um}] $corridor_height]
-} else {
-    set extra 0.0
-}
-odb::dbStringProperty_create $block corridor_derivation [list $corridor_nets $strip_tracks $tracks_per_um $extra]
+# From the south: lane pins and their buffers, the partitions, the SRAM
+# row with its realigner columns, the corridor and the north pins, each
+# start rounded up to the 2.16 um grid. With partitions of 63.072 x 92.07 um
+# that is 4.32 + 92.07 + 2.16 to the SRAMs at 99.36, 33.6 + 1.08 to the
+# corridor at 136.08, and 6.48 + 2.16 to a die of 292.032 x 144.72 um.
+set partition_y  $south_margin
+set sram_y       [snap_up [expr {$partition_y + $partition_height + $sram_gap}] $y_grid]
+set corridor_y   [snap_up [expr {$sram_y + $sram_height + $block_halo}] $y_grid]
+set die_height   [snap_up [expr {$corridor_y + $corridor_height + $north_margin}] $y_grid]
 set row_width    [expr {4 * $partition_width + 3 * $channel_width}]
 set partition_x0 [snap_down [expr {($die_width - $row_width) / 2.0}] $x_grid]
 
@@ -122,6 +73,15 @@ initialize_floorplan -site $site_name \
 source $flow_dir/common/tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+}
+odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
+
 puts [format "outline: die %.3f x %.3f um, partitions at y %.2f, SRAMs at y %.2f, corridor at y %.2f" \
     $die_width $die_height $partition_y $sram_y $corridor_y]
 
@@ -129,42 +89,32 @@ puts [format "outline: die %.3f x %.3f um, partitions at y %.2f, SRAMs at y %.2f
 # Partitions and SRAMs
 # ---------------------------------------------------------------------------
 
-# SRAMs 2c and 2c+1 belong to channel c and lie side by side over its
-# partition. Their pins are 24 nm M4 squares every 0.144 um along the north
-# edge, reached from M5, so each SRAM's x origin is set on the 0.432 um grid
-# at the offset that puts its pins under M5 tracks: 0 for MYR90 and 0.216 um
-# for R270, counted from the core's west edge. The two stand 0.312 um apart,
-# the nearest the two offsets allow.
+# SRAMs 2c and 2c+1 belong to channel c. Each pair stands above its
+# partition, the first mirrored so that both pin edges face the realigner
+# column between them.
 set partitions [instances_of $partition]
 set srams      [instances_of $sram]
 if {[llength $partitions] != 4 || [llength $srams] != 8} {
     error "expected 4 partitions and 8 SRAMs, found [llength $partitions] and [llength $srams]"
 }
 
-set pair_gap    0.312
-set pair_width  [expr {2 * $sram_width + $pair_gap}]
-set west_limit  [expr {$core_margin + $block_halo}]
-set east_limit  [expr {$die_width - $core_margin - $block_halo - $pair_width}]
-set blockages   {}
+set blockages {}
 for {set c 0} {$c < 4} {incr c} {
     set x [expr {$partition_x0 + $c * ($partition_width + $channel_width)}]
     place_macro -macro_name [lindex $partitions $c] -location [list $x $partition_y] -orientation R0
 
-    set wanted  [expr {$x + ($partition_width - $pair_width) / 2.0 - $core_margin}]
-    set west_x  [expr {$core_margin + round($wanted / $x_grid) * $x_grid}]
-    if {$west_x < $west_limit} {
-        set west_x [expr {$core_margin + [snap_up [expr {$west_limit - $core_margin}] $x_grid]}]
-    } elseif {$west_x > $east_limit} {
-        set west_x [expr {$core_margin + [snap_down [expr {$east_limit - $core_margin}] $x_grid]}]
-    }
-    set east_x  [expr {$west_x + $sram_width + $pair_gap}]
-    place_macro -macro_name [lindex $srams [expr {2 * $c}]]     -location [list $west_x $sram_y] -orientation [lindex $sram_orientations 0]
-    place_macro -macro_name [lindex $srams [expr {2 * $c + 1}]] -location [list $east_x $sram_y] -orientation [lindex $sram_orientations 1]
+    set middle   [expr {$x + $partition_width / 2.0}]
+    set west_x   [snap_down [expr {$middle - $realigner_column / 2.0 - $sram_width}] $x_grid]
+    set east_x   [expr {[snap_up [expr {$middle + $realigner_column / 2.0}] $x_grid] + $sram_pin_offset}]
+    place_macro -macro_name [lindex $srams [expr {2 * $c}]]     -location [list $west_x $sram_y] -orientation MY
+    place_macro -macro_name [lindex $srams [expr {2 * $c + 1}]] -location [list $east_x $sram_y] -orientation R0
 
-    lappend blockages keepout [list [expr {$x - $block_halo}] $strip_y \
-        [expr {$x + $partition_width + $block_halo}] [expr {$strip_y + $block_halo}]]
-    lappend blockages keepout [list [expr {$west_x - $block_halo}] [expr {$sram_y - $block_halo}] \
-        [expr {$east_x + $sram_width + $block_halo}] [expr {$sram_y + $sram_height + $block_halo}]]
+    lappend blockages keepout [list [expr {$x - $block_halo}] [expr {$partition_y + $partition_height}] \
+        [expr {$x + $partition_width + $block_halo}] [expr {$partition_y + $partition_height + $block_halo}]]
+    foreach sram_x [list $west_x $east_x] {
+        lappend blockages keepout [list [expr {$sram_x - $block_halo}] [expr {$sram_y - $block_halo}] \
+            [expr {$sram_x + $sram_width + $block_halo}] [expr {$sram_y + $sram_height + $block_halo}]]
+    }
 }
 
 # ---------------------------------------------------------------------------
@@ -226,6 +176,20 @@ foreach blockage [$block getBlockages] {
 }
 puts "taps removed under blockages: $removed"
 source $flow_dir/dawlish_top/pdn.tcl
+
+# ---------------------------------------------------------------------------
+# Port registers
+# ---------------------------------------------------------------------------
+
+# Pass-through stage 1 and node 0 take the west end of the strip, stage 2
+# and the output buffer's port registers the east end.
+set strip_y      [expr {$partition_y + $partition_height + $block_halo}]
+set first_sram   [[$block findInst [lindex $srams 0]] getBBox]
+set last_sram    [[$block findInst [lindex $srams end]] getBBox]
+set west_box     [list $core_margin $strip_y [expr {[ord::dbu_to_microns [$first_sram xMin]] - $block_halo}] $corridor_y]
+set east_box     [list [expr {[ord::dbu_to_microns [$last_sram xMax]] + $block_halo}] $strip_y [expr {$die_width - $core_margin}] $corridor_y]
+hold_port_registers west_end [concat [bus_bits tx_in_data 0 255] tx_in_valid ring_in_valid [bus_bits ring_in_data 0 47]] $west_box
+hold_port_registers east_end [concat [bus_bits tx_out_data 0 255] tx_out_valid [bus_bits eq_data 0 159] eq_valid eq_ready] $east_box
 
 # ---------------------------------------------------------------------------
 # Constants

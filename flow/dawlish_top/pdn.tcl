@@ -38,14 +38,11 @@ add_pdn_connect -grid partition_grid -layers {M6 M7} -cut_pitch {0.08 0.08}
 # SRAMs
 # ---------------------------------------------------------------------------
 
-# Over a turned SRAM the M4 supply rails run north-south. The SRAM's own M6
-# straps cross them and reach them through stacked M5 and M4 vias, since the
-# macro blocks only M1 to M4. The core's M5 straps stop at the halo, because
-# over the pin edge they would take the M5 tracks that reach the pins.
+# The SRAM's supply rails run east-west on M4, so the core's M5 straps cross
+# them and take vias down to every rail.
 define_pdn_grid -name sram_grid -voltage_domains Core -macro -cells $sram \
-    -halo [list $block_halo $block_halo $block_halo $sram_north_halo]
-add_pdn_stripe -grid sram_grid -layer M6 -width 0.288 -spacing 0.160 -pitch $sram_strap_pitch -offset 0.54
-add_pdn_connect -grid sram_grid -layers {M4 M6}
-add_pdn_connect -grid sram_grid -layers {M6 M7} -cut_pitch {0.08 0.08}
+    -halo [list $block_halo $block_halo $block_halo $block_halo]
+add_pdn_connect -grid sram_grid -layers {M4 M5}
+add_pdn_connect -grid sram_grid -layers {M5 M6}
 
 pdngen

@@ -28,18 +28,18 @@ proc place_ports_by_partition_pins {edge pin_pattern} {
     return $placed
 }
 
-# Spreads the ports over M4 and M6 from a start point up, each at two tracks
-# a pin, so that both layers fill the same span in the ports' order.
-proc place_pin_band {ports edge start} {
-    set tech  [[ord::get_db] getTech]
-    set next  [dict create M4 $start M6 $start]
-    foreach port $ports {
-        set layer [expr {[dict get $next M4] <= [dict get $next M6] ? "M4" : "M6"}]
-        set pitch [ord::dbu_to_microns [[$tech findLayer $layer] getPitch]]
-        place_pin_row [list $port] $layer $edge [dict get $next $layer] 2
-        dict set next $layer [expr {[dict get $next $layer] + 2 * $pitch}]
+# Splits the ports between M4 and M6, alternately, each at two tracks a pin.
+proc place_pin_pairs {ports edge start} {
+    set m4 {}
+    set m6 {}
+    foreach {first second} $ports {
+        lappend m4 $first
+        if {$second ne ""} {
+            lappend m6 $second
+        }
     }
-    return [tcl::mathfunc::max {*}[dict values $next]]
+    place_pin_row $m4 M4 $edge $start 2
+    place_pin_row $m6 M6 $edge $start 2
 }
 
 # ---------------------------------------------------------------------------
@@ -68,9 +68,9 @@ place_pin_row [list "scan_in\[16\]" "scan_out\[16\]" "scan_in\[17\]" "scan_out\[
 # West and east: ring, pass-through and equalizer
 # ---------------------------------------------------------------------------
 
-# The east and west pins stand above the SRAM row, since over the SRAMs
-# only M6 and M7 run east-west. The ring pins sit low, near node 0 and the
-# first partition's ring inputs, and the pass-through bus above them.
-place_pin_band [concat ring_clk ring_rst_n ring_in_valid [bus_bits ring_in_data 0 47] \
-    ring_out_valid [bus_bits ring_out_data 0 47] tx_in_valid [bus_bits tx_in_data 0 255]] west $pin_band_y
-place_pin_band [concat eq_ready eq_valid [bus_bits eq_data 0 159] tx_out_valid [bus_bits tx_out_data 0 255]] east $pin_band_y
+# The ring pins sit low in the strip, near node 0 and the first partition's
+# ring inputs. The pass-through bus sits above them, next to the corridor.
+set strip_y [expr {$partition_y + $partition_height + $block_halo}]
+place_pin_pairs [concat ring_clk ring_rst_n ring_in_valid [bus_bits ring_in_data 0 47] \
+    ring_out_valid [bus_bits ring_out_data 0 47] tx_in_valid [bus_bits tx_in_data 0 255]] west $strip_y
+place_pin_pairs [concat eq_ready eq_valid [bus_bits eq_data 0 159] tx_out_valid [bus_bits tx_out_data 0 255]] east $strip_y

@@ -29,30 +29,36 @@ set die_width            292.032
 set core_margin          1.08
 set south_margin         4.32
 set channel_width        10.368
-set block_halo           1.08
+set sram_gap             2.16
+set realigner_column     10.8
+
+# The SRAM's pins are 24 nm squares on its pin edge. On the 0.432 um grid
+# an R0 SRAM's west edge falls on an M5 track, so the router reached every
+# pin by a via up to that one track and left 1,400 markers along the edges.
+# Four sites more (0.216 um) put the pins between two M5 tracks, as the MY
+# SRAM's east edge already is, and they are reached on M4.
+set sram_pin_offset      0.216
+set north_margin         2.16
+set target_utilization   0.52
 set site_name            asap7sc7p5t
 set tap_master           TAPCELL_ASAP7_75t_R
 set tap_distance         24
-set target_utilization   0.52
+set block_halo           1.08
 
 set signal_layers        M2-M7
 set clock_layers         M4-M7
 set top_layer            M7
 
-# The SRAMs lie turned in one row above the partitions, pin edge north. The
-# two of a pair mirror each other, so that their pins meet in the middle.
-set sram_orientations    {MYR90 R270}
-set block_orientations   [concat R0 $sram_orientations]
-
-# Pitch of the M6 strap pairs over an SRAM, and the SRAM grid's halo on the
-# pin edge: three rows, so that the first row above the keep-out still gets
-# its vias up to the M5 straps.
-set sram_strap_pitch     2.16
-set sram_north_halo      0.81
+# The SRAMs stand upright, each pair facing its realigner column. Turned,
+# they start the strip at 52 %, but their M4 pins then stand 24 nm from the
+# ends of their own wide M4 rails, which no access metal on the kit's
+# right-way M4 clears.
+set block_orientations   {R0 MY}
 
 # East-west nets of the strip: pass-through, ring return, four read paths
-# and control. 35 % of the tracks is what the first full pass could use over
-# the SRAM rows, once the pins' access and the straps' vias were counted.
+# and control. At 55 % of the tracks the corridor came out 6.48 um high,
+# and detailed routing then left 3,000 M6 shorts over the SRAM rows and at
+# the east end. 35 % counts the SRAM pins' access and the straps' vias.
 set corridor_nets        [expr {257 + 49 + 4 * 41 + 16}]
 set corridor_track_share 0.35
 
@@ -113,21 +119,28 @@ set hold_buffer_percent  40
 set layer_adjustment     0.0
 set layer_adjustments    {}
 
-set macro_adjustments    {}
+# M6 over the SRAMs keeps a third of its tracks back, so that the corridor
+# takes the strip's traffic before the rows over the macros fill.
+set macro_adjustments    [list $sram M6 0.35]
 # One call of the router ended with about 100 markers at the east end, and
 # a second call cleared them.
 set route_iterations     64
 set route_calls          3
 set route_time_limit     2400
 
-# A turned SRAM's pins are 24 nm M4 squares 24 nm from the ends of its M4
-# supply rails, so a via's M4 enclosure must stay inside the pin.
-set via_in_pin_layers     {M4 M4}
+# The SRAM's pins are 24 nm M4 squares, some in line with the ends of its
+# M4 supply rails, so a via's M4 enclosure must not stick out of them.
+set via_in_pin_layers    {M4 M4}
 
 # Electrical repair on global routes buffered 19,000 nets of this level
 # against crosstalk that no limit asks for, and routing then overflowed.
 # Placement's repair stands, and setup and hold repair still run.
 set route_repair_design  0
+
+# Timing is repaired on global routes, where cells may still move, and once
+# more on the extracted routes. Repair on the routed design alone had to put
+# its buffers wherever the locked rows left room, up to 30 um off the path.
+set route_repair_timing  1
 
 # ---------------------------------------------------------------------------
 # Finish
