@@ -46,11 +46,14 @@ if {$timing_driven} {
 
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
+set electrical_limits {}
 if {$max_wire_length ne ""} {
-    repair_design -max_wire_length $max_wire_length
-} else {
-    repair_design
+    lappend electrical_limits -max_wire_length $max_wire_length
 }
+if {$slew_margin > 0} {
+    lappend electrical_limits -slew_margin $slew_margin
+}
+repair_design {*}$electrical_limits
 report_net_tree scan_en
 
 # ---------------------------------------------------------------------------

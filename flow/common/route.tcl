@@ -144,31 +144,108 @@ route_details
 # Repair on extracted wires
 # ---------------------------------------------------------------------------
 
+# The driver of each net over the slew limit on the extracted wires takes
+# the next drive strength of its cell. Electrical repair on the routed
+# design would also buffer against crosstalk, which no limit asks for.
+proc size_up_slew_drivers {} {
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set block   [ord::get_db_block]
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)/(\S+)\s.*VIOLATED} $line - inst_name term_name]} {
+            continue
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set driver [net_driver [[$inst findITerm $term_name] getNet]]
+        if {$driver ne "NULL" && [$driver getInst] ni $drivers} {
+            lappend drivers [$driver getInst]
+        }
+    }
+    set sized 0
+    foreach inst $drivers {
+        if {![regexp {^(.*x)(\d+)(f?_ASAP7_75t_[RLS])$} [[$inst getMaster] getName] - stem strength tail]} {
+            continue
+        }
+        for {set next [expr {$strength + 1}]} {$next <= 16} {incr next} {
+            if {[[ord::get_db] findMaster $stem$next$tail] ne "NULL"} {
+                $inst setPlacementStatus PLACED
+                replace_cell [$inst getName] $stem$next$tail
+                incr sized
+                break
+            }
+        }
+    }
+    puts "drivers sized up for slew: $sized of [llength $drivers]"
+    return $sized
+}
+
+# Extracted wires for every corner. Extraction alone loads one corner, so
+# its file is read back for each, as the final stage does.
+proc extract_for_timing {} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::build_dir/route.spef
+    foreach corner $::timing_corners {
+        read_spef -corner $corner $::build_dir/route.spef
+    }
+}
+
+# Cells that stand keep their places while an edit's cells are legalized.
+proc lock_placed_cells {} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
+proc unlock_cells {cells} {
+    foreach inst $cells {
+        if {[$inst isValid] && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
 # At the top, hold read 50 ps worse on extracted wires than on global
 # routes, at the realigner's registers and the SRAMs' addresses. Setup and
 # hold are repaired once more on the extracted design. Cells that stand
 # keep their places, and the nets that the repair changed are routed again.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing
 global_route -start_incremental
-set standing {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend standing $inst
-    }
-}
+set standing [lock_placed_cells]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+size_up_slew_drivers
 detailed_placement
-foreach inst $standing {
-    if {[$inst isValid] && [$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
+unlock_cells $standing
 global_connect
 global_route -end_incremental
 route_details
 puts "after repair on extracted wires: [route_markers $build_dir/route_drc.rpt] markers"
+
+# Routing the repaired nets again can push other nets over the slew limit,
+# so extraction and sizing repeat until none is over, three times at most.
+# Each round ends with a route, since extraction drops the router's patches.
+for {set round 1} {$round <= 3} {incr round} {
+    extract_for_timing
+    global_route -start_incremental
+    set standing [lock_placed_cells]
+    set sized    [size_up_slew_drivers]
+    detailed_placement
+    unlock_cells $standing
+    global_connect
+    global_route -end_incremental
+    route_details
+    if {$sized == 0} {
+        break
+    }
+}
 
 # ---------------------------------------------------------------------------
 # Reports

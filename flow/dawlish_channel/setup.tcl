@@ -54,6 +54,7 @@ set placement_density    0.70
 set timing_driven        1
 set max_fanout           24
 set max_wire_length      {}
+set slew_margin          0
 
 # ---------------------------------------------------------------------------
 # Clock trees

@@ -86,6 +86,10 @@ set max_fanout           24
 set timing_driven        0
 set max_wire_length      80
 
+# Routed wires gave 11 nets of scan flops with 20 um loads up to 349 ps of
+# slew at SS, against 320 ps. Placement leaves them a fifth of the limit.
+set slew_margin          20
+
 # ---------------------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------------------
