@@ -111,3 +111,42 @@ R19   high      After a sample slip the pairs stay one symbol off     Each GI de
                 BPSK loop then settles 180 degrees off and delivers   the stretch as a phase error (4.10).
                 inverted data while locked.
 ====  ========  ====================================================  ==================================================  =============================
+
+5 Review of the first full pass
+===============================
+
+The first full pass of both levels was reviewed against the plan's floorplan,
+grid and clock. The findings are given in the following table, with the run
+records that cover them.
+
+====  ========  ====================================================  ==================================================  =============================
+No.   Severity  Failing case                                          Fix                                                 Covered by
+====  ========  ====================================================  ==================================================  =============================
+R20   high      Placement alone grew the top's logic from 840 to      Every cell that placement adds has a cause (port,   run 12: 5,120 cells (435 um2)
+                1,665 um2 before any tree, and hold repair at the     long wire over 80 um, slew and load, fanout);       added before, 3,026 (241 um2)
+                SRAMs and the realigner's registers added more; in a  timing-driven placement, which buffered 3,965       after; flat skew 47.3 ps (run
+                turned strip the rows would be 70 to 72 % full.       cells of none, is off. The SRAMs stay on the        14)
+                                                                      register tree, balanced to the partitions'
+                                                                      insertion (9).
+R21   medium    The top's M5 straps cross a turned SRAM's pin edge    The turned strip stops the M5 straps at each        run 10: strap cut held by the
+                and take the M5 tracks of about 20 pins a macro.      SRAM's grid halo and feeds the SRAM from M6. The    floorplan check; no routed
+                                                                      final strip stands upright, where the pins are      turned strip (R25)
+                                                                      reached on M4 (9).
+R22   high      With the first grid and 28 feed points a rail the     The limit is split 0.75 % and 2.25 %; one           run 13: top 1.11 %; run 09:
+                top dropped 3.82 %; the record charged 16.75 mW to    partition figure (its own sustained-workload run)   partition 0.19 %; make check-
+                each partition, where the analysis in fact loaded     in both analyses; the top fed where the chip's M8   ir 1.30 % of 3 %
+                7.33 mW and the 16 mW was the SRAMs' at 6.7 mW each.  straps cross its M7 straps, 238 points a rail
+                                                                      (10).
+R23   medium    At 35 % usable tracks the corridor needs 10 to 11 um  The corridor is derived from the net count in the   run 10: 12.15 um, 38,793 um2;
+                over a turned strip, and the die came to 39,109 um2   floorplan script and held by the floorplan check;   upright: 14.85 um, 45,417 um2
+                against a 39,000 um2 goal.                            the top's die-area goal is 40,000 um2.              (goal missed, R25)
+R24   medium    The plan named the SRAMs R0 or MY in one section and  The orientations are one setting that the           make check-floorplan-fault:
+                R90 in another; R90 puts the pins south, 2.4 um from  floorplan, the block check and the floorplan check  the check fails on a copy
+                the partitions, and the floorplan check accepted      share; the check holds each pair mirrored.          with one SRAM turned
+                only R0 and MY.
+R25   high      A turned SRAM's 96 nm M4 rails end 24 nm short of     None within the kit's SRAM view: the SRAMs stand    runs 10, 11: 2,404 and 5,590
+                its 24 nm pin squares. On the kit's right-way M4      upright, and the top misses 52 % (26.3 %) and its   router markers at the pin
+                every access (a wire along the pin row or the 46 nm   die-area goal (45,417 um2).                         edges
+                M4 bar of the M4 to M5 via) comes within 24 nm of a
+                rail that needs 72 nm.
+====  ========  ====================================================  ==================================================  =============================

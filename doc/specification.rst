@@ -796,62 +796,88 @@ for the partition's functional ports.
 9 Floorplan
 ===========
 
-The first estimate takes 0.15 um2 for each placed cell. A partition of 26,000
-cells needs about 3,900 um2 of cells, so 6,700 um2 at 58 %. The top needs about
-1,800 um2 of cells and 2,250 um2 of SRAM (8 x 8.36 x 33.6 um), so about 7,800
-um2 of placeable area at 52 %.
+The first estimate took 0.15 um2 for each placed cell, 26,000 cells a
+partition and 12,000 at the top. The RTL was frozen at commit bf97c9a, and
+the outline that its synthesis gives is frozen with it: a partition
+synthesizes to 18,524 cells (3,264 um2) and the top's own logic to 5,591 cells
+(840 um2), and these measured sizes are the planned size. After the freeze an
+RTL change needs a reason from a report, a review or a failing test.
 
-The SRAMs stand upright (R0 or MY), because at R90 their M4 supply rails run
-parallel to the M5 straps and their pins leave the M4 track grid. That sets a
-top strip of about 40 um. Four partitions of about 63 x 106 um stand in a row
-along the south edge with 10 um channels, so that data flows north from the
-lane pins through each partition, and the die is about 292 x 146 um. Above each
-partition its two SRAMs face each other (MY, then R0) across a realigner column
-that holds their address, data and read registers. Pass-through stage 1 and
-node 0 sit at the west end, stage 2 and the output buffer at the east end.
+*Partition.* At the starting utilization of 58 % a partition needs 5,627 um2
+of core. The core is 60.912 um wide, which lets four partitions and three
+10.368 um channels fill the top's width, so it needs 343 rows of 0.27 um: a
+core of 60.912 x 92.61 um (5,641.1 um2) in a die of 63.072 x 94.77 um (5,977.3
+um2), with 1.08 um of margin all round. The die_area_um2 goal of 6,000 um2
+bounds this die.
+
+*Top.* The four partitions stand in a row along the south edge, 4.32 um from
+the die's side edges, with 10.368 um channels, so the die is 292.032 um wide
+and data flows north from the lane pins through each partition. Above each
+partition its two SRAMs stand upright and face each other (MY, then R0)
+across a realigner column of 10.8 um that holds their address, data and read
+registers. Pass-through stage 1 and node 0 are held in a placement region at
+the west end of the strip, stage 2 and the output buffer's port registers in
+one at the east end. The east edge carries 419 pins and the west edge 361, on
+M4 and M6 at two tracks a pin, and core_clk enters at the middle of the north
+edge.
+
+The SRAMs stand upright because turned ones cannot be reached in this kit.
+Turned (R270 and MYR90 with the pin edge north, or R90 and MXR90 with it
+south), an SRAM's M4 supply rails, 96 nm wide, run north-south and end 24 nm
+short of its row of 24 nm pin squares. M4 is horizontal and right-way only, so
+the access metal of a pin is either an M4 wire along the pin row or the 46 nm
+M4 bar of the M4 to M5 via, and both come within 24 nm of a rail that needs
+72 nm. The turned strip starts at 51.9 %, but its detailed route leaves 2,404
+markers at the SRAMs' pin edges (run records 10 and 11).
 
 The east-west traffic of the strip (257 pass-through, 49 ring return, four
-read paths of 41 and control) is counted against M2, M4 and M6 tracks, and a
-corridor for it is held by placement blockage. The top's utilization is its
-cells and SRAMs over its core less the partitions, channels and blockages kept
-for routing, and the project's script prints each term. The east edge carries
-419 pins and the west edge about 360, on M4 and M6 at two tracks a pin. core_clk
-enters at the middle of the north edge.
+read paths of 41 and control: 486 nets) crosses the SRAM rows on M6 at 35 %
+of its tracks, which carries 183 nets. A corridor held by placement blockage
+above the SRAMs carries the rest on M2, M4 and M6 at 20.5 nets a micron, so it
+is 14.85 um high, rounded up to a row. The die holds the partitions (94.77 um
+from 4.32 um up), the SRAMs (33.6 um, from 2.16 um above the partitions), the
+corridor and the margins: 292.032 x 155.52 um (45,416.8 um2), 1.88:1.
 
-The figures above are the plan's estimates. The RTL was frozen at commit
-bf97c9a, and the outline that its synthesis gives is frozen with it. After
-the freeze an RTL change needs a reason from a report, a review or a failing
-test.
+The top's utilization is its cells and SRAMs over its core less the
+partitions, the channels, the corridor and the margin under the partitions,
+which holds only the lane ports' buffers. The keep-outs round the blocks
+count as placeable. The floorplan check prints each term, given in the
+following table for the final layout (run record 12).
 
-*Partition.* The partition synthesizes to 18,524 cells and 3,264 um2. At the
-starting utilization of 58 % this needs 5,627 um2 of core. The core is
-60.912 um wide, which lets four partitions and three 10.368 um channels fill
-the top's width, so it needs 343 rows of 0.27 um: a core of 60.912 x 92.61 um
-(5,641.1 um2) in a die of 63.072 x 94.77 um (5,977.3 um2), with 1.08 um of
-margin all round.
+=====================================  ===========
+Term                                   um2
+=====================================  ===========
+Core                                   44,454.8
+Partitions                             23,909.3
+Channels                               3,561.8
+Routing corridor                       4,304.6
+Margin under the partitions            939.2
+Placeable                              11,739.8
+SRAMs                                  2,247.2
+Synthesized cells                      840.3
+=====================================  ===========
 
-*Top.* Four partitions and three channels, with 4.32 um to each side edge,
-make the die 292.032 um wide. In height the die holds the partitions (94.77
-um from 4.32 um up), the upright SRAMs (33.6 um), the east-west routing
-corridor (15.12 um, sized for 35 % of the M6 tracks over the SRAM rows) and
-margins, so it is 155.52 um: 292.032 x 155.52 um (45,416.8 um2), 1.88:1. The
-top's starting utilization by the definition above is 26.7 % (840.3 um2 of
-cells and 2,247.2 um2 of SRAM over 11,556.5 um2). The 52 % of the
-requirements is not reached, because the top's own logic came to 5,591 cells
-against the 12,000 planned and the SRAM rows fix the strip's height.
+The top therefore starts at 26.3 % against the requirements' 52 %. Upright
+SRAMs set the strip at 33.6 um and their halos, which caps the top near 29 %,
+and the die is 45,416.8 um2 against the die_area_um2 goal of 40,000 um2, which
+bounds the top's whole die (partitions, channels, margins and corridor
+included). Both stay listed as misses. Partitions route M1 to M6 and the top
+M1 to M7.
 
 10 Power, scan and hand-off
 ===========================
 
 A partition has M1 and M2 rails, M5 and M6 straps and supply pins on M6. The top
-adds M7 straps over the whole die, joins the partitions at M6 and crosses the
-SRAMs' horizontal M4 rails with M5 straps. The 3 % static drop limit is split
-1.5 % to each level, with 2.0 mW for each SRAM. In the top's analysis each
-partition's M6 supply pins are loaded with that partition's power from the
-sustained workload. The top is fed at 28 named points a net on its M7 straps:
-every fifth strap pair (43.2 um apart) at four heights 40 um apart, three over
-the partitions and one over the SRAM strip. A partition is fed over its M6
-supply pins.
+adds M7 straps (0.544 um, a pair every 8.64 um) over the whole die, joins the
+partitions at M6 and crosses the SRAMs' horizontal M4 rails with M5 straps
+(0.12 um every 4.32 um) under M6 straps (0.288 um every 4.32 um). The 3 %
+static drop limit is split 0.75 % to a partition and 2.25 % to the top. In
+both analyses a partition draws the power of its own run on the sustained
+workload (7.31 mW, run record 09), and each SRAM the power of its view on the
+same workload. The chip's grid above feeds the top from M8 straps that cross
+it every 10.8 um, VDD and VSS in turn, and each crossing with an M7 strap of
+the same rail is a feed point: 238 a rail, 8.64 um apart along the straps'
+row and 21.6 um apart across. A partition is fed over its M6 supply pins.
 
 Clock gates (ICGx1 behind a ``clock_gate`` wrapper) stop the correlator outside
 SEARCH and ACQUIRE, the GI detector outside GI windows, the rotators between
