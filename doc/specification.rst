@@ -873,7 +873,7 @@ partitions at M6 and crosses the SRAMs' horizontal M4 rails with M5 straps
 (0.12 um every 4.32 um) under M6 straps (0.288 um every 4.32 um). The 3 %
 static drop limit is split 0.75 % to a partition and 2.25 % to the top. In
 both analyses a partition draws the power of its own run on the sustained
-workload (7.31 mW, run record 09), and each SRAM the power of its view on the
+workload (7.33 mW, run record 14), and each SRAM the power of its view on the
 same workload. The chip's grid above feeds the top from M8 straps that cross
 it every 10.8 um, VDD and VSS in turn, and each crossing with an M7 strap of
 the same rail is a feed point: 238 a rail, 8.64 um apart along the straps'

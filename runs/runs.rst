@@ -29,4 +29,12 @@ Run   Level            CORDIC      Stage          WNS     TNS     Hold   Overflo
 06    both, flat       14          flat timing    -5.6    -5.6    +9.0   --        --     --
 07    dawlish_channel  14          sign-off PASS  +55.5   0       +12.9  --        0      3,989
 08    dawlish_top      14          sign-off OPEN  +14.7   0       +9.0   --        0      2,073
+09    dawlish_channel  14          sign-off PASS  +55.5   0       +9.4   --        0      3,965
+10    dawlish_top      14          turned, tree   +52.6   0       +10.0  2         2,404  1,349
+11    dawlish_top      14          turned, GR     -37.5   -2,033  +10.1  2         5,590  1,811
+12    dawlish_top      14          routed         +25.2   0       +9.0   2         0      1,788
+13    dawlish_top      14          sign-off FAIL  +16.1   0       +10.5  --        0      1,788
+14    dawlish_channel  14          sign-off PASS  +55.5   0       +12.9  --        0      3,989
+15    dawlish_top      14          sign-off OPEN  +23.5   0       +11.9  --        0      1,691
+16    both, flat       14          flat timing    -6.2    -6.2    +8.7   --        --     --
 ====  ===============  ==========  =============  ======  ======  =====  ========  =====  ======

@@ -1,6 +1,6 @@
 name,figure,value
 dawlish_channel,bench_samples_per_cycle,8
-dawlish_channel,cell_area_um2,3988.58
+dawlish_channel,cell_area_um2,3989.25
 dawlish_channel,core_area_um2,5641.06
 dawlish_channel,die_area_um2,5977.33
 dawlish_channel,excepted_endpoints,354
@@ -8,22 +8,22 @@ dawlish_channel,exceptions,18
 dawlish_channel,hold_slack_ns,0.012882
 dawlish_channel,max_delays_ns,1.176
 dawlish_channel,period_ns,1.176
-dawlish_channel,power_mw,7.32621
-dawlish_channel,setup_slack_ns,0.055491
+dawlish_channel,power_mw,7.32899
+dawlish_channel,setup_slack_ns,0.055507
 dawlish_channel,synth_cells,18524
 dawlish_channel,timed_endpoints,27615
-dawlish_channel,wire_length_um,74525.4
+dawlish_channel,wire_length_um,74623.9
 dawlish_top,bench_samples_per_cycle,8
-dawlish_top,cell_area_um2,2073.29
+dawlish_top,cell_area_um2,1691.15
 dawlish_top,core_area_um2,44454.8
 dawlish_top,die_area_um2,45416.8
 dawlish_top,excepted_endpoints,204
 dawlish_top,exceptions,16
-dawlish_top,hold_slack_ns,0.008955
+dawlish_top,hold_slack_ns,0.011909
 dawlish_top,max_delays_ns,1.176
 dawlish_top,period_ns,1.176
-dawlish_top,power_mw,93.0265
-dawlish_top,setup_slack_ns,0.014745
+dawlish_top,power_mw,91.4961
+dawlish_top,setup_slack_ns,0.023539
 dawlish_top,synth_cells,5591
 dawlish_top,timed_endpoints,9774
-dawlish_top,wire_length_um,335109
+dawlish_top,wire_length_um,298639

@@ -151,7 +151,7 @@ check-forwarded-clock: $(call corner_liberty,SS)
 # All
 # ---------------------------------------------------------------------------
 
-checks: check-scan check-xprop check-slvt check-flat-timing check-forwarded-clock check-ir
+checks: check-scan check-xprop check-slvt check-flat-timing check-forwarded-clock check-ir check-floorplan-fault
 
 # The drops of the two levels add up, since the partitions hang on the top's
 # grid. The requirements allow 3 % per rail in all.
