@@ -29,7 +29,12 @@ counted from the flat view's reference arrival, 317.9 ps at a partition
 register, where the top's own sign-off counts from its registers' mean of
 384 ps and meets the path. The hold misses are tx_in_data to the
 pass-through's first stage in shift mode at FF, by the same difference. No
-path between the levels misses. Both stand in ``signoff/pending``.
+path between the levels misses.
+
+A layout that read the top's port budgets with 20 ps more for setup and 10
+ps more for hold ended at -21.7 ps of setup in the flow's own figures and
+92.7 ps of skew among the top's registers, so it was not taken, and both
+misses stand in ``signoff/pending``.
 
 The forwarded-clock report (``build/checks/forwarded_clocks/lanes.rpt``)
 is given in the following table, at SS.
