@@ -106,9 +106,9 @@ proc route_details {} {
     }
 }
 
-# Where further calls leave the same markers, the signal nets at them and
-# those whose wires pass within a micron lose their wires and are routed
-# afresh, so that the router may take the neighbours' tracks too.
+# Where further calls leave the same markers, every signal net whose wires'
+# bounding box comes within a micron of a marker loses its wires and is
+# routed afresh, so that the router may take the neighbours' tracks too.
 proc tear_up_marked_nets {file} {
     set stream [open $file]
     set text   [read $stream]
