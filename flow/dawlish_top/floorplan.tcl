@@ -195,10 +195,9 @@ hold_port_registers east_end [concat [bus_bits tx_out_data 0 255] tx_out_valid [
 # Constants
 # ---------------------------------------------------------------------------
 
-# Synthesis ties every SRAM's write mask and unused data bits to one cell
-# each, which would then need a buffer tree across the strip. Each pin gets
-# a tie cell of its own instead, left to placement, which puts it next to
-# the pin.
+# Synthesis ties every SRAM's write mask and unused data bits to one tie
+# cell for each value, across the whole strip. Each pin gets a tie cell of
+# its own, left to placement, which puts it next to the pin.
 foreach tie_port {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
     repair_tie_fanout $tie_port
 }
