@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
 # insertion (max_clock_tree_path), so the tree clocks the top's registers and
 # SRAMs with the partitions' registers. The first full pass hung the SRAMs
 # on the nearest leaves after the tree: their wires made those leaves 20 to
-# 70 ps late, and hold repair took 2,550 cells.
+# 70 ps late, and the repair behind the tree added twice the cells.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
 # ---------------------------------------------------------------------------
