@@ -5,7 +5,7 @@
 # Included by the top Makefile, which gives LEVEL, BUILD, PLATFORM, the kit
 # libraries and the layout tool with its thread count.
 
-.PHONY: floorplan place clock route final gds views eco eco-run layout check-floorplan check-floorplan-fault picture abstract
+.PHONY: floorplan place clock route final gds views eco eco-run layout check-floorplan check-floorplan-fault placement-causes picture abstract
 
 layout_dir        = $(BUILD)/$(1)
 floorplan_scripts = $(addprefix flow/common/,platform.tcl tracks.tcl stage.tcl pins.tcl regions.tcl scan_swap.tcl) \
@@ -193,6 +193,10 @@ floorplan: $(call layout_dir,$(LEVEL))/floorplan.odb
 place: $(call layout_dir,$(LEVEL))/place.odb $(PLACE_CHECK_$(LEVEL))
 
 check-floorplan: $(call layout_dir,$(LEVEL))/check.txt
+
+# The cells that placement added, by cause.
+placement-causes: $(call layout_dir,$(LEVEL))/place.odb scripts/placement_causes.tcl
+	@CAUSES_DATABASE=$< $(OPENROAD_EXE) -exit scripts/placement_causes.tcl 2>&1 | grep -vE '^\[|^read |generated-by'
 
 # The top's floorplan check, seen to fail on a copy with one SRAM turned.
 check-floorplan-fault: $(call layout_dir,$(TOP))/place.odb tests/floorplan/turned_sram.tcl scripts/check_floorplan.tcl

@@ -41,6 +41,11 @@ Power, sustained workload       93.0 mW       62.8 mW       91.5 mW
 Mutants caught, all, control    28/30, 18/20  30/30, 18/20  30/30, 18/20
 ==============================  ============  ============  ============
 
+The final placement added 2,577 cells (206.4 um2) to the synthesized
+netlist, by cause (``make placement-causes LEVEL=dawlish_top``): 949 port
+buffers (82.6 um2), 1,398 for slew and load (102.9 um2), 93 for wires over
+80 um (6.9 um2) and 137 in the scan enable's tree (14.0 um2).
+
 The static drop is 7.9 mV at 91.5 mW, of which 83.0 mW are the macros':
 7.33 mW for each partition, its own run's power (run 14), and 6.71 mW for
 each SRAM. In run 13, whose levels check found no partition run, the SRAMs
