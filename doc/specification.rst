@@ -878,6 +878,10 @@ same workload. The chip's grid above feeds the top from M8 straps that cross
 it every 10.8 um, VDD and VSS in turn, and each crossing with an M7 strap of
 the same rail is a feed point: 238 a rail, 8.64 um apart along the straps'
 row and 21.6 um apart across. A partition is fed over its M6 supply pins.
+The strip draws about 62 mW, the eight SRAMs' 53.7 mW and the top's own
+logic, so 89 mA a rail at 0.7 V. Its 34 M7 straps a rail, each fed every
+21.6 um, carry that at a drop of 7.9 mV (1.13 %, run record 15), so the
+straps' widths and pitches were kept.
 
 Clock gates (ICGx1 behind a ``clock_gate`` wrapper) stop the correlator outside
 SEARCH and ACQUIRE, the GI detector outside GI windows, the rotators between
