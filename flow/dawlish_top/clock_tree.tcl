@@ -24,6 +24,20 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
 # ---------------------------------------------------------------------------
+# Partition clock pins
+# ---------------------------------------------------------------------------
+
+# A partition's view gives the tree the insertion of its latest clock edge,
+# about 20 ps over that of its registers' rising edge, so the tree clocks the
+# top's registers that much after the partitions' (run 16). One more tree
+# buffer in front of each partition's core_clk pin brings its registers to
+# the top's.
+foreach name [instances_of $partition] {
+    insert_buffer -load_pins [list $name/core_clk] -buffer_cell [lindex $clock_buffers 0] \
+        -buffer_name ${name}_clock_buffer -net_name ${name}_core_clk
+}
+
+# ---------------------------------------------------------------------------
 # Lane clock port buffers
 # ---------------------------------------------------------------------------
 
