@@ -113,6 +113,7 @@ R19   high      After a sample slip the pairs stay one symbol off     Each GI de
 ====  ========  ====================================================  ==================================================  =============================
 
 
+
 5 Review of the first full pass
 ===============================
 
@@ -125,17 +126,18 @@ No.   Severity  Failing case                                          Fix       
 ====  ========  ====================================================  ==================================================  =============================
 R20   high      Placement alone grew the top's logic from 840 to      Every cell that placement adds has a cause (port,   run 12: 5,120 cells (435 um2)
                 1,665 um2 before any tree, and hold repair at the     long wire over 80 um, slew and load, fanout);       added before, 3,026 (241 um2)
-                SRAMs and the realigner's registers added more; in a  timing-driven placement, which buffered 3,965       after; run 16: flat skew 40.6
+                SRAMs and the realigner's registers added more; in a  timing-driven placement, which buffered 3,965       after; run 18: flat skew 27.5
                 turned strip the rows would be 70 to 72 % full.       cells of none, is off. The SRAMs stay on the        ps
                                                                       register tree, balanced to the partitions'
-                                                                      insertion (9).
+                                                                      insertion, and each partition's clock pin gets one
+                                                                      more tree buffer (8, 9).
 R21   medium    The top's M5 straps cross a turned SRAM's pin edge    The turned strip stops the M5 straps at each        run 10: strap cut held by the
                 and take the M5 tracks of about 20 pins a macro.      SRAM's grid halo and feeds the SRAM from M6. The    floorplan check; no routed
                                                                       final strip stands upright, where the pins are      turned strip (R25)
                                                                       reached on M4 (9).
-R22   high      With the first grid and 28 feed points a rail the     The limit is split 0.75 % and 2.25 %; one           run 15: top 1.13 %; run 14:
-                top dropped 3.82 %; the record charged 16.75 mW to    partition figure (its own sustained-workload run)   partition 0.19 %; run 16:
-                each partition, where the analysis in fact loaded     in both analyses; the top fed where the chip's M8   1.32 % of 3 %
+R22   high      With the first grid and 28 feed points a rail the     The limit is split 0.75 % and 2.25 %; one           run 17: top 1.10 %; run 14:
+                top dropped 3.82 %; the record charged 16.75 mW to    partition figure (its own sustained-workload run)   partition 0.19 %; run 18:
+                each partition, where the analysis in fact loaded     in both analyses; the top fed where the chip's M8   1.29 % of 3 %
                 7.33 mW and the 16 mW was the SRAMs' at 6.7 mW each.  straps cross its M7 straps, 238 points a rail
                                                                       (10).
 R23   medium    At 35 % usable tracks the corridor needs 10 to 11 um  The corridor is derived from the net count in the   run 10: 12.15 um, 38,793 um2;

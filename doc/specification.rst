@@ -779,7 +779,10 @@ to pin, and a full cycle to cross the die between them.
 *Clock insertion.* core_clk insertion is split as at most 250 ps from the north
 pin to each partition's core_clk pin and 280 ps inside a partition, with the
 top's flops and SRAMs balanced to the sum, so 530 ps against the 595 ps limit,
-with skew within 100 ps.
+with skew within 100 ps. A partition's view gives the tree the insertion of its
+latest clock edge, about 20 ps over that of its registers' rising edge, so each
+partition's core_clk pin is reached through one more tree buffer (run record
+17).
 
 *Crossings.* Every crossing between clock domains carries set_max_delay of one
 core_clk period (1.176 ns) with -ignore_clock_latency and set_false_path -hold.
@@ -880,7 +883,7 @@ the same rail is a feed point: 238 a rail, 8.64 um apart along the straps'
 row and 21.6 um apart across. A partition is fed over its M6 supply pins.
 The strip draws about 62 mW, the eight SRAMs' 53.7 mW and the top's own
 logic, so 89 mA a rail at 0.7 V. Its 34 M7 straps a rail, each fed every
-21.6 um, carry that at a drop of 7.9 mV (1.13 %, run record 15), so the
+21.6 um, carry that at a drop of 7.7 mV (1.10 %, run record 17), so the
 straps' widths and pitches were kept.
 
 Clock gates (ICGx1 behind a ``clock_gate`` wrapper) stop the correlator outside

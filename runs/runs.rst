@@ -37,4 +37,6 @@ Run   Level            CORDIC      Stage          WNS     TNS     Hold   Overflo
 14    dawlish_channel  14          sign-off PASS  +55.5   0       +12.9  --        0      3,989
 15    dawlish_top      14          sign-off OPEN  +23.5   0       +11.9  --        0      1,691
 16    both, flat       14          flat timing    -6.2    -6.2    +8.7   --        --     --
+17    dawlish_top      14          sign-off OPEN  +73.5   0       +12.9  --        0      1,704
+18    both, flat       14          flat timing    +54.9   0       -1.1   --        --     --
 ====  ===============  ==========  =============  ======  ======  =====  ========  =====  ======
