@@ -820,7 +820,7 @@ partition its two SRAMs stand upright and face each other (MY, then R0)
 across a realigner column of 10.8 um that holds their address, data and read
 registers. Pass-through stage 1 and node 0 are held in a placement region at
 the west end of the strip, stage 2 and the output buffer's port registers in
-one at the east end. The east edge carries 419 pins and the west edge 361, on
+one at the east end. The east edge carries 419 pins and the west edge 357, on
 M4 and M6 at two tracks a pin, and core_clk enters at the middle of the north
 edge.
 
