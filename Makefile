@@ -140,14 +140,17 @@ ci:
 	bash scripts/ci.sh
 
 # Sign-off judges the partition first, because the top's check of levels
-# needs the partition's passing run.
+# needs the partition's passing run. The own checks run whatever the
+# verdicts, and the target fails if any step does.
 signoff: all
 	@for level in $(LEVELS); do \
 	  test -f signoff/$$level.toml || { echo "signoff/$$level.toml is missing"; exit 1; }; \
 	done
-	signoff run signoff/$(PARTITION).toml
-	signoff run signoff/$(TOP).toml
-	$(MAKE) checks
+	@status=0; \
+	signoff run signoff/$(PARTITION).toml || status=1; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(KIT)
