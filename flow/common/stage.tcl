@@ -113,8 +113,7 @@ proc first_stage {inst} {
     for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
         set next {}
         foreach net $nets {
-            set driver [net_driver $net]
-            if {$net eq "NULL" || $driver eq "NULL"} {
+            if {$net eq "NULL" || [set driver [net_driver $net]] eq "NULL"} {
                 continue
             }
             set source [$driver getInst]
