@@ -168,9 +168,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # Floorplan and scan check
 # ---------------------------------------------------------------------------
 
-define run_check
-	@echo "floorplan check of $(1)"
-	@BUILD_DIR=$(call layout_dir,$(1)) \
+check_env = BUILD_DIR=$(call layout_dir,$(1)) \
 	LEVEL=$(1) \
 	NETLIST=$(call synth_netlist,$(1)) \
 	SDC_FILE=$(call FLOW_SDC,$(1)) \
@@ -178,7 +176,11 @@ define run_check
 	CELL_LIBERTY='$(CELL_LIBERTY)' \
 	MACRO_LIBERTY='$(call MACRO_LIBERTY,$(1))' \
 	PARTITION_DIR=$(call layout_dir,$(PARTITION)) \
-	THREADS=$(LAYOUT_THREADS) \
+	THREADS=$(LAYOUT_THREADS)
+
+define run_check
+	@echo "floorplan check of $(1)"
+	@$(call check_env,$(1)) \
 	$(OPENROAD_EXE) -exit scripts/check_floorplan.tcl > $(call layout_dir,$(1))/check.log 2>&1 \
 	  || { grep -E '^(FAIL|PASS|  )' $(call layout_dir,$(1))/check.log; exit 1; }
 	@grep -E '^(FAIL|PASS|  )' $(call layout_dir,$(1))/check.log | tee $(call layout_dir,$(1))/check.txt
@@ -204,16 +206,7 @@ check-floorplan-fault: $(call layout_dir,$(TOP))/place.odb tests/floorplan/turne
 	@FAULT_SOURCE=$< FAULT_DATABASE=$(BUILD)/checks/floorplan_fault/place.odb \
 	$(OPENROAD_EXE) -exit tests/floorplan/turned_sram.tcl > $(BUILD)/checks/floorplan_fault/fault.log 2>&1
 	@echo "floorplan check of $(TOP) with u_sram1 turned"
-	@! CHECK_DATABASE=$(BUILD)/checks/floorplan_fault/place.odb \
-	BUILD_DIR=$(call layout_dir,$(TOP)) \
-	LEVEL=$(TOP) \
-	NETLIST=$(call synth_netlist,$(TOP)) \
-	SDC_FILE=$(call FLOW_SDC,$(TOP)) \
-	PLATFORM_DIR=$(PLATFORM) \
-	CELL_LIBERTY='$(CELL_LIBERTY)' \
-	MACRO_LIBERTY='$(call MACRO_LIBERTY,$(TOP))' \
-	PARTITION_DIR=$(call layout_dir,$(PARTITION)) \
-	THREADS=$(LAYOUT_THREADS) \
+	@! CHECK_DATABASE=$(BUILD)/checks/floorplan_fault/place.odb $(call check_env,$(TOP)) \
 	$(OPENROAD_EXE) -exit scripts/check_floorplan.tcl > $(BUILD)/checks/floorplan_fault/check.log 2>&1
 	@grep '^FAIL macros.orientation' $(BUILD)/checks/floorplan_fault/check.log
 
