@@ -53,10 +53,8 @@ global_route -start_incremental
 if {$route_repair_design} {
     repair_design
 }
-if {$route_repair_timing} {
-    repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-}
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -95,7 +95,6 @@ set route_calls          3
 set route_time_limit     1200
 set via_in_pin_layers     {}
 set route_repair_design  1
-set route_repair_timing  1
 
 # ---------------------------------------------------------------------------
 # Finish

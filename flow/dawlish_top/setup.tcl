@@ -141,11 +141,6 @@ set via_in_pin_layers    {M4 M4}
 # Placement's repair stands, and setup and hold repair still run.
 set route_repair_design  0
 
-# Timing is repaired on global routes, where cells may still move, and once
-# more on the extracted routes. Repair on the routed design alone had to put
-# its buffers wherever the locked rows left room, up to 30 um off the path.
-set route_repair_timing  1
-
 # ---------------------------------------------------------------------------
 # Finish
 # ---------------------------------------------------------------------------
