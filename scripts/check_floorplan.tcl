@@ -368,7 +368,7 @@ set turned [lmap orientation $target(orientations) {expr {$orientation ni {R0 MY
 if {$level eq "dawlish_top" && [llength $turned] > 0} {
     set crossings 0
     set halo      [ord::microns_to_dbu $block_halo]
-    set north     [ord::microns_to_dbu $sram_north_halo]
+    set north     [ord::microns_to_dbu [expr {[info exists sram_north_halo] ? $sram_north_halo : $block_halo}]]
     foreach sram_name [instances_of $sram] {
         set box [[$block findInst $sram_name] getBBox]
         set x1 [expr {[$box xMin] - $halo}]
