@@ -212,35 +212,28 @@ proc unlock_cells {cells} {
 
 # At the top, hold read 50 ps worse on extracted wires than on global
 # routes, at the realigner's registers and the SRAMs' addresses. Setup and
-# hold are repaired once more on the extracted design. Cells that stand
-# keep their places, and the nets that the repair changed are routed again.
-extract_for_timing
-global_route -start_incremental
-set standing [lock_placed_cells]
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-size_up_slew_drivers
-detailed_placement
-unlock_cells $standing
-global_connect
-global_route -end_incremental
-route_details
-puts "after repair on extracted wires: [route_markers $build_dir/route_drc.rpt] markers"
-
-# Routing the repaired nets again can push other nets over the slew limit,
-# so extraction and sizing repeat until none is over, three times at most.
-# Each round ends with a route, since extraction drops the router's patches.
-for {set round 1} {$round <= 3} {incr round} {
+# hold are repaired once more on the extracted design, and drivers of nets
+# over the slew limit are sized up. Cells that stand keep their places, and
+# the nets that changed are routed again. Routing them can push other nets
+# over the slew limit, so extraction and sizing repeat until none is over,
+# three rounds more at most. Each round ends with a route, since extraction
+# drops the router's patches.
+for {set round 1} {$round <= 4} {incr round} {
     extract_for_timing
     global_route -start_incremental
     set standing [lock_placed_cells]
-    set sized    [size_up_slew_drivers]
+    if {$round == 1} {
+        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    }
+    set sized [size_up_slew_drivers]
     detailed_placement
     unlock_cells $standing
     global_connect
     global_route -end_incremental
     route_details
-    if {$sized == 0} {
+    puts "after repair round $round on extracted wires: [route_markers $build_dir/route_drc.rpt] markers"
+    if {$round > 1 && $sized == 0} {
         break
     }
 }
