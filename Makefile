@@ -109,6 +109,7 @@ flow_netlist    = $(or $(FLOW_NETLIST_$(1)),$(call synth_netlist,$(1)))
 include tools/tools.mk
 -include flow/layout.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 ifeq ($(wildcard flow/layout.mk),)
 floorplan place layout:
@@ -140,8 +141,8 @@ ci:
 	bash scripts/ci.sh
 
 # Sign-off judges the partition first, because the top's check of levels
-# needs the partition's passing run. The own checks run whatever the
-# verdicts, and the target fails if any step does.
+# needs the partition's passing run. The hand-off views and the own checks
+# follow whatever the verdicts, and the target fails if any step does.
 signoff: all
 	@for level in $(LEVELS); do \
 	  test -f signoff/$$level.toml || { echo "signoff/$$level.toml is missing"; exit 1; }; \
@@ -149,6 +150,7 @@ signoff: all
 	@status=0; \
 	signoff run signoff/$(PARTITION).toml || status=1; \
 	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

@@ -164,6 +164,12 @@ endef
 
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(mode),$(corner)))))
 
+# The top's abstract, for the chip that places it.
+TOP_LEF := $(BUILD)/$(TOP)/$(TOP).lef
+
+$(TOP_LEF): $(BUILD)/$(TOP)/final.odb flow/dawlish_top/abstract.tcl
+	$(call run_layout,$(TOP),abstract,,abstract_lef)
+
 # ---------------------------------------------------------------------------
 # Floorplan and scan check
 # ---------------------------------------------------------------------------

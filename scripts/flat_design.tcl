@@ -92,23 +92,9 @@ foreach instance $partitions {
 }
 
 # A net that the files do not name, as where a copy's names fail to match,
-# would be timed without wires. Constant nets from tie cells are not timed.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set bare {}
-foreach line [split $annotation "\n"] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} {
-        continue
-    }
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] == 0 || [string match TIE* [get_property [get_property $pin instance] ref_name]]} {
-        continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] > 0 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
-        lappend bare $name
-    }
-}
+# would be timed without wires.
+source [file join [file dirname [info script]] annotation.tcl]
+set bare [unannotated_loaded_nets]
 verdict parasitics.$mode.$corner [expr {[llength $bare] == 0}] \
     "[llength $bare] loaded nets without parasitics[expr {[llength $bare] ? ", first [lindex $bare 0]" : ""}]"
 
