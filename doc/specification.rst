@@ -767,7 +767,9 @@ have their own branch right after the mux, in fast-Vt clock cells, and the
 FIFO storage is clocked from a later branch, with hold fixed on the
 capture-to-storage hop. The data-minus-clock spread across each lane's 33 bits
 is held to 60 ps by matched data and clock paths, which leaves about 420 ps of
-setup and 330 ps of hold at the capture flops.
+setup and 330 ps of hold at the capture flops. As built, the clock reaches the
+latest capture flop 101.5 to 101.7 ps after the fclkN pin, and the spread is
+41.7 to 42.0 ps (run record 18).
 
 *Equalizer.* eq_data and eq_valid leave from flops with 470 ps of output delay.
 eq_ready arrives 530 ps into the cycle and has about 580 ps to the output
@@ -782,7 +784,8 @@ top's flops and SRAMs balanced to the sum, so 530 ps against the 595 ps limit,
 with skew within 100 ps. A partition's view gives the tree the insertion of its
 latest clock edge, about 20 ps over that of its registers' rising edge, so each
 partition's core_clk pin is reached through one more tree buffer (run record
-17).
+17). As built, flat timing at SS gives 378.4 ps of insertion and 27.5 ps of
+skew over every core_clk register and SRAM (run record 18).
 
 *Crossings.* Every crossing between clock domains carries set_max_delay of one
 core_clk period (1.176 ns) with -ignore_clock_latency and set_false_path -hold.
@@ -877,7 +880,8 @@ partitions at M6 and crosses the SRAMs' horizontal M4 rails with M5 straps
 static drop limit is split 0.75 % to a partition and 2.25 % to the top. In
 both analyses a partition draws the power of its own run on the sustained
 workload (7.33 mW, run record 14), and each SRAM the power of its view on the
-same workload. The chip's grid above feeds the top from M8 straps that cross
+same workload (4.71 mW) plus the 2.0 mW that the specification's limits add
+to each SRAM instance, 6.71 mW in all (run record 15). The chip's grid above feeds the top from M8 straps that cross
 it every 10.8 um, VDD and VSS in turn, and each crossing with an M7 strap of
 the same rail is a feed point: 238 a rail, 8.64 um apart along the straps'
 row and 21.6 um apart across. A partition is fed over its M6 supply pins.
@@ -898,6 +902,8 @@ core_clk, one on fclk and one on ring_clk. In the top one is on core_clk and one
 on ring_clk. The flow SDC leaves scan_en and test_mode free, so that shift paths
 get hold repair, and the sign-off modes set them by case analysis.
 
-The hand-off is the partition's LEF, Liberty for each mode and corner, GDS of
-both levels, the netlists, SPEF, SDC and a forwarded-clock report for each
-lane.
+The hand-off is the partition's LEF and its Liberty for each mode and
+corner, the top's LEF, GDS, routed netlists and SPEF of both levels, the SDC
+of each level and mode with its budgets resolved, and the forwarded-clock
+report of each lane. ``make handoff`` builds it from the final databases,
+reads each view back and writes a manifest beside the views.

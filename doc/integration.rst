@@ -1,0 +1,418 @@
+.. ===========================================================================
+.. integration.rst : Dawlish-SYNC datasheet for chip integration
+.. ===========================================================================
+
+=====================================
+Dawlish-SYNC integration datasheet
+=====================================
+
+1 Block
+=======
+
+``dawlish_top`` is the receive synchronizer of a four-channel 60 GHz backhaul
+modem, hardened in ASAP7 for 850 MHz. Its die is 292.032 x 155.52 um (45,416.8
+um2, run 12). The four channel partitions ``u_channel0`` to ``u_channel3``
+stand in a row along the south edge, west to east, and the eight 128x64 SRAMs
+stand above them. Signals route on M2 to M7, the supply is brought out on M7
+straps over the whole die, and nothing of the block lies above M7. The
+partition signs off (SIGNOFF PASS, run 14). The top passes every sign-off
+check but its die-area goal (SIGNOFF OPEN, run 17), and section 9 lists what
+is still open. The function and the register map are given in the
+specification and in the interface specification (Dawlish-SYNC interface
+specification).
+
+The hand-off views are built by ``make handoff`` into ``build/handoff/``,
+whose manifest lists every file with the commit and stage that made it and
+the sessions that read it back. They are the partition's LEF and its Liberty
+for each mode (func, shift) and corner (SS, TT, FF), the top's LEF, the GDS,
+routed netlist and SPEF of each level, the SDC of each level and mode with
+its budgets resolved to reference pins, and the forwarded-clock report of
+each lane. The kit has one set of extraction rules, so one SPEF of each level
+serves every corner.
+
+2 Pins
+======
+
+2.1 Placement
+-------------
+
+The block has 957 signal pins. They are listed by edge and interface in the
+following table, where N is the lane, 0 to 3 from west to east.
+
+======  ============  ==================================================  ====  =====  ========
+Edge    Interface     Ports                                               Pins  Layer  Pitch
+======  ============  ==================================================  ====  =====  ========
+south   ADC lanes     adcN_data[31:0], adcN_valid, fclkN, fclkN_rst_n     140   M5     0.192 um
+north   clock, reset  core_clk, core_rst_n                                2     M5     0.384 um
+north   scan, test    scan_clk, test_mode, scan_en, scan_in[17:0],        39    M5     0.384 um
+                      scan_out[17:0]
+west    ring          ring_clk, ring_rst_n, ring_in_valid,                100   M4/M6  see below
+                      ring_in_data[47:0], ring_out_valid,
+                      ring_out_data[47:0]
+west    pass-through  tx_in_valid, tx_in_data[255:0]                      257   M4/M6  see below
+east    equalizer     eq_ready, eq_valid, eq_data[159:0]                  162   M4/M6  see below
+east    pass-through  tx_out_valid, tx_out_data[255:0]                    257   M4/M6  see below
+======  ============  ==================================================  ====  =====  ========
+
+The edges carry 140 pins south, 41 north, 357 west and 419 east.
+
+Each lane's 35 pins stand straight below the matching pins of its partition,
+four M5 tracks apart, with fclkN in the middle of its 33 data and valid pins,
+so that each wire from pin to partition is one M5 segment. On the
+north edge each partition's four scan_in and four scan_out pins stand above
+its chain pins. core_clk takes the middle of the north edge, core_rst_n,
+scan_clk, test_mode and scan_en stand west of it, and scan_in[17:16] and
+scan_out[17:16] east of it. The west and east pins alternate between M4 and
+M6, each layer at two tracks a pin (0.096 um on M4, 0.128 um on M6). Their
+rows start just above the partitions, the ring lowest on the west edge and
+the equalizer lowest on the east edge, with the pass-through bus above.
+
+2.2 Timing budgets
+------------------
+
+The functional budgets of the ports are given in the following table. The
+share is that of the clock's period.
+
+=========================================  =========  ========  ======  ======
+Ports                                      Clock      Max       Min     Share
+=========================================  =========  ========  ======  ======
+adcN_data[31:0], adcN_valid (in)           fclkN      756 ps    420 ps  window
+eq_data[159:0], eq_valid (out)             core_clk   470 ps    0       40 %
+eq_ready (in)                              core_clk   530 ps    0       45 %
+tx_in_data[255:0], tx_in_valid (in)        core_clk   640 ps    0       54 %
+tx_out_data[255:0], tx_out_valid (out)     core_clk   640 ps    0       54 %
+ring_in_data[47:0], ring_in_valid (in)     ring_clk   3.2 ns    0       40 %
+ring_out_data[47:0], ring_out_valid (out)  ring_clk   3.2 ns    0       40 %
+scan_in[17:0], scan_en, test_mode (in)     scan_clk   4.0 ns    0       40 %
+scan_out[17:0] (out)                       scan_clk   4.0 ns    0       40 %
+core_rst_n, ring_rst_n, fclkN_rst_n (in)   none       1.176 ns  none    none
+=========================================  =========  ========  ======  ======
+
+Each ADC lane is center-aligned, with data stable 420 ps either side of the
+rising fclkN edge, so it may change from 420 to 756 ps after the edge. The
+lane budgets count from the edge at the fclkN pin. Every other budget counts
+from the clock's mean arrival at the block's registers at each corner (the
+SDC's reference pin), not from the clock pin, so the chip's registers on these
+ports must be clocked near the block's insertion (section 3.3).
+
+The resets are asynchronous. Their wires are bounded by one core_clk period
+and have no hold check. In functional mode scan_in and scan_out carry nothing
+and are bounded in the same way. In shift mode every functional port is
+timed against scan_clk instead, with 4.0 ns of input or output delay and a
+minimum of 0. Every input is assumed to be driven by BUFx2_ASAP7_75t_R, and
+every output loads 5 fF.
+
+3 Clocks
+========
+
+3.1 Clock list
+--------------
+
+The clocks are listed in the following table. The functional clocks are
+asynchronous to each other, and every crossing lies inside the block.
+
+=========  ================  ========  ===================================================
+Clock      Pin               Period    Serves
+=========  ================  ========  ===================================================
+core_clk   core_clk, north   1.176 ns  channel cores, realigner and SRAMs, output buffer,
+                                       pass-through, node 0's status
+fclkN      fclkN, south      1.176 ns  lane N's capture flops and FIFO write side
+ring_clk   ring_clk, west    8.0 ns    the five ring nodes and their registers
+scan_clk   scan_clk, north   10.0 ns   every scan flop, in shift mode
+=========  ================  ========  ===================================================
+
+The SDC assumes a setup uncertainty of 35 ps on core_clk, fclk0 to fclk3 and
+scan_clk, 250 ps on ring_clk, and a hold uncertainty of 8 ps on every clock.
+Cell and net delays are derated by 5 % early and late, and the SRAMs' own
+delays by 10 % (section 8).
+
+A lane may deliver at most one word per core_clk cycle on average over any
+64 cycles, with bursts of up to 2 words beyond that (the specification,
+section 4.3). The lane and core clocks should therefore share a reference, or
+the lane's valid must have gaps. A faster lane overflows its FIFO, and the
+channel drops out of lock.
+
+scan_clk must be held low in functional mode, as the functional sign-off
+assumes. The shift-mode constraints hold core_clk, fclk0 to fclk3 and ring_clk
+low in the same way.
+
+3.2 Forwarded clocks
+--------------------
+
+The limit from each fclkN pin to its lane's capture flops is 150 ps, split 40
+ps at the top (port buffer and wire) and 110 ps in the partition (port
+buffer, clock mux and one leaf buffer). fclkN has no clock mux at the top, and
+the capture flops hang on their own branch right after the partition's mux,
+in LVT clock buffers. The data-minus-clock spread over each lane's 33 bits is
+limited to 60 ps. The measured figures at SS are given in the following table
+(run 16, unchanged in run 18). The split between the two levels is not
+measured.
+
+====  ============================  ==========================
+Lane  fclkN pin to capture flops    Data-minus-clock spread
+====  ============================  ==========================
+0     101.5 ps                      41.9 ps
+1     101.7 ps                      42.0 ps
+2     101.5 ps                      41.7 ps
+3     101.6 ps                      42.0 ps
+====  ============================  ==========================
+
+3.3 Core clock insertion
+------------------------
+
+core_clk enters at the middle of the north edge and is balanced over the
+partitions' registers, the top's registers and the SRAMs' clock pins. The
+budget is 250 ps from the pin to each partition's core_clk pin and 280 ps
+inside a partition, 530 ps in all against the specification's limit of 595
+ps, with a skew of at most 100 ps.
+
+In flat timing at SS the insertion is 378.4 ps and the skew 27.5 ps (run 18).
+The partitions' registers see core_clk 362.1 to 378.4 ps after the pin and
+the top's 351.0 to 378.0 ps. The chip's tree must deliver core_clk to its own
+registers on the equalizer and pass-through ports about that much later than
+to the core_clk pin. Only the SS figures are recorded, and the insertion of
+ring_clk and scan_clk is not measured.
+
+4 Resets
+========
+
+Each clock domain has an active-low reset. It asserts at once and is
+released through a two-flop ``reset_synchronizer`` in its domain, which
+test_mode holds released. core_rst_n and ring_rst_n reach every partition,
+and fclkN_rst_n reaches u_channelN alone. What a reset of one domain alone
+does is given in the following table.
+
+===========  ================================================================
+Reset        Effect
+===========  ================================================================
+core_rst_n   Every channel returns to IDLE, the realigner, the output buffer
+             and the pass-through valids are cleared, and every lane FIFO is
+             flushed. eq_valid and tx_out_valid are 0 from the first
+             core_clk edge of the reset until data arrive again. After the
+             release each channel asks the ring side for its committed
+             settings and leaves IDLE when they have arrived and enable is
+             1. Ring frames are served as usual.
+fclkN_rst_n  Lane N is flushed, and channel N returns to SEARCH when its read
+             side sees the flush. The other channels run on, and the
+             realigner drops the block in progress. adcN_valid is ignored
+             from the first fclkN edge of the reset until the write side is
+             released and sees the read side alive.
+ring_rst_n   Staging and committed register copies return to their reset
+             values, frames in flight are lost, and no transfer to the core
+             starts, so the core keeps its settings until the next COMMIT.
+             Status reads return 0 until a new SNAPSHOT. ring_out_valid is 0
+             during the reset.
+===========  ================================================================
+
+The first transfer that each port accepts after a reset is given in the
+following table. A release counts from the rising edge of the reset pin.
+
+==============  ===========  ====================================================
+Port            Reset        First accepting cycle
+==============  ===========  ====================================================
+adcN_valid      fclkN_rst_n  The third fclkN edge after the release, for a reset
+                             of at least 10 fclkN cycles. After a shorter pulse,
+                             4 to 23 edges after the release.
+adcN_valid      core_rst_n   About the sixth fclkN edge after the release.
+ring_in_valid   ring_rst_n   The seventh ring_clk edge after the release. Node 0
+                             turns frames away for four cycles after its own
+                             release, so that every partition's node is out of
+                             reset. A frame offered earlier is lost.
+tx_in_valid     core_rst_n   The first core_clk edge after the release.
+eq_valid        core_rst_n   0 until a block has been matched again.
+==============  ===========  ====================================================
+
+5 Register ring
+===============
+
+The ring carries one 48-bit frame per ring_clk cycle, with valid 1, from
+ring_in on the west edge through node 0 in the top and the nodes of
+u_channel0 to u_channel3, and back out at ring_out on the west edge. Each
+node adds two ring_clk cycles, so a frame leaves ring_out ten cycles after it
+entered, and frames keep their order. The fields of a frame are given in the
+following table.
+
+=======  =====  ===============================================================
+Bits     Field  Meaning
+=======  =====  ===============================================================
+47       W      1 for a write, 0 for a read
+46       R      response, set by the node that served the frame
+45       E      error, set with R when the access was refused
+44:42    NODE   0 for the top, 1 + c for channel c
+41:32    ADDR   register address, in words
+31:0     DATA   write data, or read data in the response
+=======  =====  ===============================================================
+
+A node serves a frame with R = 0 and its own NODE. A read returns the
+register's value in DATA, a write keeps DATA, and R is set. Every other frame
+passes unchanged, so a frame that returns with R = 0 named a node that does
+not exist. E is set for an address that the node does not have, a write to a
+read-only register, a COMMIT while a transfer is in flight, and a SNAPSHOT
+while one is in flight or while the core side is in reset. A refused write
+changes nothing. The register map is given in the interface specification,
+section 4.
+
+Ring writes land in staging registers and reach the core only on a COMMIT,
+which copies the channel's staging registers to its committed copy and
+starts a transfer. The core loads the copy at one core_clk edge, and a
+loop-filter step at that edge still uses the old kp and ki. COMMIT reads busy
+until the transfer is done, and firmware should wait for it to clear before
+the next COMMIT. A COMMIT while the core is in reset is deferred, not
+refused, and the core loads the copy after its release.
+
+Status is read through a snapshot. A write to SNAPSHOT makes the core copy
+its status into held registers, and SNAPSHOT reads busy and valid. Status
+registers return the held copy once it has arrived, and 0 before and while a
+SNAPSHOT is in flight. The core side counts as in reset until 64 core_clk
+cycles after its release. A core reset leaves the last completed snapshot
+readable. Node 0 has a SNAPSHOT register and no COMMIT.
+
+A ring reset returns the staging and committed copies to their reset values
+while the core keeps the settings that it loaded. After a ring reset,
+firmware should therefore write every staging register again and COMMIT, so
+that what the ring reads back is what the core uses.
+
+6 Power
+=======
+
+6.1 Straps and feed points
+--------------------------
+
+The top's VDD and VSS straps run north-south on M7 over the whole die, 0.544
+um wide, a pair every 8.64 um, 34 straps a rail. Their centers lie 3.24 um
+(VSS) and 3.976 um (VDD) from the die's west edge. They join the partitions
+at their M6 supply pins and reach the SRAMs' M4 rails through M6 straps
+(0.288 um every 4.32 um) and M5 straps (0.12 um every 4.32 um).
+
+The drop analysis assumes the chip's M8 straps cross the block every 10.8 um,
+VDD and VSS in turn, so each rail has a strap every 21.6 um. VDD straps lie at
+10.8 um plus multiples of 21.6 um from the die's south edge, and VSS straps at
+21.6 um and its multiples. Each crossing with an M7 strap of the same rail is a
+feed point, 238 a rail, 8.64 um apart along an M8 strap and 21.6 um apart
+across. The chip's grid must feed the block at these crossings or more
+densely, and the drops below count from the feed points.
+
+6.2 Drop and power
+------------------
+
+The 3 % static drop of each rail is split 0.75 % to a partition and 2.25 % to
+the top. The drops are given in the following table, at the typical corner
+(0.7 V) on the sustained workload.
+
+======================  ======  ==================  ===
+Level                   Limit   Drop                Run
+======================  ======  ==================  ===
+Partition               0.75 %  0.19 %              14
+Top                     2.25 %  1.10 % (7.7 mV)     17
+Both levels added       3 %     1.285 %             18
+======================  ======  ==================  ===
+
+The power on the same workload is given in the following table.
+
+==========================================  ==========  ===
+Part                                        Power       Run
+==========================================  ==========  ===
+Each partition                              7.33 mW     14
+Each SRAM                                   6.71 mW     15
+The top's logic (total less macros)         8.5 mW      15
+The top in all                              91.5 mW     17
+==========================================  ==========  ===
+
+Both analyses load each partition with the power of the partition's run. The
+SRAMs' power comes from their typical view, and the sign-off limits add 2.0 mW
+to each SRAM instance on top of it.
+
+7 Test mode and scan
+====================
+
+test_mode is static, 0 in functional mode and 1 in test. When it is 1, the
+clock mux at the root of every clock domain passes scan_clk (core_clk, fclk
+and ring_clk in each partition, core_clk and ring_clk at the top), and the
+reset synchronizers are held released. The muxes are plain AO22 cells, so
+test_mode must change only while the clocks are stopped. scan_en is 0 in
+functional mode and 1 in shift, where every scan flop takes its scan input
+and every clock gate is held open. scan_clk runs at 100 MHz, in shift only.
+
+The scan flops are stitched by location after global placement. Each chain
+keeps to one clock domain, no chain ends on a synchronizer, and the reset
+synchronizers are on no chain. The chains are listed in the following table.
+Chain k of u_channelc is on scan_in[4c + k] and scan_out[4c + k], and the
+top's chains are on bits 16 and 17.
+
+=============  ==========  =====  ========  =========  =========
+Top bits       Owner       Chain  Clock     Flops      Inverts
+=============  ==========  =====  ========  =========  =========
+0, 4, 8, 12    u_channelc  0      core_clk  3,158      no
+1, 5, 9, 13    u_channelc  1      core_clk  3,159      yes
+2, 6, 10, 14   u_channelc  2      fclkN     323        yes
+3, 7, 11, 15   u_channelc  3      ring_clk  212        no
+16             top         16     core_clk  see below  by length
+17             top         17     ring_clk  see below  by length
+=============  ==========  =====  ========  =========  =========
+
+The partition's chain lengths are those of run 06. The top's two chains are
+stitched in the same way, and no run record gives their lengths. Each scan
+flop passes the chain on from its QN output, the only output that the kit's
+scan flop has, so a chain delivers its data inverted when its length is odd.
+The scan trace of ``make check-scan`` prints each chain's length and
+inversion from the netlist.
+
+``make check-scan`` is the project's own simulation of shifting. It traces
+each chain in the routed netlists of both levels, shifts a pseudo-random
+pattern through every chain without delays, and checks that each bit arrives
+after the chain's length with the chain's inversion. It is not ATPG. It makes
+no capture, models no fault and gives no coverage. It passed on every chain
+of both levels (run 18). Shift timing is signed off in the shift mode at both
+levels (runs 14 and 17). No capture mode (test_mode 1, scan_en 0) is constrained or timed.
+
+8 SRAM
+======
+
+Each of the eight SRAMs is the kit's fakeregfile_128x64, 1R1W, 8.36 x 33.6 um
+with its pins on one long edge on M4, inside a ``sram_128x64`` wrapper.
+They stand upright in pairs (MY and R0) facing a realigner column above each
+partition. The kit gives the macro a LEF, a Liberty view at the typical
+corner alone and no layout, so the block's GDS holds each SRAM as an empty
+cell. The chip's GDS merge must supply the macro's layout.
+
+The kit's Verilog model has other ports than its LEF. The testbench, the
+project's checks and the sign-off use the project's own model
+(``macros/fakeregfile_128x64.v``), written from the LEF's pins. Its behaviour
+is given in the specification, section 5.3. The one Liberty view serves
+every corner, so the SDC derates the SRAM's own delays by 10 % early and
+late, twice the cells' 5 %.
+
+The following were therefore not checked:
+
+- Timing of the SRAM at SS and FF. It rests on the typical view and its
+  derate.
+- DRC and LVS inside the SRAM, which is a black box in the GDS. Only its
+  pins, and spacing and shorts to its LEF metal, are checked.
+- The SRAM's power, which comes from its typical view.
+
+9 Open items
+============
+
+The following items are still open, each with its figure, run and cause. The
+first three stand in ``signoff/pending``, and the last is a known weakness.
+
+- The top's die is 45,417 um2 against the 40,000 um2 goal (run 17). The
+  SRAMs stand upright, 33.6 um high, because turned ones cannot be routed
+  clean in this kit (runs 10, 11 and 12). Turned, an SRAM's 24 nm M4 pins
+  stand 24 nm from the ends of its 96 nm M4 rails, which no access metal on
+  the kit's M4 clears.
+- The top starts at 26.3 % utilization against the requirements' 52 % (run
+  12). Upright SRAMs set the strip's height and cap the top near 29 %, and
+  turned ones, which start it at 51.9 %, left 2,404 router markers at their
+  pin edges (run 10).
+- Flat timing misses hold by 1.1 ps in shift mode at FF, at 1 of 59,344
+  scan_clk endpoints, from tx_in_data[61] to u_pass_through.stage_data[61]
+  (run 18). The port's budget counts from a partition register's early
+  arrival (231.9 ps), while the register sits behind the pass-through's clock
+  gate (292.6 ps). The top's sign-off meets the path, and the chip's timing
+  of tx_in_data in shift mode should be checked on it.
+- Hold repair behind the core_clk tree adds 1,347 cells at the top (run 17),
+  most of them in front of the realigner's registers (run 12). Those
+  registers capture from partition registers that see core_clk earlier, and
+  the count did not fall when each partition's clock pin was delayed by one
+  tree buffer (run 17). It costs area and power and misses no target.
