@@ -11,6 +11,8 @@ parasitics that the sign-off runs 04 and 05 wrote (commit 7f8a6c4):
 ``make check-flat-timing check-forwarded-clock check-slvt check-scan
 check-xprop``. Flat timing reads both levels' netlists with each
 partition's parasitics by read_spef -path, at SS and FF in both modes (44 s).
+Scan shift, the four-state runs and the SLVT count read the placed netlists,
+with the chains stitched, not the routed ones.
 
 Flat timing passed in every mode and corner but one clock at SS::
 
@@ -42,5 +44,5 @@ Every lane is within 150 ps and 60 ps. The scan shift simulation passed on all
 four chains of the partition (3,158, 3,159, 323 and 212 flops) and all 18 of
 the top, each pattern arriving after exactly the chain's length. The
 four-state simulation found no control output unknown after reset on the
-synthesized and final netlists of both levels (two seeds each), and no level
+synthesized and placed netlists of both levels (two seeds each), and no level
 uses SLVT cells (0 of 19,703 in the partition, 0 of 11,424 at the top).

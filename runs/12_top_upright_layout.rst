@@ -71,7 +71,10 @@ Router markers                 0              0
 
 The hold repair at the tree still added 1,451 buffers: 824 in front of the
 realigner's registers, 650 in front of the pass-through's (tx_in_data has no
-minimum input delay), 312 at the SRAMs' inputs. The realigner's registers
+minimum input delay), 312 at the SRAMs' inputs. These three counts add up
+to 1,786, not 1,451, so a buffer in front of more than one kind of register
+was counted more than once or one count is wrong. The run's database is no
+longer kept, so which cannot be told. The realigner's registers
 capture from partition registers that see core_clk about 10 to 30 ps before
 the top's latest registers. Routing needed one tear-up of the nets at its
 last three markers, beside an SRAM pin edge. The picture is

@@ -53,7 +53,7 @@ repair on extracted wires, which now sees every corner; about a third of
 each lane's bits arrive some 30 ps later than the rest. It stays within
 60 ps. Scan shift passed on all 4 chains of the partition and all 18
 of the top, four-state simulation found no control output unknown after
-reset (two seeds, synthesized and final netlists of both levels), neither
+reset (two seeds, synthesized and placed netlists of both levels), neither
 level uses SLVT cells, the two levels' drops add to 1.322 % against 3 %
 (``make check-ir``), and the floorplan check failed as it must on a copy of
 the top with one SRAM turned (``make check-floorplan-fault``).
