@@ -17,8 +17,9 @@ TOP       := dawlish_top
 LEVELS    := $(PARTITION) $(TOP)
 LEVEL     ?= $(PARTITION)
 
-BUILD     := build
-KIT       := $(BUILD)/kit
+BUILD       := build
+KIT         := $(BUILD)/kit
+HANDOFF_DIR := $(BUILD)/handoff
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM  := $(FLOW_HOME)/platforms/asap7
 
@@ -98,8 +99,9 @@ synth_dir       = $(BUILD)/$(1)/synth
 synth_netlist   = $(BUILD)/$(1)/synth/$(1).v
 equivalence_dir = $(BUILD)/$(1)/equivalence
 
-# The layout include sets FLOW_NETLIST_<level> to the last netlist that its
-# flow writes. Equivalence is proved on that netlist, else on synthesis.
+# The layout include sets FLOW_NETLIST_<level> to the placed netlist, with
+# the scan chains stitched, which CI reaches. Equivalence is proved on it,
+# else on synthesis. The own checks read the routed netlists.
 flow_netlist    = $(or $(FLOW_NETLIST_$(1)),$(call synth_netlist,$(1)))
 
 # ---------------------------------------------------------------------------

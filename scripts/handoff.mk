@@ -4,7 +4,6 @@
 
 .PHONY: handoff handoff-fault
 
-HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS TT FF
