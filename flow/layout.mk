@@ -14,10 +14,16 @@ place_scripts     = $(addprefix flow/common/,platform.tcl stage.tcl report.tcl p
                     $(addprefix flow/$(1)/,setup.tcl place.tcl)
 clock_scripts     = $(addprefix flow/common/,platform.tcl stage.tcl report.tcl clock.tcl) \
                     $(addprefix flow/$(1)/,setup.tcl clock.tcl clock_tree.tcl)
-route_scripts     = $(addprefix flow/common/,platform.tcl stage.tcl report.tcl route.tcl) \
+route_scripts     = $(addprefix flow/common/,platform.tcl stage.tcl report.tcl routing.tcl route.tcl) \
                     $(addprefix flow/$(1)/,setup.tcl route.tcl)
+route_eco_scripts = $(addprefix flow/common/,platform.tcl stage.tcl report.tcl routing.tcl route_eco.tcl) \
+                    $(addprefix flow/$(1)/,setup.tcl route_eco.tcl)
 final_scripts     = $(addprefix flow/common/,platform.tcl stage.tcl report.tcl final.tcl) \
                     $(addprefix flow/$(1)/,setup.tcl final.tcl)
+
+# A level with scripted edits on its routed database finishes from them.
+FINAL_FROM_dawlish_channel := route
+FINAL_FROM_dawlish_top     := route_eco
 
 FLOW_NETLIST_dawlish_channel := $(BUILD)/dawlish_channel/place.v
 FLOW_NETLIST_dawlish_top     := $(BUILD)/dawlish_top/place.v
@@ -99,7 +105,11 @@ $(call layout_dir,$(1))/route.odb: $(call layout_dir,$(1))/clock.odb $(call rout
 	$$(call run_layout,$(1),route)
 	@cat $(call layout_dir,$(1))/global_route.figures $(call layout_dir,$(1))/route.figures
 
-$(call layout_dir,$(1))/final.odb: $(call layout_dir,$(1))/route.odb $(call final_scripts,$(1))
+$(call layout_dir,$(1))/route_eco.odb: $(call layout_dir,$(1))/route.odb $(call route_eco_scripts,$(1))
+	$$(call run_layout,$(1),route_eco)
+	@cat $(call layout_dir,$(1))/route_eco.figures
+
+$(call layout_dir,$(1))/final.odb: $(call layout_dir,$(1))/$(FINAL_FROM_$(1)).odb $(call final_scripts,$(1))
 	$$(call run_layout,$(1),final)
 	@cat $(call layout_dir,$(1))/final.figures
 

@@ -35,8 +35,10 @@ MACRO_MODELS_dawlish_channel :=
 MACRO_MODELS_dawlish_top     := macros/fakeregfile_128x64.v
 
 # A level's netlist by the named function, with the partition's beside the
-# top's.
+# top's. The routed netlists are those of the hand-off.
 level_netlists = $(call $(2),$(1)) $(if $(filter $(TOP),$(1)),$(call $(2),$(PARTITION)))
+final_netlist  = $(HANDOFF_DIR)/$(1).v
+FINAL_NETLISTS = $(foreach level,$(LEVELS),$(call final_netlist,$(level)))
 
 # ---------------------------------------------------------------------------
 # Benches
@@ -54,13 +56,13 @@ xprop_bench = tests/xprop/xprop_monitor.sv tests/xprop/xprop_stimulus.sv tests/x
 # Scan shift
 # ---------------------------------------------------------------------------
 
-# Each level's last netlist from the flow, with the chains stitched.
+# Each level's routed netlist, with the chains stitched.
 define scan_run
 RUN_DIR=$(CHECK_DIR)/scan/$(1) \
 LEVEL=$(1) \
 BENCH_TOP=$(SCAN_BENCH_TOP_$(1)) \
 BENCH_FILES='$(call scan_bench,$(1))' \
-NETLISTS='$(call level_netlists,$(1),flow_netlist)' \
+NETLISTS='$(call level_netlists,$(1),final_netlist)' \
 MACRO_MODELS='$(MACRO_MODELS_$(1))' \
 PLATFORM_DIR=$(PLATFORM) \
 SIMULATOR=$(SIMULATOR) \
@@ -68,7 +70,7 @@ SIM_THREADS=$(SIM_THREADS) \
 $(SCAN_SIMULATION)
 endef
 
-check-scan:
+check-scan: $(FINAL_NETLISTS)
 	@status=0; \
 	$(foreach level,$(LEVELS),$(call scan_run,$(level)) || status=1;) \
 	exit $$status
@@ -77,7 +79,7 @@ check-scan:
 # Four-state reset
 # ---------------------------------------------------------------------------
 
-# Synthesized netlists, then the flow's last netlists.
+# Synthesized netlists, then the routed ones.
 define xprop_run
 RUN_DIR=$(CHECK_DIR)/xprop/$(1).$(2) \
 RUN_NAME=$(1).$(2) \
@@ -92,19 +94,19 @@ SIM_THREADS=$(SIM_THREADS) \
 $(XPROP_SIMULATION)
 endef
 
-check-xprop:
+check-xprop: $(FINAL_NETLISTS)
 	@status=0; \
 	$(foreach level,$(LEVELS),$(call xprop_run,$(level),synth,synth_netlist) || status=1;) \
-	$(foreach level,$(LEVELS),$(call xprop_run,$(level),flow,flow_netlist) || status=1;) \
+	$(foreach level,$(LEVELS),$(call xprop_run,$(level),final,final_netlist) || status=1;) \
 	exit $$status
 
 # ---------------------------------------------------------------------------
 # SLVT share
 # ---------------------------------------------------------------------------
 
-check-slvt:
+check-slvt: $(FINAL_NETLISTS)
 	@status=0; \
-	$(foreach level,$(LEVELS),python3 scripts/vt_share.py --level $(level) --limit $(SLVT_LIMIT) $(call flow_netlist,$(level)) || status=1;) \
+	$(foreach level,$(LEVELS),python3 scripts/vt_share.py --level $(level) --limit $(SLVT_LIMIT) $(call final_netlist,$(level)) || status=1;) \
 	exit $$status
 
 # ---------------------------------------------------------------------------

@@ -9,7 +9,11 @@ source $flow_dir/common/platform.tcl
 source $flow_dir/common/stage.tcl
 source $flow_dir/common/report.tcl
 
-open_stage route
+# A level with scripted edits on its routed database goes on from them.
+if {![info exists final_from]} {
+    set final_from route
+}
+open_stage $final_from
 
 # ---------------------------------------------------------------------------
 # Fill

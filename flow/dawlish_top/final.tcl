@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file dirname [info script]]/setup.tcl
+set final_from route_eco
 source $flow_dir/common/final.tcl
 
 # ---------------------------------------------------------------------------
