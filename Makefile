@@ -142,6 +142,9 @@ equivalence: $(call equivalence_dir,$(LEVEL))/pass
 ci:
 	bash scripts/ci.sh
 
+# SIGNOFF_ARGS passes options to both sign-off runs, such as --record.
+SIGNOFF_ARGS ?=
+
 # Sign-off judges the partition first, because the top's check of levels
 # needs the partition's passing run. The hand-off views and the own checks
 # follow whatever the verdicts, and the target fails if any step does.
@@ -150,8 +153,8 @@ signoff: all
 	  test -f signoff/$$level.toml || { echo "signoff/$$level.toml is missing"; exit 1; }; \
 	done
 	@status=0; \
-	signoff run signoff/$(PARTITION).toml || status=1; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(PARTITION).toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
