@@ -61,6 +61,19 @@ result [file tail $::env(NETLIST)] 1 "[llength [get_cells *]] cells linked as $l
 # Partition views at the top
 # ---------------------------------------------------------------------------
 
+# An abstract's pins without its supplies, sorted
+proc signal_pins {master} {
+    set names {}
+    if {$master ne "NULL"} {
+        foreach terminal [$master getMTerms] {
+            if {[$terminal getSigType] ni {POWER GROUND}} {
+                lappend names [$terminal getName]
+            }
+        }
+    }
+    return [lsort $names]
+}
+
 # Every copy of the partition binds to the Liberty view, and the view, the
 # abstract and each copy in the netlist have the same pins.
 if {$level ne $partition} {
@@ -69,15 +82,7 @@ if {$level ne $partition} {
     set view_cell    [get_lib_cells -quiet [file rootname [file tail $view_library]]/$partition]
     set view_pins    [lsort [lmap pin [get_lib_pins -quiet -of_objects $view_cell] {get_name $pin}]]
     set master       [[ord::get_db] findMaster $partition]
-    set lef_pins     {}
-    if {$master ne "NULL"} {
-        foreach terminal [$master getMTerms] {
-            if {[$terminal getSigType] ni {POWER GROUND}} {
-                lappend lef_pins [$terminal getName]
-            }
-        }
-    }
-    set lef_pins [lsort $lef_pins]
+    set lef_pins     [signal_pins $master]
     set bound        [llength [lsearch -all -inline [lmap copy $copies {get_name [get_property $copy liberty_cell]}] $partition]]
     result [file tail $view_library] [expr {$bound == 4 && [llength $view_pins] > 0}] \
         "$bound copies bound to the view's cell, [llength $view_pins] pins"
@@ -89,15 +94,7 @@ if {$level ne $partition} {
 if {[info exists ::env(LEVEL_LEF)]} {
     read_view $::env(LEVEL_LEF) [list read_lef $::env(LEVEL_LEF)]
     set master    [[ord::get_db] findMaster $level]
-    set lef_pins  {}
-    if {$master ne "NULL"} {
-        foreach terminal [$master getMTerms] {
-            if {[$terminal getSigType] ni {POWER GROUND}} {
-                lappend lef_pins [$terminal getName]
-            }
-        }
-    }
-    set lef_pins  [lsort $lef_pins]
+    set lef_pins  [signal_pins $master]
     set ports     [lsort [lmap port [get_ports *] {get_full_name $port}]]
     result [file tail $::env(LEVEL_LEF)] [expr {$master ne "NULL" && $lef_pins eq $ports}] \
         "[llength $lef_pins] signal pins, [expr {$lef_pins eq $ports ? "the same as" : "not the same as"}] the netlist's [llength $ports] ports"
