@@ -15,8 +15,8 @@ um2, run 12). The four channel partitions ``u_channel0`` to ``u_channel3``
 stand in a row along the south edge, west to east, and the eight 128x64 SRAMs
 stand above them. Signals route on M2 to M7, the supply is brought out on M7
 straps over the whole die, and nothing of the block lies above M7. The
-partition signs off (SIGNOFF PASS, run 14). The top passes every sign-off
-check but its die-area goal (SIGNOFF OPEN, run 17), and section 9 lists what
+partition signs off (SIGNOFF PASS, run 19). The top passes every sign-off
+check but its die-area goal (SIGNOFF OPEN, run 19), and section 9 lists what
 is still open. The function and the register map are given in the
 specification and in the interface specification (Dawlish-SYNC interface
 specification).
@@ -145,8 +145,7 @@ buffer, clock mux and one leaf buffer). fclkN has no clock mux at the top, and
 the capture flops hang on their own branch right after the partition's mux,
 in LVT clock buffers. The data-minus-clock spread over each lane's 33 bits is
 limited to 60 ps. The measured figures at SS are given in the following table
-(run 16, unchanged in run 18). The split between the two levels is not
-measured.
+(run 19). The split between the two levels is not measured.
 
 ====  ============================  ==========================
 Lane  fclkN pin to capture flops    Data-minus-clock spread
@@ -166,7 +165,7 @@ budget is 250 ps from the pin to each partition's core_clk pin and 280 ps
 inside a partition, 530 ps in all against the specification's limit of 595
 ps, with a skew of at most 100 ps.
 
-In flat timing at SS the insertion is 378.4 ps and the skew 27.5 ps (run 18).
+In flat timing at SS the insertion is 378.4 ps and the skew 27.5 ps (run 19).
 The partitions' registers see core_clk 362.1 to 378.4 ps after the pin and
 the top's 351.0 to 378.0 ps. The chip's tree must deliver core_clk to its own
 registers on the equalizer and pass-through ports about that much later than
@@ -302,9 +301,9 @@ the top. The drops are given in the following table, at the typical corner
 ======================  ======  ==================  ===
 Level                   Limit   Drop                Run
 ======================  ======  ==================  ===
-Partition               0.75 %  0.19 %              14
-Top                     2.25 %  1.10 % (7.7 mV)     17
-Both levels added       3 %     1.285 %             18
+Partition               0.75 %  0.19 % (1.3 mV)     19
+Top                     2.25 %  1.10 % (7.7 mV)     19
+Both levels added       3 %     1.285 %             19
 ======================  ======  ==================  ===
 
 The power on the same workload is given in the following table.
@@ -312,15 +311,15 @@ The power on the same workload is given in the following table.
 ==========================================  ==========  ===
 Part                                        Power       Run
 ==========================================  ==========  ===
-Each partition                              7.33 mW     14
-Each SRAM                                   6.71 mW     15
-The top's logic (total less macros)         8.5 mW      15
-The top in all                              91.5 mW     17
+Each partition                              7.33 mW     19
+Each SRAM                                   6.71 mW     19
+The top's logic (total less macros)         8.58 mW     19
+The top in all                              91.54 mW    19
 ==========================================  ==========  ===
 
-Both analyses load each partition with the power of the partition's run. The
-SRAMs' power comes from their typical view, and the sign-off limits add 2.0 mW
-to each SRAM instance on top of it.
+Both analyses load each partition with the power of the partition's run. An
+SRAM's 6.71 mW is the 4.71 mW of its typical view on the workload plus the
+2.0 mW that the specification's limits add to each SRAM instance.
 
 7 Test mode and scan
 ====================
@@ -346,12 +345,11 @@ Top bits       Owner       Chain  Clock     Flops      Inverts
 1, 5, 9, 13    u_channelc  1      core_clk  3,159      yes
 2, 6, 10, 14   u_channelc  2      fclkN     323        yes
 3, 7, 11, 15   u_channelc  3      ring_clk  212        no
-16             top         16     core_clk  see below  by length
-17             top         17     ring_clk  see below  by length
+16             top         16     core_clk  1,676      no
+17             top         17     ring_clk  117        yes
 =============  ==========  =====  ========  =========  =========
 
-The partition's chain lengths are those of run 06. The top's two chains are
-stitched in the same way, and no run record gives their lengths. Each scan
+The chain lengths are those that the scan trace found in run 19. Each scan
 flop passes the chain on from its QN output, the only output that the kit's
 scan flop has, so a chain delivers its data inverted when its length is odd.
 The scan trace of ``make check-scan`` prints each chain's length and
@@ -362,8 +360,8 @@ each chain in the routed netlists of both levels, shifts a pseudo-random
 pattern through every chain without delays, and checks that each bit arrives
 after the chain's length with the chain's inversion. It is not ATPG. It makes
 no capture, models no fault and gives no coverage. It passed on every chain
-of both levels (run 18). Shift timing is signed off in the shift mode at both
-levels (runs 14 and 17). No capture mode (test_mode 1, scan_en 0) is constrained or timed.
+of both levels (run 19). Shift timing is signed off in the shift mode at both
+levels (run 19). No capture mode (test_mode 1, scan_en 0) is constrained or timed.
 
 8 SRAM
 ======
@@ -394,9 +392,12 @@ The following were therefore not checked:
 ============
 
 The following items are still open, each with its figure, run and cause. The
-first three stand in ``signoff/pending``, and the last is a known weakness.
+first two stand in ``signoff/pending``, and the last is a known weakness.
+Flat timing missed hold by 1.1 ps in shift mode at FF from tx_in_data[61]
+(run 18), and a hold buffer placed by a scripted ECO on the routed top closed
+it (+4.1 ps, run 19).
 
-- The top's die is 45,417 um2 against the 40,000 um2 goal (run 17). The
+- The top's die is 45,417 um2 against the 40,000 um2 goal (run 19). The
   SRAMs stand upright, 33.6 um high, because turned ones cannot be routed
   clean in this kit (runs 10, 11 and 12). Turned, an SRAM's 24 nm M4 pins
   stand 24 nm from the ends of its 96 nm M4 rails, which no access metal on
@@ -405,12 +406,6 @@ first three stand in ``signoff/pending``, and the last is a known weakness.
   12). Upright SRAMs set the strip's height and cap the top near 29 %, and
   turned ones, which start it at 51.9 %, left 2,404 router markers at their
   pin edges (run 10).
-- Flat timing misses hold by 1.1 ps in shift mode at FF, at 1 of 59,344
-  scan_clk endpoints, from tx_in_data[61] to u_pass_through.stage_data[61]
-  (run 18). The port's budget counts from a partition register's early
-  arrival (231.9 ps), while the register sits behind the pass-through's clock
-  gate (292.6 ps). The top's sign-off meets the path, and the chip's timing
-  of tx_in_data in shift mode should be checked on it.
 - Hold repair behind the core_clk tree adds 1,347 cells at the top (run 17),
   most of them in front of the realigner's registers (run 12). Those
   registers capture from partition registers that see core_clk earlier, and

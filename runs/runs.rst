@@ -39,4 +39,7 @@ Run   Level            CORDIC      Stage          WNS     TNS     Hold   Overflo
 16    both, flat       14          flat timing    -6.2    -6.2    +8.7   --        --     --
 17    dawlish_top      14          sign-off OPEN  +73.5   0       +12.9  --        0      1,704
 18    both, flat       14          flat timing    +54.9   0       -1.1   --        --     --
+19    dawlish_channel  14          release PASS   +55.5   0       +12.9  --        0      3,989
+19    dawlish_top      14          release OPEN   +73.5   0       +12.9  --        0      1,704
+19    both, flat       14          flat timing    +54.9   0       +4.1   --        --     --
 ====  ===============  ==========  =============  ======  ======  =====  ========  =====  ======
