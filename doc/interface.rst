@@ -13,8 +13,10 @@ Dawlish-SYNC interface specification
 -------------
 
 The ports of ``dawlish_top`` are listed by interface in the following table.
-Every input is driven by BUFx2_ASAP7_75t_R and every output loads 5 fF. Times
-are from the rising edge of the named clock at the pin.
+Every input is driven by BUFx2_ASAP7_75t_R and every output loads 5 fF. The
+ADC lanes' times are from the rising edge of fclkN at its pin. Every other
+time is from the named clock's mean arrival at the block's registers, at each
+corner, which the constraints name as a reference pin.
 
 ==================  ===  =====  ========  ============  ===========================
 Port                Dir  Width  Edge      Clock         Timing
