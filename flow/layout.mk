@@ -110,7 +110,7 @@ $(call layout_dir,$(1))/route_eco.odb: $(call layout_dir,$(1))/route.odb $(call 
 	@cat $(call layout_dir,$(1))/route_eco.figures
 
 $(call layout_dir,$(1))/final.odb: $(call layout_dir,$(1))/$(FINAL_FROM_$(1)).odb $(call final_scripts,$(1))
-	$$(call run_layout,$(1),final)
+	$$(call run_layout,$(1),final,FINAL_FROM=$(FINAL_FROM_$(1)))
 	@cat $(call layout_dir,$(1))/final.figures
 
 $(call layout_dir,$(1))/final.def $(call layout_dir,$(1))/final.v: $(call layout_dir,$(1))/final.odb

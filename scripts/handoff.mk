@@ -32,32 +32,18 @@ HANDOFF_LEFS_$(PARTITION) := $(KIT_LEFS)
 HANDOFF_LEFS_$(TOP)       := $(KIT_LEFS) $(SRAM_LEF) $(HANDOFF_LEF)
 
 # Copies of the flow's views
-$(HANDOFF_LEF): $(PARTITION_LEF)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_TOP_LEF): $(TOP_LEF)
-	@mkdir -p $(@D)
-	cp $< $@
-
-define handoff_copy_rules
-$(HANDOFF_DIR)/$(1).gds: $(BUILD)/$(1)/$(1).gds
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$(HANDOFF_DIR)/$(1).v: $(BUILD)/$(1)/final.v
+define handoff_copy
+$(1): $(2)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
 
-define handoff_lib_rule
-$(call handoff_lib,$(1),$(2)): $(call view_name,$(1),$(2))
-	@mkdir -p $$(@D)
-	cp $$< $$@
-endef
-
-$(foreach level,$(LEVELS),$(eval $(call handoff_copy_rules,$(level))))
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lib_rule,$(mode),$(corner)))))
+$(eval $(call handoff_copy,$(HANDOFF_LEF),$(PARTITION_LEF)))
+$(eval $(call handoff_copy,$(HANDOFF_TOP_LEF),$(TOP_LEF)))
+$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level).gds,$(BUILD)/$(level)/$(level).gds)))
+$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level).v,$(BUILD)/$(level)/final.v)))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_copy,$(call handoff_lib,$(mode),$(corner)),$(call view_name,$(mode),$(corner))))))
 
 # ---------------------------------------------------------------------------
 # Parasitics

@@ -10,10 +10,7 @@ source $flow_dir/common/stage.tcl
 source $flow_dir/common/report.tcl
 
 # A level with scripted edits on its routed database goes on from them.
-if {![info exists final_from]} {
-    set final_from route
-}
-open_stage $final_from
+open_stage $::env(FINAL_FROM)
 
 # ---------------------------------------------------------------------------
 # Fill

@@ -83,18 +83,13 @@ route_details
 # drops the router's patches.
 for {set round 1} {$round <= 4} {incr round} {
     extract_for_timing
-    global_route -start_incremental
-    set standing [lock_placed_cells]
-    if {$round == 1} {
-        repair_timing -setup -setup_margin $setup_margin
-        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    route_edit {
+        if {$round == 1} {
+            repair_timing -setup -setup_margin $setup_margin
+            repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+        }
+        set sized [size_up_slew_drivers]
     }
-    set sized [size_up_slew_drivers]
-    detailed_placement
-    unlock_cells $standing
-    global_connect
-    global_route -end_incremental
-    route_details
     puts "after repair round $round on extracted wires: [route_markers $build_dir/route_drc.rpt] markers"
     if {$round > 1 && $sized == 0} {
         break

@@ -18,26 +18,20 @@ set block [ord::get_db_block]
 # ---------------------------------------------------------------------------
 
 extract_for_timing route_eco
-global_route -start_incremental
-set standing [lock_placed_cells]
 
 # A buffer before each listed D pin adds hold delay on that path alone. The
 # pin's old net loses its wires, so that both nets are routed afresh.
-foreach pin_name $eco_hold_pins {
-    set pin [get_pins $pin_name]
-    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-    set buffer [insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+route_edit {
+    foreach pin_name $eco_hold_pins {
+        set pin [get_pins $pin_name]
+        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        set buffer [insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "hold buffer [get_full_name $buffer] ($eco_hold_cell) before $pin_name"
     }
-    puts "hold buffer [get_full_name $buffer] ($eco_hold_cell) before $pin_name"
 }
-
-detailed_placement
-unlock_cells $standing
-global_connect
-global_route -end_incremental
-route_details
 puts "after the edits: [route_markers $build_dir/route_drc.rpt] markers"
 
 # ---------------------------------------------------------------------------

@@ -121,8 +121,10 @@ proc extract_for_timing {{stage route}} {
     }
 }
 
-# Cells that stand keep their places while an edit's cells are legalized.
-proc lock_placed_cells {} {
+# An edit on the routed design. Cells that stand keep their places while the
+# edit's cells are legalized, and the nets that changed are routed again.
+proc route_edit {edit} {
+    global_route -start_incremental
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -130,13 +132,14 @@ proc lock_placed_cells {} {
             lappend locked $inst
         }
     }
-    return $locked
-}
-
-proc unlock_cells {cells} {
-    foreach inst $cells {
+    uplevel #0 $edit
+    detailed_placement
+    foreach inst $locked {
         if {[$inst isValid] && [$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
         }
     }
+    global_connect
+    global_route -end_incremental
+    route_details
 }

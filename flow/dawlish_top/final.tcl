@@ -3,7 +3,6 @@
 # ===========================================================================
 
 source [file dirname [info script]]/setup.tcl
-set final_from route_eco
 source $flow_dir/common/final.tcl
 
 # ---------------------------------------------------------------------------
