@@ -8,6 +8,7 @@
 .PHONY: floorplan place clock route final gds views eco eco-run layout check-floorplan check-floorplan-fault placement-causes picture abstract
 
 layout_dir        = $(BUILD)/$(1)
+extracted_spef    = $(BUILD)/$(1)/extracted.spef
 floorplan_scripts = $(addprefix flow/common/,platform.tcl tracks.tcl stage.tcl pins.tcl regions.tcl scan_swap.tcl) \
                     $(addprefix flow/$(1)/,setup.tcl floorplan.tcl pins.tcl pdn.tcl)
 place_scripts     = $(addprefix flow/common/,platform.tcl stage.tcl report.tcl place.tcl scan_stitch.tcl scan_enable.tcl) \
@@ -129,6 +130,19 @@ $(call layout_dir,$(1))/$(1).gds: $(call layout_dir,$(1))/final.odb flow/common/
 	klayout -zz -r $(abspath flow/common/gds.py) > gds.log 2>&1 \
 	  || { tail -n 30 gds.log; exit 1; }
 
+# The routed layout extracted by OpenROAD, whose extraction on the kit's
+# rules equals sign-off's. The partition's timing views and the hand-off
+# read it.
+$(call extracted_spef,$(1)): $(call layout_dir,$(1))/final.def flow/common/extract.tcl $(LEVEL_LEFS_$(1))
+	@echo "extraction of $(1)"
+	@EXTRACT_LEFS='$(LEVEL_LEFS_$(1))' \
+	EXTRACT_DEF=$(call layout_dir,$(1))/final.def \
+	EXTRACT_RC=$(PLATFORM)/setRC.tcl \
+	EXTRACT_RULES=$(PLATFORM)/rcx_patterns.rules \
+	EXTRACT_SPEF=$$@ \
+	openroad -no_init -exit flow/common/extract.tcl > $(call layout_dir,$(1))/extract.log 2>&1 \
+	  || { tail -n 20 $(call layout_dir,$(1))/extract.log; exit 1; }
+
 $(call layout_dir,$(1))/place.v: $(call layout_dir,$(1))/place.odb
 	@test -f $$@
 
@@ -161,8 +175,10 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 # ---------------------------------------------------------------------------
 
 # Each corner and mode is written in a session of its own.
+# Views of the final layout read its OpenROAD extraction.
 VIEW_INPUTS := $(BUILD)/dawlish_channel/$(VIEW_STAGE).odb flow/dawlish_channel/abstract.tcl \
-               $(wildcard constraints/dawlish_channel.*.sdc) $(FAST_LIBERTY) $(TYPICAL_LIBERTY)
+               $(wildcard constraints/dawlish_channel.*.sdc) $(FAST_LIBERTY) $(TYPICAL_LIBERTY) \
+               $(if $(filter final,$(VIEW_STAGE)),$(call extracted_spef,dawlish_channel))
 
 $(PARTITION_LEF): $(VIEW_INPUTS)
 	$(call run_layout,dawlish_channel,abstract,VIEW_STAGE=$(VIEW_STAGE) VIEW_MODE=lef,abstract_lef)

@@ -49,23 +49,9 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 # Parasitics
 # ---------------------------------------------------------------------------
 
-# The router's own extraction gave 7 % more wire capacitance at the top and
-# 14 % more in the partition than the extraction that sign-off times, so the
-# hand-off is extracted by OpenROAD as sign-off is.
-define handoff_spef_rule
-$(HANDOFF_DIR)/$(1).spef: $(BUILD)/$(1)/final.def scripts/handoff_spef.tcl $(HANDOFF_LEFS_$(1))
-	@mkdir -p $(HANDOFF_LOGS)
-	@echo "parasitics of $(1)"
-	@HANDOFF_LEFS='$(HANDOFF_LEFS_$(1))' \
-	HANDOFF_DEF=$(BUILD)/$(1)/final.def \
-	HANDOFF_RC=$(PLATFORM)/setRC.tcl \
-	HANDOFF_RULES=$(PLATFORM)/rcx_patterns.rules \
-	HANDOFF_SPEF=$$@ \
-	openroad -no_init -exit scripts/handoff_spef.tcl > $(HANDOFF_LOGS)/spef_$(1).log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_LOGS)/spef_$(1).log; exit 1; }
-endef
-
-$(foreach level,$(LEVELS),$(eval $(call handoff_spef_rule,$(level))))
+# Each level's SPEF is the layout's extraction by OpenROAD, as sign-off
+# extracts it (layout.mk).
+$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level).spef,$(call extracted_spef,$(level)))))
 
 # ---------------------------------------------------------------------------
 # Level sessions

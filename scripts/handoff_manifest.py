@@ -28,7 +28,7 @@ VIEWS.append((f"{TOP}.lef", "abstract of the top",
 for mode in MODES:
     for corner in CORNERS:
         VIEWS.append((f"{PARTITION}_{mode}_{corner}.lib", f"partition timing view, {mode} mode, {corner}",
-                      f"partition final database and SPEF, constraints/{PARTITION}.{mode}.sdc, "
+                      f"partition final database and its OpenROAD extraction (the SPEF below), constraints/{PARTITION}.{mode}.sdc, "
                       f"{corner} alone in its session, flow/dawlish_channel/abstract.tcl"))
 for level in (PARTITION, TOP):
     VIEWS.append((f"{level}.gds", f"layout of {level}",
@@ -36,7 +36,7 @@ for level in (PARTITION, TOP):
     VIEWS.append((f"{level}.v", f"routed netlist of {level}",
                   f"{level} final stage after fill, flow/common/final.tcl"))
     VIEWS.append((f"{level}.spef", f"parasitics of {level}, one extraction corner",
-                  f"{level} final DEF, kit extraction rules and via resistances, scripts/handoff_spef.tcl"))
+                  f"{level} final DEF, kit extraction rules and via resistances, flow/common/extract.tcl in OpenROAD"))
     for mode in MODES:
         VIEWS.append((f"{level}.{mode}.sdc", f"constraints of {level}, {mode} mode",
                       f"constraints/{level}.{mode}.sdc resolved on the routed netlist and SPEF at SS, "

@@ -34,8 +34,11 @@ if {$view_mode eq "lef"} {
 
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
+# The final layout is read with OpenROAD's extraction, which equals
+# sign-off's, so that the top is repaired against the partition as signed
+# off. The layout tool's own extraction reads 14 % more wire capacitance.
 if {$view_stage eq "final"} {
-    read_spef $build_dir/final.spef
+    read_spef $build_dir/extracted.spef
 } else {
     estimate_parasitics -placement
 }
