@@ -18,9 +18,9 @@ source $platform_dir/setRC.tcl
 # ---------------------------------------------------------------------------
 
 # The height follows from the synthesized cell area at the starting
-# utilization, over the fixed width less the core margins. The first
-# synthesis gave 3,176 um2 of cells, so 5,475 um2 of core at 58 %: 333 rows
-# of 60.912 um, and a die of 63.072 x 92.07 um.
+# utilization, over the fixed width less the core margins. The stage's log
+# prints the outline that it builds, and the specification's floorplan
+# section derives the frozen one.
 set block        [ord::get_db_block]
 set site         [[lindex [[ord::get_db] getLibs] 0] findSite $site_name]
 set site_width   [ord::dbu_to_microns [$site getWidth]]

@@ -57,9 +57,9 @@ odb::dbStringProperty_create $block corridor_derivation [list $corridor_nets $tr
 
 # From the south: lane pins and their buffers, the partitions, the SRAM
 # row with its realigner columns, the corridor and the north pins, each
-# start rounded up to the 2.16 um grid. With partitions of 63.072 x 92.07 um
-# that is 4.32 + 92.07 + 2.16 to the SRAMs at 99.36, 33.6 + 1.08 to the
-# corridor at 136.08, and 6.48 + 2.16 to a die of 292.032 x 144.72 um.
+# start rounded up to the 2.16 um grid. The stage's log prints the outline
+# that it builds, and the specification's floorplan section derives the
+# frozen one.
 set partition_y  $south_margin
 set sram_y       [snap_up [expr {$partition_y + $partition_height + $sram_gap}] $y_grid]
 set corridor_y   [snap_up [expr {$sram_y + $sram_height + $block_halo}] $y_grid]
