@@ -18,6 +18,11 @@ SIM_THREADS     := 4
 
 export OPENROAD_EXE
 
+# Options of the layout tool that OpenROAD lacks, read by the flow.
+LAYOUT_OPTIONS := $(abspath tools/layout_options.tcl)
+
+export LAYOUT_OPTIONS
+
 # ---------------------------------------------------------------------------
 # Synthesis settings
 # ---------------------------------------------------------------------------
