@@ -5,7 +5,7 @@
 # Included by the top Makefile, which gives LEVEL, BUILD, PLATFORM, the kit
 # libraries and the layout tool with its thread count.
 
-.PHONY: floorplan place clock route final gds views eco eco-run layout check-floorplan check-floorplan-fault placement-causes picture abstract
+.PHONY: floorplan place clock route final gds views eco eco-run layout check-floorplan check-floorplan-fault placement-causes picture abstract hold-causes
 
 layout_dir        = $(BUILD)/$(1)
 extracted_spef    = $(BUILD)/$(1)/extracted.spef
@@ -217,6 +217,52 @@ define run_check
 	  || { grep -E '^(FAIL|PASS|  )' $(call layout_dir,$(1))/check.log; exit 1; }
 	@grep -E '^(FAIL|PASS|  )' $(call layout_dir,$(1))/check.log | tee $(call layout_dir,$(1))/check.txt
 endef
+
+# ---------------------------------------------------------------------------
+# Hold repair and its causes
+# ---------------------------------------------------------------------------
+
+# The top's endpoints below the hold margin on the tree before repair, in
+# each sign-off mode at FF and SS, and the cells that hold repair made in
+# the clock stage and in the final layout, each with its group.
+HOLD_DIR     := $(BUILD)/$(TOP)/hold_causes
+HOLD_MODES   := func shift
+HOLD_CORNERS := FF SS
+HOLD_PATHS   := $(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(HOLD_DIR)/paths_$(mode)_$(corner).csv))
+HOLD_STAGES  := clock final
+HOLD_BUFFERS := $(foreach stage,$(HOLD_STAGES),$(HOLD_DIR)/buffers_$(stage).csv)
+
+$(BUILD)/$(TOP)/tree.odb: $(BUILD)/$(TOP)/clock.odb
+	@test -f $@
+
+define hold_session
+	@mkdir -p $(HOLD_DIR)
+	@$(call check_env,$(TOP)) \
+	FAST_LIBERTY='$(FAST_LIBERTY)' \
+	HOLD_TASK=$(1) HOLD_DATABASE=$(2) HOLD_TABLE=$$@ $(3) \
+	$(OPENROAD_EXE) -exit scripts/hold_causes.tcl > $$(basename $$@).log 2>&1 \
+	  || { tail -n 20 $$(basename $$@).log; exit 1; }
+	@tail -n 1 $$(basename $$@).log
+endef
+
+define hold_paths_rule
+$(HOLD_DIR)/paths_$(1)_$(2).csv: $(BUILD)/$(TOP)/tree.odb scripts/hold_causes.tcl $(PARTITION_LIBS) constraints/$(TOP).$(1).sdc
+	$(call hold_session,paths,$(BUILD)/$(TOP)/tree.odb,HOLD_MODE=$(1) HOLD_CORNER=$(2))
+endef
+
+define hold_buffers_rule
+$(HOLD_DIR)/buffers_$(1).csv: $(BUILD)/$(TOP)/$(1).odb scripts/hold_causes.tcl
+	$(call hold_session,buffers,$(BUILD)/$(TOP)/$(1).odb)
+endef
+
+$(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(eval $(call hold_paths_rule,$(mode),$(corner)))))
+$(foreach stage,$(HOLD_STAGES),$(eval $(call hold_buffers_rule,$(stage))))
+
+$(HOLD_DIR)/report.txt: $(HOLD_PATHS) $(HOLD_BUFFERS) scripts/hold_report.py
+	python3 scripts/hold_report.py --dir $(HOLD_DIR) > $@
+	@cat $@
+
+hold-causes: $(HOLD_DIR)/report.txt
 
 # ---------------------------------------------------------------------------
 # Targets

@@ -26,13 +26,16 @@ source $flow_dir/$design/clock_tree.tcl
 follow_clock_tree
 report_stage_figures tree $tree_clocks $figure_nets
 
+# The tree before any repair, so that hold can be read where it arises.
+write_db [stage_path tree odb]
+
 # ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}[hold_repair_options]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
