@@ -13,11 +13,11 @@ floorplan_scripts = $(addprefix flow/common/,platform.tcl tracks.tcl stage.tcl p
                     $(addprefix flow/$(1)/,setup.tcl floorplan.tcl pins.tcl pdn.tcl)
 place_scripts     = $(addprefix flow/common/,platform.tcl stage.tcl report.tcl place.tcl scan_stitch.tcl scan_enable.tcl) \
                     $(addprefix flow/$(1)/,setup.tcl place.tcl)
-clock_scripts     = $(addprefix flow/common/,platform.tcl stage.tcl report.tcl clock.tcl) \
+clock_scripts     = $(LAYOUT_OPTIONS) $(addprefix flow/common/,platform.tcl stage.tcl report.tcl clock.tcl) \
                     $(addprefix flow/$(1)/,setup.tcl clock.tcl clock_tree.tcl)
-route_scripts     = $(addprefix flow/common/,platform.tcl stage.tcl report.tcl routing.tcl route.tcl) \
+route_scripts     = $(LAYOUT_OPTIONS) $(addprefix flow/common/,platform.tcl stage.tcl report.tcl routing.tcl route.tcl extract.tcl) \
                     $(addprefix flow/$(1)/,setup.tcl route.tcl)
-route_eco_scripts = $(addprefix flow/common/,platform.tcl stage.tcl report.tcl routing.tcl route_eco.tcl) \
+route_eco_scripts = $(addprefix flow/common/,platform.tcl stage.tcl report.tcl routing.tcl route_eco.tcl extract.tcl) \
                     $(addprefix flow/$(1)/,setup.tcl route_eco.tcl)
 final_scripts     = $(addprefix flow/common/,platform.tcl stage.tcl report.tcl final.tcl) \
                     $(addprefix flow/$(1)/,setup.tcl final.tcl)

@@ -10,12 +10,10 @@ set_thread_count  $::env(THREADS)
 # Physical libraries
 # ---------------------------------------------------------------------------
 
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {R L} {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro_lef $extra_lefs {
-    read_lef $macro_lef
+set layout_lefs [concat [list $platform_dir/lef/asap7_tech_1x_201209.lef] \
+    [lmap vt {R L} {string cat $platform_dir/lef/asap7sc7p5t_28_ ${vt} _1x_220121a.lef}] $extra_lefs]
+foreach lef $layout_lefs {
+    read_lef $lef
 }
 
 # ---------------------------------------------------------------------------
@@ -50,6 +48,17 @@ if {[llength $timing_corners] == 1} {
             read_liberty -corner $corner $liberty
         }
     }
+}
+
+# ---------------------------------------------------------------------------
+# Options of the layout tool
+# ---------------------------------------------------------------------------
+
+# The layout tool's options that OpenROAD lacks stand in a file of the
+# tools (LAYOUT_OPTIONS); under OpenROAD each is empty.
+set hold_missed_only_options {}
+if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
+    source $::env(LAYOUT_OPTIONS)
 }
 
 # ---------------------------------------------------------------------------

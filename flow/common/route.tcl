@@ -55,7 +55,9 @@ if {$route_repair_design} {
     repair_design
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {$hold_repair_on_global_routes} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}[hold_repair_options]
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing
@@ -86,7 +88,7 @@ for {set round 1} {$round <= 4} {incr round} {
     route_edit {
         if {$round == 1} {
             repair_timing -setup -setup_margin $setup_margin
-            repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+            repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}[hold_repair_options]
         }
         set sized [size_up_slew_drivers]
     }

@@ -17,22 +17,36 @@ set block [ord::get_db_block]
 # Edits
 # ---------------------------------------------------------------------------
 
-extract_for_timing route_eco
-
-# A buffer before each listed D pin adds hold delay on that path alone. The
-# pin's old net loses its wires, so that both nets are routed afresh.
-route_edit {
-    foreach pin_name $eco_hold_pins {
-        set pin [get_pins $pin_name]
-        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-        set buffer [insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+# Each round extracts the routed wires and finds, by query, every endpoint
+# whose hold fails at either corner. A buffer before each such pin adds
+# hold delay on that path alone; the pin's old net loses its wires, so that
+# both nets are routed afresh. With nothing failing the database passes
+# unchanged.
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    extract_for_timing route_eco
+    set failing {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+        if {[$end slack] < 0.0 && ![[$end pin] is_top_level_port]} {
+            lappend failing [get_full_name [$end pin]]
         }
-        puts "hold buffer [get_full_name $buffer] ($eco_hold_cell) before $pin_name"
     }
+    puts "route_eco round $round: [llength $failing] endpoints fail hold"
+    if {[llength $failing] == 0} {
+        break
+    }
+    route_edit {
+        foreach pin_name $failing {
+            set pin [get_pins $pin_name]
+            set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+            set buffer [insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts "hold buffer [get_full_name $buffer] ($eco_hold_cell) before $pin_name"
+        }
+    }
+    puts "after the edits: [route_markers $build_dir/route_drc.rpt] markers"
 }
-puts "after the edits: [route_markers $build_dir/route_drc.rpt] markers"
 
 # ---------------------------------------------------------------------------
 # Reports

@@ -114,8 +114,20 @@ proc size_up_slew_drivers {} {
 # alone loads one corner, so its file is read back for each, as the final
 # stage does.
 proc extract_for_timing {{stage route}} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $::build_dir/$stage.spef
+    if {$::timing_extraction eq "openroad"} {
+        # OpenROAD extracts the routed layout from its DEF as sign-off does,
+        # in a session of its own.
+        write_def $::build_dir/$stage.extracted.def
+        set ::env(EXTRACT_LEFS)  $::layout_lefs
+        set ::env(EXTRACT_DEF)   $::build_dir/$stage.extracted.def
+        set ::env(EXTRACT_RC)    $::platform_dir/setRC.tcl
+        set ::env(EXTRACT_RULES) $::platform_dir/rcx_patterns.rules
+        set ::env(EXTRACT_SPEF)  $::build_dir/$stage.spef
+        exec openroad -no_init -exit $::flow_dir/common/extract.tcl > $::build_dir/$stage.extract.log 2>@1
+    } else {
+        extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+        write_spef $::build_dir/$stage.spef
+    }
     foreach corner $::timing_corners {
         read_spef -corner $corner $::build_dir/$stage.spef
     }

@@ -68,6 +68,28 @@ foreach clock_name [array names chain_members] {
             }
         }
 
+        # Registers clocked ahead of the others by an early branch close the
+        # chain as one unbroken segment, so that no shift hop leaves them
+        # for a later register; the chain's last hop goes to its port.
+        if {[info exists ::scan_chain_tail]} {
+            set head {}
+            set tail {}
+            foreach inst $order {
+                set early 0
+                foreach pattern $::scan_chain_tail {
+                    if {[string match $pattern [$inst getName]]} {
+                        set early 1
+                    }
+                }
+                if {$early} {
+                    lappend tail $inst
+                } else {
+                    lappend head $inst
+                }
+            }
+            set order [concat $head $tail]
+        }
+
         # The chain must not end on a synchronizer's first stage.
         set last [expr {[llength $order] - 1}]
         while {$last >= 0 && [first_stage [lindex $order $last]]} {

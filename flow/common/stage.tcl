@@ -50,6 +50,15 @@ proc release_static_selects {} {
     }
 }
 
+# Hold repair's options beyond the margin: where the level's setup asks
+# for it, endpoints that meet the margin get no padding.
+proc hold_repair_options {} {
+    if {[info exists ::hold_repair_missed_only] && $::hold_repair_missed_only} {
+        return $::hold_missed_only_options
+    }
+    return {}
+}
+
 # A constraint whose object is not found is an error here, not a warning,
 # because it would leave its paths unconstrained without notice.
 proc read_constraints {file} {

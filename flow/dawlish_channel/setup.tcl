@@ -81,6 +81,14 @@ set setup_margin         10
 set hold_margin          10
 set hold_buffer_percent  20
 
+# Hold is repaired on global routes and on the extracted wires, with the
+# padding of the layout tool's repair, and the routed wires are timed on
+# the layout tool's own extraction. The signed-off partition keeps the flow
+# that it was signed off with.
+set hold_repair_on_global_routes 1
+set hold_repair_missed_only      0
+set timing_extraction            router
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------

@@ -28,13 +28,74 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 # ---------------------------------------------------------------------------
 
 # A partition's view gives the tree the insertion of its latest clock edge,
-# about 20 ps over that of its registers' rising edge, so the tree clocks the
-# top's registers that much after the partitions' (run 16). One more tree
-# buffer in front of each partition's core_clk pin brings its registers to
-# the top's.
-foreach name [instances_of $partition] {
-    insert_buffer -load_pins [list $name/core_clk] -buffer_cell [lindex $clock_buffers 0] \
-        -buffer_name ${name}_clock_buffer -net_name ${name}_core_clk
+# about 20 ps over that of its registers' rising edge, so the tree clocks
+# the top's registers that much after the partitions' (run 16). Tree
+# buffers in front of each partition's core_clk pin, and in front of its
+# scan_clk pin, set the partitions' registers against the top's in each
+# mode; the setup gives their number and its reason.
+foreach {pin count} [list core_clk $partition_clock_buffers scan_clk $partition_scan_clock_buffers] {
+    foreach name [instances_of $partition] {
+        set load_pins [list $name/$pin]
+        for {set n 1} {$n <= $count} {incr n} {
+            set buffer [insert_buffer -load_pins $load_pins -buffer_cell [lindex $clock_buffers 0] \
+                -buffer_name ${name}_${pin}_buffer -net_name ${name}_${pin}]
+            set load_pins [list [get_full_name $buffer]/A]
+        }
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Early branches
+# ---------------------------------------------------------------------------
+
+# A group that lacks hold from clock arrival is clocked ahead of the others
+# by a branch taken before the leaves: each of its clock pins leaves its
+# leaf net for the net that drives that leaf's buffer, the given number of
+# levels up. A pin that has a leaf buffer of its own keeps it, and that
+# buffer's input moves instead, so that the upper net does not carry the
+# pin's load. A buffer left with no load goes.
+proc clock_branch_up {pin_pattern levels} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach pin [get_pins $pin_pattern] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set driver [net_driver [$iterm getNet]]
+        if {$driver ne "NULL" && [llength [[$iterm getNet] getITerms]] == 2
+                && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set iterm [[$driver getInst] findITerm A]
+        }
+        set net   [$iterm getNet]
+        for {set level 0} {$level < $levels} {incr level} {
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                error "[get_full_name $pin]: no tree buffer $levels levels up"
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        set leaf [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        incr moved
+        while {[llength [$leaf getITerms]] == 1 && [llength [$leaf getBTerms]] == 0} {
+            set buffer [[lindex [$leaf getITerms] 0] getInst]
+            set input  [[$buffer findITerm A] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $leaf
+            set leaf $input
+        }
+    }
+    if {$moved == 0} {
+        error "early branch: no pin matches $pin_pattern"
+    }
+    return $moved
+}
+
+foreach {group pin_patterns levels} $early_branches {
+    set moved 0
+    foreach pattern $pin_patterns {
+        incr moved [clock_branch_up $pattern $levels]
+    }
+    puts [format "early branch %-14s %3d clock pins %d levels up" $group $moved $levels]
 }
 
 # ---------------------------------------------------------------------------

@@ -71,6 +71,9 @@ set scan_chains {
     {ring_clk 17}
 }
 
+# The registers of the early branches (see Clock trees) close their chain.
+set scan_chain_tail {u_pass_through.*}
+
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
@@ -101,15 +104,62 @@ set clock_max_skew       30
 set lane_clock_buffer    BUFx12f_ASAP7_75t_L
 set figure_nets          {}
 
+# Tree buffers in front of each partition's clock pins. One in front of
+# each core_clk pin brings the partitions' registers to the top's (run 17);
+# a second one, tried for the realigner's hold, moved the flat mean arrival
+# with the partitions and cost eq_ready's setup and 30 ps of flat skew
+# (run 20). In shift mode a partition takes scan_clk at its own pin from a
+# leaf of the scan_clk tree, while the top's registers take it through the
+# clock mux and the whole core_clk tree: the realigner had 16.8 ps less
+# hold in shift than in func at FF, and shift alone set its repair after
+# the tree. With one buffer in front of each scan_clk pin one partition was
+# still 13 ps short; two bring the partitions as far behind the top's
+# registers in shift as in func.
+set partition_clock_buffers      1
+set partition_scan_clock_buffers 2
+
+# Early branches of the core_clk tree: group, clock pins, tree levels up
+# from the leaf. A pin with a leaf buffer of its own keeps it, and that
+# buffer's input moves instead. The pass-through's first stage takes
+# tx_in_data with a minimum input delay of 0 from the registers' mean
+# arrival, and sat 36 ps after it at FF and 50 to 60 ps at SS behind its
+# clock gate; one level up is about 36 ps at FF. Both stages move with
+# their gates, so that the hop between them keeps its hold, and the two
+# valid registers with them. The SRAMs want 50 ps of hold on every input
+# (derated 10 %); only their clock pins move, and the read data, 196 ps
+# after the clock even derated, absorbs the shift.
+set early_branches {
+    pass_through {u_pass_through.u_stage_gate.u_cell/CLK u_pass_through.u_out_gate.u_cell/CLK
+                  u_pass_through.stage_valid*/CLK u_pass_through.out_valid*/CLK} 1
+    sram         {u_sram*/rclk u_sram*/wclk} 1
+}
+
 # ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
 
-# The SRAMs want about 50 ps of hold on every input, and the partitions'
-# inputs theirs, so hold repair here takes up to 40 % of the cells.
+# In the release 1.0 layout hold repair added 2,360 cells; make
+# hold-causes gives them by group and cause (run 20).
 set setup_margin         10
 set hold_margin          10
 set hold_buffer_percent  40
+
+# Global routes read the top's clock tree later than placement or
+# extraction do (406 to 452 ps against 340 to 370 ps at SS in the release
+# 1.0 layout), while a partition's registers sit mostly inside its view and
+# do not move. Hold repaired on them added 1,228 cells, 1,003 of them
+# before the realigner's capture registers, that the extracted layout did
+# not need. Global routes repair setup alone.
+set hold_repair_on_global_routes 0
+
+# The repair on the extracted wires pads endpoints that meet the margin
+# narrowly (tools/layout_options.tcl). Here it pads none: endpoints under
+# the margin are repaired, the others are left as they are.
+set hold_repair_missed_only 1
+
+# The routed wires are timed on OpenROAD's extraction, which equals
+# sign-off's; the layout tool's own reads 7 % more wire capacitance here.
+set timing_extraction    openroad
 
 # ---------------------------------------------------------------------------
 # Routing
