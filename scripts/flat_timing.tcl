@@ -129,4 +129,34 @@ if {$mode eq "func"} {
     }
 }
 
+# ---------------------------------------------------------------------------
+# scan_clk latency
+# ---------------------------------------------------------------------------
+
+# In shift mode the partitions take scan_clk at their own pins and the
+# top's registers through the clock mux and the core_clk tree. The latency
+# of each group's registers is noted, not judged: scan_clk has no skew
+# limit, and its hold is judged above.
+if {$mode eq "shift"} {
+    set origin [rise_latency [get_ports scan_clk] 0.0]
+    set latencies {}
+    foreach pin [all_registers -clock [get_clocks scan_clk] -clock_pins] {
+        set name    [get_full_name $pin]
+        set latency [expr {$origin eq "" ? "" : [rise_latency $pin $origin]}]
+        if {$latency eq ""} {
+            continue
+        }
+        set group [expr {[regexp {^([^/]+)/} $name - prefix] && $prefix in $partitions ? $prefix : "top"}]
+        dict lappend latencies $group $latency
+    }
+    if {[dict size $latencies] == 0} {
+        verdict clock.$corner.scan_clk 0 "no register has a scan_clk arrival"
+    }
+    foreach group [lsort [dict keys $latencies]] {
+        set sorted [lsort -real [dict get $latencies $group]]
+        note [format "scan_clk %-12s %6d sinks  latency %7.1f to %7.1f ps" $group [llength $sorted] \
+            [lindex $sorted 0] [lindex $sorted end]]
+    }
+}
+
 finish
