@@ -153,3 +153,38 @@ R25   high      A turned SRAM's 96 nm M4 rails end 24 nm short of     None withi
                 M4 bar of the M4 to M5 via) comes within 24 nm of a
                 rail that needs 72 nm.
 ====  ========  ====================================================  ==================================================  =============================
+
+
+
+6 Review of release 1.0's hold repair
+=====================================
+
+Release 1.0's top spent 2,360 cells on hold repair. The plan's revision for
+release 1.1 was reviewed against the cause report of that layout (run 20);
+the findings are given in the following table.
+
+====  ========  ====================================================  ==================================================  =============================
+No.   Severity  Failing case                                          Fix                                                 Covered by
+====  ========  ====================================================  ==================================================  =============================
+R26   high      Making the partitions' registers later did not cut    Each repaired endpoint is reported with its slack   run 20: 161 realigner ends
+                the realigner's repair. Shift set it: a partition     by mode and corner and both clock arrivals, and     under the margin in shift, 1
+                takes scan_clk from a leaf of the scan_clk tree, the  fixed where it arises: two tree buffers before      in func; flat scan_clk
+                top's registers through the mux and the core_clk      each partition's scan_clk pin; no hold repair on    latency noted in shift;
+                tree. Global routes read the top's tree late, and     global routes; no padding of ends that meet the     realigner 1,200 to 106 cells
+                the repair padded ends that met the margin.           margin (specification, 8).
+R27   high      Clocking a group early by its whole lack can break    Offsets are one tree level (about 36 ps at FF);     run 20: flat skew 81.6 ps at
+                the flat skew limit: the realigner's capture          the realigner is not clocked early, since doing so  SS; try E at 99 ps
+                registers early by 4.8 buffers would put them 109 ps  brought the spread to 99 ps and moved its repair
+                from the latest register.                             into the SRAMs' write pins.
+R28   medium    Moving the SRAMs with their writers cancels at the    Only the SRAMs' clock pins move: each pin's own     run 20: SRAM write pins 333
+                write pins, so most of their repair would stay.       leaf buffer takes its input one level up, and the   to 8 cells, read pins 62 to
+                                                                      read data absorbs the shift.                        3; flat hold at FF and SS
+R29   medium    Chains stitched by location before the tree hop from  The early registers close their chain as one        run 20: flat shift hold +10.9
+                early registers into later ones, and such a hop       segment, so that the chain's last hop goes to its   ps at FF, +37.2 ps at SS;
+                misses hold by 10 to 30 ps.                           port (specification, 10).                            scan shift simulation, run 21
+R30   medium    The port reference, the register nearest the mean     The offset is one level, not the lack over 0.85;    run 20: tx_in repair 596 to 8
+                arrival, moves with an early group, so the first      the first stage's repair and the output ports'      cells; flat port slack before
+                stage gains less than its offset and the output       setup were measured after the move.                 and after; eq_ready -33 ps,
+                ports lose setup.                                                                                         tx_out +54 ps
+====  ========  ====================================================  ==================================================  =============================
+

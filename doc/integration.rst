@@ -15,8 +15,8 @@ um2, run 12). The four channel partitions ``u_channel0`` to ``u_channel3``
 stand in a row along the south edge, west to east, and the eight 128x64 SRAMs
 stand above them. Signals route on M2 to M7, the supply is brought out on M7
 straps over the whole die, and nothing of the block lies above M7. The
-partition signs off (SIGNOFF PASS, run 19). The top passes every sign-off
-check but its die-area goal (SIGNOFF OPEN, run 19), and section 9 lists what
+partition signs off (SIGNOFF PASS, run 21). The top passes every sign-off
+check but its die-area goal (SIGNOFF OPEN, run 21), and section 9 lists what
 is still open. The function and the register map are given in the
 specification and in the interface specification (Dawlish-SYNC interface
 specification).
@@ -145,15 +145,15 @@ buffer, clock mux and one leaf buffer). fclkN has no clock mux at the top, and
 the capture flops hang on their own branch right after the partition's mux,
 in LVT clock buffers. The data-minus-clock spread over each lane's 33 bits is
 limited to 60 ps. The measured figures at SS are given in the following table
-(run 19). The split between the two levels is not measured.
+(run 21). The split between the two levels is not measured.
 
 ====  ============================  ==========================
 Lane  fclkN pin to capture flops    Data-minus-clock spread
 ====  ============================  ==========================
-0     101.5 ps                      41.9 ps
-1     101.7 ps                      42.0 ps
-2     101.5 ps                      41.7 ps
-3     101.6 ps                      42.0 ps
+0     101.7 ps                      22.4 ps
+1     101.7 ps                      14.8 ps
+2     101.7 ps                      15.9 ps
+3     101.7 ps                      41.9 ps
 ====  ============================  ==========================
 
 3.3 Core clock insertion
@@ -165,12 +165,22 @@ budget is 250 ps from the pin to each partition's core_clk pin and 280 ps
 inside a partition, 530 ps in all against the specification's limit of 595
 ps, with a skew of at most 100 ps.
 
-In flat timing at SS the insertion is 378.4 ps and the skew 27.5 ps (run 19).
-The partitions' registers see core_clk 362.1 to 378.4 ps after the pin and
-the top's 351.0 to 378.0 ps. The chip's tree must deliver core_clk to its own
-registers on the equalizer and pass-through ports about that much later than
-to the core_clk pin. Only the SS figures are recorded, and the insertion of
-ring_clk and scan_clk is not measured.
+In flat timing at SS the insertion is 378.5 ps and the skew 81.6 ps (run 21).
+The partitions' registers see core_clk 360.3 to 378.5 ps after the pin and
+the top's registers and SRAMs 296.9 to 368.2 ps. Two groups at the top are
+clocked one tree level ahead of the others, so that their hold is met by
+clock arrival and not by buffers: the pass-through's two stages with their
+clock gates, and the SRAMs' clock pins. The top's port budgets count from
+the mean arrival of its registers, 348.8 ps at SS (run 21), so the chip's
+tree must deliver core_clk to its own registers on the equalizer and
+pass-through ports about that much later than to the core_clk pin.
+
+scan_clk reaches each partition's scan_clk pin through two tree buffers
+behind a leaf of the top's scan_clk tree, and the top's registers through
+the clock mux and the core_clk tree. In flat shift timing at SS the top's
+registers see scan_clk 358.8 to 429.9 ps after the pin and the partitions'
+398.5 to 466.5 ps (run 21). Only the SS figures are recorded, and the
+insertion of ring_clk is not measured.
 
 4 Resets
 ========
@@ -301,9 +311,9 @@ the top. The drops are given in the following table, at the typical corner
 ======================  ======  ==================  ===
 Level                   Limit   Drop                Run
 ======================  ======  ==================  ===
-Partition               0.75 %  0.19 % (1.3 mV)     19
-Top                     2.25 %  1.10 % (7.7 mV)     19
-Both levels added       3 %     1.285 %             19
+Partition               0.75 %  0.19 % (1.3 mV)     21
+Top                     2.25 %  1.10 % (7.7 mV)     21
+Both levels added       3 %     1.282 %             21
 ======================  ======  ==================  ===
 
 The power on the same workload is given in the following table.
@@ -311,10 +321,10 @@ The power on the same workload is given in the following table.
 ==========================================  ==========  ===
 Part                                        Power       Run
 ==========================================  ==========  ===
-Each partition                              7.33 mW     19
-Each SRAM                                   6.71 mW     19
-The top's logic (total less macros)         8.58 mW     19
-The top in all                              91.54 mW    19
+Each partition                              7.33 mW     21
+Each SRAM                                   6.71 mW     21
+The top's logic (total less macros)         8.12 mW     21
+The top in all                              91.08 mW    21
 ==========================================  ==========  ===
 
 Both analyses load each partition with the power of the partition's run. An
@@ -349,7 +359,9 @@ Top bits       Owner       Chain  Clock     Flops      Inverts
 17             top         17     ring_clk  117        yes
 =============  ==========  =====  ========  =========  =========
 
-The chain lengths are those that the scan trace found in run 19. Each scan
+The chain lengths are those that the scan trace found in run 21. The top's
+core_clk chain (bit 16) ends with the pass-through's registers, which are
+clocked ahead of the others, as one segment. Each scan
 flop passes the chain on from its QN output, the only output that the kit's
 scan flop has, so a chain delivers its data inverted when its length is odd.
 The scan trace of ``make check-scan`` prints each chain's length and
@@ -360,8 +372,8 @@ each chain in the routed netlists of both levels, shifts a pseudo-random
 pattern through every chain without delays, and checks that each bit arrives
 after the chain's length with the chain's inversion. It is not ATPG. It makes
 no capture, models no fault and gives no coverage. It passed on every chain
-of both levels (run 19). Shift timing is signed off in the shift mode at both
-levels (run 19). No capture mode (test_mode 1, scan_en 0) is constrained or timed.
+of both levels (run 21). Shift timing is signed off in the shift mode at both
+levels (run 21). No capture mode (test_mode 1, scan_en 0) is constrained or timed.
 
 8 SRAM
 ======
@@ -393,11 +405,8 @@ The following were therefore not checked:
 
 The following items are still open, each with its figure, run and cause. The
 first two stand in ``signoff/pending``, and the last is a known weakness.
-Flat timing missed hold by 1.1 ps in shift mode at FF from tx_in_data[61]
-(run 18), and a hold buffer placed by a scripted ECO on the routed top closed
-it (+4.1 ps, run 19).
 
-- The top's die is 45,417 um2 against the 40,000 um2 goal (run 19). The
+- The top's die is 45,417 um2 against the 40,000 um2 goal (run 21). The
   SRAMs stand upright, 33.6 um high, because turned ones cannot be routed
   clean in this kit (runs 10, 11 and 12). Turned, an SRAM's 24 nm M4 pins
   stand 24 nm from the ends of its 96 nm M4 rails, which no access metal on
@@ -406,8 +415,8 @@ it (+4.1 ps, run 19).
   12). Upright SRAMs set the strip's height and cap the top near 29 %, and
   turned ones, which start it at 51.9 %, left 2,404 router markers at their
   pin edges (run 10).
-- Hold repair behind the core_clk tree adds 1,347 cells at the top (run 17),
-  most of them in front of the realigner's registers (run 12). Those
-  registers capture from partition registers that see core_clk earlier, and
-  the count did not fall when each partition's clock pin was delayed by one
-  tree buffer (run 17). It costs area and power and misses no target.
+- Hold repair at the top adds 271 cells (run 20; 2,360 in release 1.0): 106
+  before the realigner's capture registers, which capture partition outputs
+  whose registers stand only a few ps behind them, 80 before partition
+  inputs on the adc data of lanes 0 to 2 in shift mode, 37 at the ring
+  port's registers and 29 at scan hops. It misses no target.

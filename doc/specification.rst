@@ -768,8 +768,8 @@ FIFO storage is clocked from a later branch, with hold fixed on the
 capture-to-storage hop. The data-minus-clock spread across each lane's 33 bits
 is held to 60 ps by matched data and clock paths, which leaves about 420 ps of
 setup and 330 ps of hold at the capture flops. As built, the clock reaches the
-latest capture flop 101.5 to 101.7 ps after the fclkN pin, and the spread is
-41.7 to 42.0 ps (run record 18).
+latest capture flop 101.7 ps after the fclkN pin, and the spread is 14.8 to
+41.9 ps (run record 21).
 
 *Equalizer.* eq_data and eq_valid leave from flops with 470 ps of output delay.
 eq_ready arrives 530 ps into the cycle and has about 580 ps to the output
@@ -784,8 +784,37 @@ top's flops and SRAMs balanced to the sum, so 530 ps against the 595 ps limit,
 with skew within 100 ps. A partition's view gives the tree the insertion of its
 latest clock edge, about 20 ps over that of its registers' rising edge, so each
 partition's core_clk pin is reached through one more tree buffer (run record
-17). As built, flat timing at SS gives 378.4 ps of insertion and 27.5 ps of
-skew over every core_clk register and SRAM (run record 18).
+17). Release 1.0's layout gave 378.4 ps of insertion and 27.5 ps of skew at
+SS over every core_clk register and SRAM (run record 18). Release 1.1 clocks
+some groups ahead of the others (below), and its layout gives 378.5 ps of
+insertion and 81.6 ps of skew (run record 21).
+
+*Hold at the top.* Hold is fixed where it arises, and repaired only where a
+path still misses the 10 ps margin (run record 20):
+
+- The pass-through's first stage takes tx_in_data with a minimum input delay
+  of 0 from the registers' mean arrival, and behind its clock gate sat 36 ps
+  after it at FF. Both pass-through clock gates and the two valid registers
+  take their clock one tree level up, about 36 ps at FF earlier, so that the
+  hop between the stages keeps its hold.
+- The SRAMs want 50 ps of hold on every input. Only their clock pins move:
+  each pin's own leaf buffer takes its input one level up, and the read
+  data, 196 ps after the clock even derated, absorbs the shift.
+- In shift a partition takes scan_clk at its own pin from a leaf of the
+  scan_clk tree, while the top's registers take it through the clock mux and
+  the core_clk tree. Two tree buffers stand before each partition's scan_clk
+  pin, so that the partitions' registers stand about as far behind the
+  top's in shift as in func.
+- The realigner's capture registers are not clocked early: doing so moved
+  their repair into the SRAMs' write pins and brought the tree's spread to
+  99 ps. Their remaining misses are repaired.
+- Global routes read the top's tree 35 to 60 ps later at SS than placement
+  or extraction, so they repair setup alone, and the top's repair on the
+  extracted wires, which are timed on OpenROAD's extraction, pads no
+  endpoint that meets the margin.
+
+Release 1.0's layout had 2,360 cells of hold repair at the top; release
+1.1's has 271 (run record 21).
 
 *Crossings.* Every crossing between clock domains carries set_max_delay of one
 core_clk period (1.176 ns) with -ignore_clock_latency and set_false_path -hold.
@@ -897,7 +926,9 @@ advances and the pass-through data when valid is low.
 Scan flops are swapped in after the floorplan and stitched by location after
 global placement: four chains in each partition and two in the top, on
 scan_in[17:0] and scan_out[17:0] at the top. Chains keep to one clock domain,
-and no chain ends on a synchronizer. In a partition two chains are on
+and no chain ends on a synchronizer. The pass-through's registers, which are
+clocked ahead of the others (section 8), close the top's core_clk chain as
+one segment, so that no shift hop leaves them for a later register. In a partition two chains are on
 core_clk, one on fclk and one on ring_clk. In the top one is on core_clk and one
 on ring_clk. The flow SDC leaves scan_en and test_mode free, so that shift paths
 get hold repair, and the sign-off modes set them by case analysis.
@@ -906,4 +937,6 @@ The hand-off is the partition's LEF and its Liberty for each mode and
 corner, the top's LEF, GDS, routed netlists and SPEF of both levels, the SDC
 of each level and mode with its budgets resolved, and the forwarded-clock
 report of each lane. ``make handoff`` builds it from the final databases,
-reads each view back and writes a manifest beside the views.
+reads each view back and writes a manifest beside the views. The SPEF of
+each level, and the partition's timing views that the top's flow reads, come
+from OpenROAD's extraction of the routed layout, which equals sign-off's.

@@ -42,4 +42,9 @@ Run   Level            CORDIC      Stage          WNS     TNS     Hold   Overflo
 19    dawlish_channel  14          release PASS   +55.5   0       +12.9  --        0      3,989
 19    dawlish_top      14          release OPEN   +73.5   0       +12.9  --        0      1,704
 19    both, flat       14          flat timing    +54.9   0       +4.1   --        --     --
+20    dawlish_top      14          routed         +44.1   0       +10.4  --        0      1,556
+20    both, flat       14          flat timing    +26.0   0       +10.9  --        --     --
+21    dawlish_channel  14          release PASS   +55.5   0       +12.9  --        0      3,989
+21    dawlish_top      14          release OPEN   +51.5   0       +10.3  --        0      1,556
+21    both, flat       14          flat timing    +26.0   0       +10.9  --        --     --
 ====  ===============  ==========  =============  ======  ======  =====  ========  =====  ======

@@ -14,16 +14,16 @@ dawlish_channel,synth_cells,18524
 dawlish_channel,timed_endpoints,27615
 dawlish_channel,wire_length_um,74623.9
 dawlish_top,bench_samples_per_cycle,8
-dawlish_top,cell_area_um2,1703.86
+dawlish_top,cell_area_um2,1555.82
 dawlish_top,core_area_um2,44454.8
 dawlish_top,die_area_um2,45416.8
 dawlish_top,excepted_endpoints,204
 dawlish_top,exceptions,16
-dawlish_top,hold_slack_ns,0.012897
+dawlish_top,hold_slack_ns,0.010256
 dawlish_top,max_delays_ns,1.176
 dawlish_top,period_ns,1.176
-dawlish_top,power_mw,91.5432
-dawlish_top,setup_slack_ns,0.073454
+dawlish_top,power_mw,91.0841
+dawlish_top,setup_slack_ns,0.051501
 dawlish_top,synth_cells,5591
 dawlish_top,timed_endpoints,9774
-dawlish_top,wire_length_um,296865
+dawlish_top,wire_length_um,300585
