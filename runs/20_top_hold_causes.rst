@@ -225,6 +225,24 @@ The early pass-through launches into tx_out sooner and captures tx_in sooner.
 eq_ready's paths lost 33 ps of setup; they are the worst flat setup paths,
 at +26.0 ps.
 
+What the early groups launch was timed for hold in flat timing on run 21's
+hand-off views (the same layout), from every launch pin of each group to
+every endpoint it reaches. The worst hold slack is given in the following
+table (ps).
+
+=======================  ==========  =========  =========  ======================================
+Launched from            func, FF    func, SS   shift, FF  Worst endpoint
+=======================  ==========  =========  =========  ======================================
+SRAM read data           +176.5      +182.3     +176.5     u_output_buffer.entry2[122]/D
+Pass-through stage 1     +18.4       +54.2      +18.4      u_pass_through.stage_data[115]/SI
+Pass-through stage 2     +17.9       +54.1      +17.9      u_pass_through.out_data[77]/SI
+Pass-through valid regs  +29.7       +83.9      +29.7      u_pass_through.out_data[22]/SI
+=======================  ==========  =========  =========  ======================================
+
+The read data's 196 ps absorbs the SRAMs' earlier clock, and the worst hops
+out of the pass-through's registers are the scan hops inside its own chain
+segment.
+
 5 The partition's views
 =======================
 
