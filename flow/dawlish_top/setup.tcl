@@ -104,17 +104,17 @@ set clock_max_skew       30
 set lane_clock_buffer    BUFx12f_ASAP7_75t_L
 set figure_nets          {}
 
-# Tree buffers in front of each partition's clock pins. One in front of
-# each core_clk pin brings the partitions' registers to the top's (run 17);
-# a second one, tried for the realigner's hold, moved the flat mean arrival
-# with the partitions and cost eq_ready's setup and 30 ps of flat skew
-# (run 20). In shift mode a partition takes scan_clk at its own pin from a
-# leaf of the scan_clk tree, while the top's registers take it through the
-# clock mux and the whole core_clk tree: the realigner had 16.8 ps less
-# hold in shift than in func at FF, and shift alone set its repair after
-# the tree. With one buffer in front of each scan_clk pin one partition was
-# still 13 ps short; two bring the partitions as far behind the top's
-# registers in shift as in func.
+# Tree buffers in front of each partition's clock pins. One in front of each
+# core_clk pin brings the partitions' registers to the top's (run 17); a
+# second one, tried for the realigner's hold, moved the flat mean arrival
+# with the partitions: flat setup from eq_ready missed by 5.7 ps and flat
+# skew reached 96.8 ps (run 20, try F). In shift mode a partition takes
+# scan_clk at its own pin from a leaf of the scan_clk tree, while the top's
+# registers take it through the clock mux and the whole core_clk tree: the
+# realigner had 16.8 ps less hold in shift than in func at FF, and shift
+# alone set its repair after the tree. With one buffer in front of each
+# scan_clk pin one partition was still 13 ps short; with two, shift leaves
+# 68 realigner endpoints under the margin against 43 in func (run 20).
 set partition_clock_buffers      1
 set partition_scan_clock_buffers 2
 
@@ -122,7 +122,7 @@ set partition_scan_clock_buffers 2
 # from the leaf. A pin with a leaf buffer of its own keeps it, and that
 # buffer's input moves instead. The pass-through's first stage takes
 # tx_in_data with a minimum input delay of 0 from the registers' mean
-# arrival, and sat 36 ps after it at FF and 50 to 60 ps at SS behind its
+# arrival, and sat 36 ps after it at FF and 48 to 66 ps at SS behind its
 # clock gate; one level up is about 36 ps at FF. Both stages move with
 # their gates, so that the hop between them keeps its hold, and the two
 # valid registers with them. The SRAMs want 50 ps of hold on every input
@@ -147,9 +147,9 @@ set hold_buffer_percent  40
 # Global routes read the top's clock tree later than placement or
 # extraction do (406 to 452 ps against 340 to 370 ps at SS in the release
 # 1.0 layout), while a partition's registers sit mostly inside its view and
-# do not move. Hold repaired on them added 1,228 cells, 1,003 of them
-# before the realigner's capture registers, that the extracted layout did
-# not need. Global routes repair setup alone.
+# do not move. Hold repair on routes added 1,228 cells in that layout, 1,003
+# of them before the realigner's capture registers (run 20). Global routes
+# repair setup alone.
 set hold_repair_on_global_routes 0
 
 # The repair on the extracted wires pads endpoints that meet the margin
