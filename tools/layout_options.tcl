@@ -9,8 +9,9 @@
 
 # laypnr's hold repair also pads endpoints that meet the hold margin
 # narrowly, as it judges them on wires taken somewhat worse. On the top's
-# extracted wires 25 endpoints were under the 10 ps margin, and the repair
-# added 497 buffers, most before the realigner's capture registers at
-# 37 ps of slack; with -hold_missed_only it added 8 and ended at the same
-# worst slack of 10.0 ps. The top's flow uses it where its setup says so.
+# extracted wires (run 20, try G) 25 endpoints were under the 10 ps margin
+# and the repair added 497 buffers; in the flow the same repair had put 411
+# of its 527 before the realigner's capture registers, one of which met
+# hold by 37.4 ps without them. With -hold_missed_only it added 8 and ended
+# at the same worst slack of 10.0 ps. The top's setup asks for it.
 set hold_missed_only_options {-hold_missed_only}
