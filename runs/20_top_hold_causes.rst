@@ -83,10 +83,12 @@ did (406 to 452 ps at SS after repair, against 340 to 370 ps extracted),
 while a partition's registers sit mostly inside its view and do not move, so
 hold repair on global routes padded every realigner path. Then the repair on
 the extracted wires pads endpoints that meet the margin narrowly, as the
-layout tool judges them on wires taken somewhat worse: on attempt G's layout
-25 endpoints were under the margin and the repair added 497 buffers, most of
-them before realigner registers at 37 ps of slack (tools/README.rst,
-section 5).
+layout tool judges them on wires taken somewhat worse. On attempt G's
+layout, before that repair, 25 endpoints were under the margin and none of
+them at the realigner (rx_data_q[61] met hold by 37.4 ps at FF); the repair
+then added 497 buffers in a probe session, and had put 411 of its 527 before
+realigner registers in G's own flow. With the layout tool's option that pads
+nothing it added 8, for the same worst slack of 10.0 ps (Tools, section 5).
 
 *Pass-through stage 1 (596 cells).* tx_in_data has a minimum input delay of 0
 from the registers' mean arrival (the reference pin was
