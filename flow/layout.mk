@@ -19,7 +19,7 @@ route_scripts     = $(LAYOUT_OPTIONS) $(addprefix flow/common/,platform.tcl stag
                     $(addprefix flow/$(1)/,setup.tcl route.tcl)
 route_eco_scripts = $(addprefix flow/common/,platform.tcl stage.tcl report.tcl routing.tcl route_eco.tcl extract.tcl) \
                     $(addprefix flow/$(1)/,setup.tcl route_eco.tcl)
-final_scripts     = $(addprefix flow/common/,platform.tcl stage.tcl report.tcl final.tcl) \
+final_scripts     = $(addprefix flow/common/,platform.tcl stage.tcl report.tcl routing.tcl extract.tcl final.tcl) \
                     $(addprefix flow/$(1)/,setup.tcl final.tcl)
 
 # A level with scripted edits on its routed database finishes from them.

@@ -8,6 +8,7 @@ set clock_tree_built 1
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/stage.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/routing.tcl
 
 # A level with scripted edits on its routed database goes on from them.
 open_stage $::env(FINAL_FROM)
@@ -43,13 +44,10 @@ write_db [stage_path final odb]
 # Extraction and reports
 # ---------------------------------------------------------------------------
 
-# The extracted file is read back once for each corner, so that hold at FF
-# is timed on it as sign-off times it.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-foreach corner $timing_corners {
-    read_spef -corner $corner $build_dir/final.spef
-}
+# The final wires are extracted as the routed ones were (routing.tcl), so
+# that the stage's figures and the repair that made them read the same
+# parasitics.
+extract_for_timing final
 report_clock_slack $build_dir/final.timing.rpt
 report_stage_figures final $tree_clocks $figure_nets
 puts "antenna violations: $antenna_count"

@@ -110,9 +110,9 @@ proc size_up_slew_drivers {} {
     return $sized
 }
 
-# Extracted wires for every corner, in the stage's own SPEF. Extraction
-# alone loads one corner, so its file is read back for each, as the final
-# stage does.
+# Extracted wires for every corner, in the stage's own SPEF, for the route,
+# ECO and final stages. Extraction alone loads one corner, so its file is
+# read back for each.
 proc extract_for_timing {{stage route}} {
     if {$::timing_extraction eq "openroad"} {
         # OpenROAD extracts the routed layout from its DEF as sign-off does,
