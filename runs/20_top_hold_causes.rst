@@ -170,7 +170,9 @@ The fixes stand in commit aafc760; the flat scan_clk note was added in
 build, with the partition unchanged. Its flow figures at the final stage:
 11,454 cells, 1,555.8 um2, setup +46.8 ps at SS, hold +8.6 ps at FF on the
 layout tool's extraction; the ECO stage found no endpoint failing hold on
-OpenROAD's extraction and made no edit. The repair by group, before and
+OpenROAD's extraction and made no edit. Since commit 7038d59 the final stage
+times on the same OpenROAD extraction as the route and ECO stages: on the
+same layout it reads setup +44.1 ps and hold +10.9 ps. The repair by group, before and
 after, is given in the following table.
 
 =====================  ===========  ================  ================
