@@ -38,7 +38,10 @@ RTL_TOP     := $(sort $(wildcard rtl/top/*.v))
 RTL_FILES_dawlish_channel := $(RTL_COMMON) $(RTL_CHANNEL)
 RTL_FILES_dawlish_top     := $(RTL_COMMON) $(RTL_CHANNEL) $(RTL_TOP)
 
-FLOW_SDC = constraints/$(1).flow.sdc
+# A build's design: release 1.2's ECO builds dawlish_top in a folder of its own.
+design_of = $(or $(DESIGN_OF_$(1)),$(1))
+
+FLOW_SDC = constraints/$(call design_of,$(1)).flow.sdc
 
 # The top sees the partition as a hardened block and the SRAM as a macro.
 BLACKBOXES_dawlish_channel :=
@@ -96,7 +99,7 @@ FORCE:
 # ---------------------------------------------------------------------------
 
 synth_dir       = $(BUILD)/$(1)/synth
-synth_netlist   = $(BUILD)/$(1)/synth/$(1).v
+synth_netlist   = $(BUILD)/$(1)/synth/$(call design_of,$(1)).v
 equivalence_dir = $(BUILD)/$(1)/equivalence
 
 # The layout include sets FLOW_NETLIST_<level> to the placed netlist, with
