@@ -39,7 +39,7 @@ SDC_READ_DIR := /opt/signoff
 SYNTH_SETTINGS = $(shell $(GATESYN) --version) dont_use=$(SYNTH_DONT_USE) \
                  blackboxes=$(BLACKBOXES_$(1)) macros=$(MACROS_$(1))
 
-SYNTH_INPUTS = $(RTL_FILES_$(1)) $(wildcard constraints/$(1).*.sdc) $(CELL_LIBERTY) \
+SYNTH_INPUTS = $(RTL_FILES_$(1)) $(wildcard constraints/$(call design_of,$(1)).*.sdc) $(CELL_LIBERTY) \
                $(call MACRO_LIBERTY,$(1)) $(SYNTH_SCRIPT) tools/tools.mk
 
 # ---------------------------------------------------------------------------
@@ -84,7 +84,7 @@ $(call synth_dir,$(1))/synth.done: $(call synth_dir,$(1))/inputs.sha256
 	@echo "synthesis of $(1)"
 	@rm -rf $(call synth_dir,$(1))/stages
 	@start=$$$$(date +%s); \
-	LEVEL=$(1) \
+	LEVEL=$(call design_of,$(1)) \
 	SYNTH_DIR=$(call synth_dir,$(1)) \
 	NETLIST=$(call synth_netlist,$(1)).new \
 	RTL_FILES='$(RTL_FILES_$(1))' \
@@ -98,8 +98,8 @@ $(call synth_dir,$(1))/synth.done: $(call synth_dir,$(1))/inputs.sha256
 	$(GATESYN) $(SYNTH_SCRIPT) > $(call synth_dir,$(1))/synth.log 2>&1 \
 	  || { tail -n 30 $(call synth_dir,$(1))/synth.log; exit 1; }; \
 	echo "wall_s $$$$(( $$$$(date +%s) - start ))" >> $(call synth_dir,$(1))/results.txt
-	@cd $(call synth_dir,$(1)) && \
-	if cmp -s $(1).v.new $(1).v; then rm -f $(1).v.new; else mv -f $(1).v.new $(1).v; fi
+	@cd $(call synth_dir,$(1)) && netlist=$(call design_of,$(1)).v; \
+	if cmp -s $$$$netlist.new $$$$netlist; then rm -f $$$$netlist.new; else mv -f $$$$netlist.new $$$$netlist; fi
 	@grep -E 'FLOW-04[0-2]|PROOF-001' $(call synth_dir,$(1))/synth.log || true
 	@touch $$@
 endef
@@ -125,13 +125,13 @@ $(call equivalence_dir,$(1))/pass: $(call equivalence_dir,$(1))/inputs.sha256
 	if grep -q 'SDFH' $$(call flow_netlist,$(1)); then \
 	  removed='$(addprefix --remove-port ,$(SCAN_OUTPUTS))'; \
 	  constants='constants: {$(SCAN_ENABLE): 0}'; \
-	  perl $(REMOVE_OUTPUTS) $(1) $(SCAN_OUTPUTS) < $$(call flow_netlist,$(1)) > $$$$run/in/netlist.v; \
+	  perl $(REMOVE_OUTPUTS) $(call design_of,$(1)) $(SCAN_OUTPUTS) < $$(call flow_netlist,$(1)) > $$$$run/in/netlist.v; \
 	else \
 	  removed=''; \
 	  constants=''; \
 	  cp $$(call flow_netlist,$(1)) $$$$run/in/netlist.v; \
 	fi; \
-	$(GATESYN) ref --top $(1) \
+	$(GATESYN) ref --top $(call design_of,$(1)) \
 	  $(addprefix --lib ,$(CELL_LIBERTY) $(call MACRO_LIBERTY,$(1))) \
 	  $(addprefix --blackbox ,$(BLACKBOXES_$(1))) \
 	  --hierarchical \
@@ -145,7 +145,7 @@ $(call equivalence_dir,$(1))/pass: $(call equivalence_dir,$(1))/inputs.sha256
 	cp $(CELL_LIBERTY) $(call MACRO_LIBERTY,$(1)) $$$$run/in/; \
 	liberty=$$$$(for lib in $(notdir $(CELL_LIBERTY) $(call MACRO_LIBERTY,$(1))); do printf "'in/%s', " $$$$lib; done); \
 	clocks=$$$$(for clock in $(CLOCKS_$(1)); do printf "'%s', " $$$$clock; done); \
-	sed -e "s|@LEVEL@|$(1)|" \
+	sed -e "s|@LEVEL@|$(call design_of,$(1))|" \
 	    -e "s|@LIBERTY@|$$$${liberty%, }|" \
 	    -e "s|@CLOCKS@|$$$${clocks%, }|" \
 	    -e "s|@CONSTANTS@|$$$$constants|" \
