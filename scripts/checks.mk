@@ -38,6 +38,10 @@ MACRO_MODELS_dawlish_top     := macros/fakeregfile_128x64.v
 # top's. The routed netlists are those of the hand-off.
 level_netlists = $(call $(2),$(1)) $(if $(filter $(TOP),$(1)),$(call $(2),$(PARTITION)))
 final_netlist  = $(HANDOFF_DIR)/$(1).v
+
+# The synthesized netlist of each level that the hand-off's routed one
+# came from; release 1.2's checks name the ECO's.
+check_synth_netlist = $(or $(CHECK_SYNTH_$(1)),$(call synth_netlist,$(1)))
 FINAL_NETLISTS = $(foreach level,$(LEVELS),$(call final_netlist,$(level)))
 
 # ---------------------------------------------------------------------------
@@ -96,7 +100,7 @@ endef
 
 check-xprop: $(FINAL_NETLISTS)
 	@status=0; \
-	$(foreach level,$(LEVELS),$(call xprop_run,$(level),synth,synth_netlist) || status=1;) \
+	$(foreach level,$(LEVELS),$(call xprop_run,$(level),synth,check_synth_netlist) || status=1;) \
 	$(foreach level,$(LEVELS),$(call xprop_run,$(level),final,final_netlist) || status=1;) \
 	exit $$status
 
@@ -157,7 +161,8 @@ checks: check-scan check-xprop check-slvt check-flat-timing check-forwarded-cloc
 
 # The drops of the two levels add up, since the partitions hang on the top's
 # grid. The requirements allow 3 % per rail in all.
-IR_LIMIT := 3.0
+IR_LIMIT   := 3.0
+IR_REPORTS ?= $(foreach level,$(LEVELS),$(BUILD)/signoff/$(level)/report.json)
 
 check-ir:
-	python3 scripts/ir_sum.py --limit $(IR_LIMIT) $(foreach level,$(LEVELS),$(BUILD)/signoff/$(level)/report.json)
+	python3 scripts/ir_sum.py --limit $(IR_LIMIT) $(IR_REPORTS)

@@ -27,6 +27,14 @@ HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.txt
 
 SRAM_LEF := $(PLATFORM)/lef/$(MACROS_$(TOP)).lef
 
+# Where each level's views come from. Release 1.2's hand-off takes the top's
+# from the ECO's folder (eco/eco.mk) and the partition's as they stand.
+HANDOFF_TOP_DIR  ?= $(BUILD)/$(TOP)
+HANDOFF_TOP_SPEF ?= $(call extracted_spef,$(TOP))
+HANDOFF_RELEASE  ?=
+handoff_source    = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_DIR),$(BUILD)/$(1))
+handoff_spef      = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_SPEF),$(call extracted_spef,$(1)))
+
 # The top is read as its own flow reads it, with the hand-off abstract.
 HANDOFF_LEFS_$(PARTITION) := $(KIT_LEFS)
 HANDOFF_LEFS_$(TOP)       := $(KIT_LEFS) $(SRAM_LEF) $(HANDOFF_LEF)
@@ -39,9 +47,9 @@ $(1): $(2)
 endef
 
 $(eval $(call handoff_copy,$(HANDOFF_LEF),$(PARTITION_LEF)))
-$(eval $(call handoff_copy,$(HANDOFF_TOP_LEF),$(TOP_LEF)))
-$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level).gds,$(BUILD)/$(level)/$(level).gds)))
-$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level).v,$(BUILD)/$(level)/final.v)))
+$(eval $(call handoff_copy,$(HANDOFF_TOP_LEF),$(HANDOFF_TOP_DIR)/$(TOP).lef))
+$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level).gds,$(call handoff_source,$(level))/$(level).gds)))
+$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level).v,$(call handoff_source,$(level))/final.v)))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
   $(eval $(call handoff_copy,$(call handoff_lib,$(mode),$(corner)),$(call view_name,$(mode),$(corner))))))
 
@@ -51,7 +59,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 
 # Each level's SPEF is the layout's extraction by OpenROAD, as sign-off
 # extracts it (layout.mk).
-$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level).spef,$(call extracted_spef,$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level).spef,$(call handoff_spef,$(level)))))
 
 # ---------------------------------------------------------------------------
 # Level sessions
@@ -137,7 +145,7 @@ HANDOFF_VIEWS := $(HANDOFF_LEF) $(HANDOFF_TOP_LEF) $(HANDOFF_LIBS) $(HANDOFF_GDS
 
 $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(HANDOFF_READS) $(HANDOFF_LOGS)/read_gds.pass scripts/handoff_manifest.py FORCE
 	@python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --logs $(HANDOFF_LOGS) \
-	  --lanes-log $(CHECK_DIR)/forwarded_clocks/lanes.log --out $@
+	  --lanes-log $(CHECK_DIR)/forwarded_clocks/lanes.log --release '$(HANDOFF_RELEASE)' --out $@
 
 handoff: $(HANDOFF_MANIFEST)
 

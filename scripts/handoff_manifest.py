@@ -99,6 +99,7 @@ def main():
     parser.add_argument("--dir", required=True, help="hand-off folder")
     parser.add_argument("--logs", required=True, help="folder of the read sessions' logs")
     parser.add_argument("--lanes-log", required=True, help="log of the forwarded-clock session")
+    parser.add_argument("--release", default="", help="a paragraph on what the views are of")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -130,9 +131,11 @@ def main():
         rows.append((name, kind, made_by, sessions, sha256(path)[:16], os.path.getsize(path)))
 
     lines = ["Dawlish-SYNC hand-off views", "=" * 27, "",
-             f"Built from commit {commit()} by make handoff.", "",
-             "Each view, what made it, the sessions that read it back, and the first",
-             "16 hex digits of its sha256:", ""]
+             f"Built from commit {commit()} by make handoff.", ""]
+    if arguments.release:
+        lines += [arguments.release, ""]
+    lines += ["Each view, what made it, the sessions that read it back, and the first",
+              "16 hex digits of its sha256:", ""]
     for name, kind, made_by, sessions, digest, size in rows:
         lines += [f"{name}", f"    {kind}, {size:,} bytes, sha256 {digest}",
                   f"    made by: {made_by}", f"    read by: {sessions}", ""]
