@@ -115,6 +115,7 @@ include tools/tools.mk
 -include flow/layout.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 ifeq ($(wildcard flow/layout.mk),)
 floorplan place layout:
@@ -129,9 +130,11 @@ endif
 .PHONY: all kit synth synth-all equivalence ci signoff clean
 
 # The top's layout needs the partition's views, so the partition goes first.
+# Release 1.2's ECO then edits the top's final layout (eco/eco.mk).
 all:
 	$(MAKE) synth layout equivalence LEVEL=$(PARTITION)
 	$(MAKE) synth layout equivalence LEVEL=$(TOP)
+	$(MAKE) eco
 
 synth: $(call synth_netlist,$(LEVEL))
 
@@ -145,21 +148,23 @@ equivalence: $(call equivalence_dir,$(LEVEL))/pass
 ci:
 	bash scripts/ci.sh
 
-# SIGNOFF_ARGS passes options to both sign-off runs, such as --record.
+# SIGNOFF_ARGS passes options to every sign-off run, such as --record.
 SIGNOFF_ARGS ?=
 
 # Sign-off judges the partition first, because the top's check of levels
 # needs the partition's passing run. The hand-off views and the own checks
 # follow whatever the verdicts, and the target fails if any step does.
 signoff: all
-	@for level in $(LEVELS); do \
+	@for level in $(LEVELS) $(ECO_NAME); do \
 	  test -f signoff/$$level.toml || { echo "signoff/$$level.toml is missing"; exit 1; }; \
 	done
 	@status=0; \
 	signoff run signoff/$(PARTITION).toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(ECO_NAME).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
 clean:
