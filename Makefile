@@ -142,9 +142,11 @@ synth-all: $(foreach level,$(LEVELS),$(call synth_netlist,$(level)))
 
 equivalence: $(call equivalence_dir,$(LEVEL))/pass
 
-# CI runs the function checks of both levels, the partition's flow through
-# global placement with its equivalence proof and floorplan check, and the
-# constraint checks before routing. It ends with a pass and fail count.
+# CI runs the function checks of both levels and of release 1.2's patched
+# top, the synthesis of both levels and of the patched top, the partition's
+# flow through global placement with its equivalence proof and floorplan
+# check, and the constraint checks before routing. It ends with a pass and
+# fail count.
 ci:
 	bash scripts/ci.sh
 
