@@ -134,7 +134,7 @@ endif
 all:
 	$(MAKE) synth layout equivalence LEVEL=$(PARTITION)
 	$(MAKE) synth layout equivalence LEVEL=$(TOP)
-	$(MAKE) eco
+	$(MAKE) eco-all
 
 synth: $(call synth_netlist,$(LEVEL))
 
@@ -170,4 +170,4 @@ signoff: all
 	exit $$status
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(KIT)
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(ECO_DIR) $(KIT)

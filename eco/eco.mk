@@ -6,7 +6,7 @@
 # RTL, model and testbench stay as they are; the ECO's changes stand as
 # patches in this folder, applied to copies under ECO_DIR.
 
-.PHONY: eco eco-fault eco-check-floorplan eco-sources eco-synth eco-layout eco-arrivals eco-equivalence handoff-eco eco-checks
+.PHONY: eco-all eco-fault eco-check-floorplan eco-sources eco-synth eco-layout eco-arrivals eco-equivalence handoff-eco eco-checks
 
 ECO_NAME    := dawlish_top_eco
 ECO_DIR     := $(BUILD)/$(ECO_NAME)
@@ -216,7 +216,7 @@ eco-checks: handoff-eco eco-fault
 # All of the ECO
 # ---------------------------------------------------------------------------
 
-eco: eco-layout eco-equivalence eco-arrivals
+eco-all: eco-layout eco-equivalence eco-arrivals
 
 # ---------------------------------------------------------------------------
 # Floorplan check
