@@ -6,7 +6,7 @@
 # RTL, model and testbench stay as they are; the ECO's changes stand as
 # patches in this folder, applied to copies under ECO_DIR.
 
-.PHONY: eco-all eco-fault eco-check-floorplan eco-sources eco-synth eco-layout eco-arrivals eco-equivalence handoff-eco eco-checks
+.PHONY: eco-all eco-fault eco-bench-fault eco-check-floorplan eco-sources eco-synth eco-layout eco-arrivals eco-equivalence handoff-eco eco-checks
 
 ECO_NAME    := dawlish_top_eco
 ECO_DIR     := $(BUILD)/$(ECO_NAME)
@@ -209,7 +209,7 @@ ECO_SETTINGS    := HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
 handoff-eco: $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/$(TOP).lef
 	$(MAKE) --no-print-directory handoff $(ECO_SETTINGS)
 
-eco-checks: handoff-eco eco-fault
+eco-checks: handoff-eco eco-fault eco-bench-fault
 	$(MAKE) --no-print-directory -k check-scan check-xprop check-slvt check-flat-timing check-forwarded-clock check-ir $(ECO_SETTINGS)
 
 # ---------------------------------------------------------------------------
@@ -256,3 +256,60 @@ eco-fault: $(ECO_DIR)/arrivals.rpt tests/eco/fail_one_hold.py
 	@! python3 scripts/eco_compare.py --names func_FF --start $(ECO_ARRIVALS)/start_func_FF.csv \
 	  --eco $(ECO_FAULT_DIR)/eco_func_FF.csv > $(ECO_FAULT_DIR)/compare.log 2>&1
 	@grep "endpoints fail hold" $(ECO_FAULT_DIR)/compare.log
+
+# ---------------------------------------------------------------------------
+# The new tests on faulty copies
+# ---------------------------------------------------------------------------
+
+# The testbench patch's new cases in test=bubbles and test=backpressure run
+# on the patched RTL, where both must pass, and on three faulty copies, each
+# of which must end at least one of them on the bench's own fail verdict:
+# release 1.1's RTL (a window of 96) and the patched RTL with a window of
+# 119 and of 121. A run that ends without a verdict fails this target.
+ECO_BENCH_DIR      := $(BUILD)/checks/eco_bench
+ECO_BENCH_TESTS    := bubbles backpressure
+ECO_BENCH_FAULTS   := frozen window119 window121
+ECO_BENCH_FILES    := $(addprefix $(ECO_SRC)/,$(sort $(wildcard model/*.sv)) tb/cells/ICGx1_ASAP7_75t_R.v $(sort $(wildcard tb/*.sv)))
+ECO_BENCH_RTL_patched   := $(ECO_SRC)
+ECO_BENCH_RTL_frozen    := .
+ECO_BENCH_RTL_window119 := $(ECO_BENCH_DIR)/window119/src
+ECO_BENCH_RTL_window121 := $(ECO_BENCH_DIR)/window121/src
+
+$(ECO_BENCH_DIR)/window%/src/applied: $(ECO_SRC)/applied
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@cp -r $(ECO_SRC)/rtl $(@D)/
+	@sed -i "s/START_WINDOW = 7'd120;/START_WINDOW = 7'd$*;/" $(@D)/rtl/top/block_realigner.v
+	@grep -q "START_WINDOW = 7'd$*;" $(@D)/rtl/top/block_realigner.v \
+	  || { echo "FAIL eco_bench.window$* the copy's window was not set"; exit 1; }
+	@touch $@
+
+define eco_bench_run
+RUN_DIR=$(ECO_BENCH_DIR)/$(1).$(2) \
+RUN_NAME=$(1).$(2) \
+BENCH_TOP=dawlish_tb \
+BENCH_FILES='$(ECO_BENCH_FILES)' \
+NETLISTS='$(addprefix $(ECO_BENCH_RTL_$(1))/,$(RTL_FILES_$(TOP)))' \
+MACRO_MODELS='$(MACRO_MODELS_$(TOP))' \
+SEED=1 \
+TEST=$(2) \
+PLATFORM_DIR=$(PLATFORM) \
+SIMULATOR=$(SIMULATOR) \
+SIM_THREADS=$(SIM_THREADS) \
+$(BENCH_SIMULATION)
+endef
+
+define eco_bench_caught
+caught=0; \
+$(foreach test,$(ECO_BENCH_TESTS),$(call eco_bench_run,$(1),$(test)) && code=0 || code=$$?; \
+  if [ $$code -eq 1 ]; then caught=1; elif [ $$code -ne 0 ]; then status=1; fi; ) \
+if [ $$caught -eq 1 ]; then echo "PASS eco_bench.$(1)  the new tests fail on this faulty copy, as intended"; \
+else echo "FAIL eco_bench.$(1)  the new tests pass on this faulty copy"; status=1; fi;
+endef
+
+eco-bench-fault: $(ECO_SRC)/applied $(ECO_BENCH_RTL_window119)/applied $(ECO_BENCH_RTL_window121)/applied \
+    $(BENCH_SIMULATION)
+	@status=0; \
+	$(foreach test,$(ECO_BENCH_TESTS),$(call eco_bench_run,patched,$(test)) || status=1; ) \
+	$(foreach fault,$(ECO_BENCH_FAULTS),$(call eco_bench_caught,$(fault))) \
+	exit $$status

@@ -42,9 +42,11 @@ signoff_step() {
 signoff_step top_function     signoff/dawlish_top.toml     --only lock,design,bench,coverage,mutants --out "$out/top_function"
 signoff_step channel_function signoff/dawlish_channel.toml --only lock,design,bench         --out "$out/channel_function"
 
-# Release 1.2: the patched copies, their testbench, mutants and synthesis
+# Release 1.2: the patched copies, their testbench, mutants, the new tests
+# on faulty copies, and synthesis
 step eco_sources              make eco-sources
 signoff_step eco_function     signoff/dawlish_top_eco.toml --only lock,design,bench,coverage,mutants --out "$out/eco_function"
+step eco_bench_fault          make eco-bench-fault
 step eco_synthesis            make eco-synth
 
 # ---------------------------------------------------------------------------
