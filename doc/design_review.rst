@@ -181,10 +181,51 @@ R28   medium    Moving the SRAMs with their writers cancels at the    Only the S
                                                                       read data absorbs the shift.                        3; flat hold at FF and SS
 R29   medium    Chains stitched by location before the tree hop from  The early registers close their chain as one        run 20: flat shift hold +10.9
                 early registers into later ones, and such a hop       segment, so that the chain's last hop goes to its   ps at FF, +37.2 ps at SS;
-                misses hold by 10 to 30 ps.                           port (specification, 10).                            scan shift simulation, run 21
+                misses hold by 10 to 30 ps.                           port (specification, 10).                           scan shift simulation, run 21
 R30   medium    The port reference, the register nearest the mean     The offset is one level, not the lack over 0.85;    run 20: tx_in repair 596 to 8
                 arrival, moves with an early group, so the first      the first stage's repair and the output ports'      cells; flat port slack before
                 stage gains less than its offset and the output       setup were measured after the move.                 and after; eq_ready -33 ps,
                 ports lose setup.                                                                                         tx_out +54 ps
 ====  ========  ====================================================  ==================================================  =============================
 
+
+7 Review of release 1.2's ECO
+=============================
+
+Release 1.2 widens the block realigner's start window from 96 to 120 cycles,
+as an ECO on release 1.1's routed top. The window's edges, the back-pressure
+budget, the ECO's sign-off and its incremental route were worked through
+concrete cases, and the faults found are given in the following table.
+
+====  ========  ====================================================  ==================================================  =============================
+No.   Severity  Failing case                                          Fix                                                 Covered by
+====  ========  ====================================================  ==================================================  =============================
+R31   high      A window counted at the pins misses by one cycle: a   The window is defined at the realigner's input, as  ``test=bubbles``: skews 121
+                start whose lane FIFO takes one cycle more reaches    cycles between rx_block_start words, and 119        (no match), 120 and 119 at
+                the realigner one cycle later, so a pin skew of 120   cycles at the pins always match (specification,     the realigner; 119.61 and
+                can arrive as 121 and never match, while the same     5.2). The boundary is tested at stated lane phases  119.39 cycles on the pins
+                pin skew at other phases matches.                     (0.11 and 0.83 ns).                                 (lane 2, then lane 0 behind);
+                                                                                                                          make eco-bench-fault
+R32   medium    The budget text (256 - 4 - 96 - 4 = 152, and 252      One budget derived from the RTL: the earliest       ``test=backpressure``: S = 0
+                with no skew) follows no one formula. From the RTL    channel holds S + 5 words in steady flow with the   and 120, at 250 and 130
+                the earliest channel holds S + 4 words at the first   output buffer full, so 250 - S cycles pass and one  cycles and one beyond; the
+                read and S + 5 with it in flight, and the output      more overflows: 250 and 130 in release 1.2, 250     frozen RTL gave 250 and 154
+                buffer keeps no entry free in steady flow.            and 154 in release 1.1 (specification, 5.2).
+R33   medium    The ECO's configuration includes the top's limits     Both inherited misses stand in signoff/pending      run 23: SIGNOFF OPEN on the
+                and keeps release 1.1's outline, so its die misses    under the ECO's configuration name, with release    die area alone
+                the 40,000 um2 goal; with no pending row its          1.1's figures and cause, and release 1.2 is stated
+                verdict is FAIL and release 1.2 reads as if it        as not signed off.
+                could sign off.
+R34   medium    An incremental route moves neighbouring wires, and    After routing the whole top is timed in both modes  runs 22, 23: one core_clk
+                the new cells land beside the early core_clk          at SS and FF on the sign-off extraction, every      trunk gained 0.195 fF, 1,438
+                branches. A trunk moved by a few ps can cause hold    clock pin's arrival is compared with release 1.1's  pins moved 0.2 to 0.6 ps, no
+                misses outside the changed cones that the frozen      and every endpoint's slack, and the routed repair   endpoint fails; make
+                clock-tree item does not see.                         runs on whatever fails (make eco-arrivals).         eco-arrivals
+====  ========  ====================================================  ==================================================  =============================
+
+The working of R32 also showed that the budget holds for a lock matched as
+its last start arrives. A lock matched later, as when a dropped block's zero
+words are still being sent while the new starts arrive, begins with more
+words in the earliest channel and has a smaller budget: at S = 0, matches 47
+and 97 cycles late left 205 and 155 cycles in a bench probe that is not a
+test. The specification states the budget with that condition.

@@ -420,3 +420,45 @@ first two stand in ``signoff/pending``, and the last is a known weakness.
   whose registers stand only a few ps behind them, 80 before partition
   inputs on the adc data of lanes 0 to 2 in shift mode, 37 at the ring
   port's registers and 29 at scan hops. It misses no target.
+
+10 Release 1.2
+==============
+
+Release 1.2 keeps a channel's pending block start for up to 120 core_clk
+cycles instead of 96, so that the four lanes' block starts may reach the
+realigner up to 120 cycles apart (119 at the pins, whatever the lanes'
+phases). Each lock then allows at most 250 - S cycles of eq_ready low in
+total at a skew S at the realigner, 130 at a skew of 120 (specification,
+section 5.2, and interface specification, section 2). The change is an ECO on
+release 1.1's routed top: 16 cells added and 16 removed in the block
+realigner and 78 nets rerouted, with no pin, port, clock, mode, register or
+memory changed and the partition untouched (run 23).
+
+``make handoff-eco`` builds release 1.2's views into ``build/handoff_eco/``,
+with the same files, reads and manifest as release 1.1's. The top's GDS,
+routed netlist, SPEF, LEF and SDC come from the ECO's final database, and the
+partition's views are release 1.1's. The manifest names the ECO and the
+database that it started from. Every figure of sections 1 to 9 holds for
+release 1.2 within the following changes (run 23 against run 21).
+
+==========================================  ==================  ==================
+Figure                                      Release 1.1         Release 1.2
+==========================================  ==================  ==================
+Start window at the realigner, cycles       96                  120
+Pin skew always matched, cycles             95                  119
+eq_ready low per lock, no skew / largest    250 / 154           250 / 130
+Top cells (final) and cell area, um2        11,454, 1,555.8     11,454, 1,555.8
+Top setup, func SS, ps                      +51.5               +51.4
+Top hold, func FF and shift FF, ps          +10.8, +10.3        +11.0, +10.4
+Flat setup SS, flat hold FF, ps             +26.0, +10.9        +27.2, +11.0
+Flat core_clk skew and insertion, SS, ps    81.6, 378.5         81.2, 378.5
+Top port skew, SS, ps                       38.6                38.8
+Top power, mW                               91.084              91.086
+Top static drop, VDD, %                     1.10                1.10
+==========================================  ==================  ==================
+
+The manifest's "made by" lines name the top's scripts; the ECO's final,
+abstract and GDS stages run the same scripts on the ECO's database. The
+specification, section 11, gives the ECO's sign-off configuration and goals,
+and its open items, the die area and the start utilization of release 1.1,
+stand in ``signoff/pending`` under the ECO's name.

@@ -102,6 +102,27 @@ of a dropped block that were not read are sent as zero (section 5.2 of the
 specification). eq_valid is 0 during core reset and from the first core_clk edge
 of it.
 
+The four channels' block starts are matched while they reach the realigner at
+most 120 core_clk cycles apart, which a skew of 119 cycles at the ADC pins
+always meets (section 5.2 of the specification). With every lane delivering a
+pair each cycle, a cycle of eq_ready low is never won back, and each lock
+allows at most 250 - S cycles of eq_ready low in total, where S is the skew
+at the realigner: 250 with no skew and 130 at a skew of 120. One cycle more
+overflows and drops the block in progress. The figures of each release are
+given in the following table.
+
+==============================  ===========  ===========
+Figure                          Release 1.1  Release 1.2
+==============================  ===========  ===========
+Start window at the realigner   96           120
+Skew at the pins, always met    95           119
+eq_ready low, no skew           250          250
+eq_ready low, largest skew      154          130
+==============================  ===========  ===========
+
+Release 1.1's documents gave 252 and 152 cycles of eq_ready low; the
+derivation in section 5.2 of the specification gives the figures above.
+
 3 Ring frames
 =============
 

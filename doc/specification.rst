@@ -629,10 +629,24 @@ advances on every rx_valid. Address bit 7 selects the SRAM and bits 6:0 its
 row. A channel's write pointer is never reset while it is locked.
 
 *Matching.* A block start of channel c is pending from the cycle its word is
-written until it is matched or becomes older than 96 cycles, the largest
-channel skew that is accepted. A newer start of a channel replaces its pending
+written until it is matched or its age reaches the start window W of 120
+cycles (96 in release 1.1). A newer start of a channel replaces its pending
 one. When all four channels have a pending start, the four are matched, and
-their addresses become the read bases b_c.
+their addresses become the read bases b_c. A start that arrives in the
+matching cycle holds the match back one cycle, so that the newer start is the
+one matched.
+
+*Start window.* The window is defined at the realigner's input, as cycles
+between rx_block_start words: a skew S of up to W = 120 cycles there is
+matched, and one of 121 or more never is. Each lane FIFO hands a pair to
+core_clk 2 or 3 cycles after it arrives (section 4.3), as set by the lane's
+phase against core_clk, so a skew at the pins reaches the realigner up to one
+cycle larger or smaller. A pin skew of 119 cycles therefore always matches
+(95 in release 1.1). Block starts carry no number, so the window must stay
+below half a block: with window W, a real skew S and one of 256 - S look
+alike once 256 - S <= W, and at 120 aliasing starts at a skew of 136. The age
+counter is 7 bits wide and cannot wrap, because a start clears it and the
+pending start clears at 120.
 
 *Reading.* Reading starts when every channel has written four words of the
 matched block. Word n of the block (n = 0 to 255) is read from address
@@ -653,10 +667,23 @@ are cleared, and the realigner waits for four new starts. While any channel is
 out of lock and no block is being completed, eq_valid is 0.
 
 *Back-pressure budget.* With every lane delivering a pair each cycle, a cycle
-of eq_ready low is never won back. Each lock therefore allows at most
-256 - 4 - 96 - 4 = 152 cycles of eq_ready low in total at the largest skew,
-and 252 with no skew, before an overflow. The last 4 cover the read and
-output pipeline.
+of eq_ready low is never won back. The budget follows from the RTL. A
+channel's count holds its words since the block start, including the one in
+the read address register. At the first read the earliest channel, S cycles
+ahead of the latest, holds S + 4 words, and S + 5 once that read is in
+flight. In steady flow the output buffer's four entries are all taken, since
+they are sized to the round trip of a registered eq_ready and the SRAM read,
+so each cycle of eq_ready low costs exactly one read, one cycle later. The
+count reaches 256 after 256 - (S + 5) = 251 - S lost reads, and a word that
+arrives at a count of 256 overflows. Each lock therefore allows at most
+250 - S cycles of eq_ready low in total: 250 with no skew and 130 at the
+largest skew of 120. Release 1.1 gave 152 at its largest skew of 96 and 252
+with no skew; by the same derivation, and in simulation of its RTL, its
+budgets were 154 and 250. The budget holds for a lock that is matched as its
+last start arrives. A lock matched later, as when the zero words of a
+dropped block are still being sent while the new starts arrive, begins with
+one more word in the earliest channel for each cycle of waiting, and its
+budget is smaller by as much.
 
 5.3 SRAM
 --------
@@ -727,6 +754,19 @@ Run   Content
 11    phase step and the loop bound, CORDIC_STAGES + 6
 12    resets overlapping, ring reset across the core's request
 ====  ================================================================
+
+Release 1.2's testbench is release 1.1's with a patch, and keeps its twelve
+runs. Run 7 adds the budget at S = 0 and S = 120 at the realigner, each at
+the budget (no drop and no overflow) and one cycle beyond it (one drop and an
+overflow in node 0's status). Run 8 adds realigner skews of 121 (no match),
+120 and 119, and a pin skew of 119 cycles with either lane behind, at lane
+phases of 0.11 and 0.83 ns against core_clk. The bench records each block
+start's cycle and time at the pins and sets the skews by pausing lanes. At
+those phases a FIFO hands a word on 2.9 and 2.3 cycles after its write, at
+the third core_clk edge in both lanes, so a pin skew of 119.61 cycles
+reaches the realigner as 119 and one of 119.39 cycles as 120. ``make
+eco-bench-fault`` runs both tests on release 1.1's RTL and on copies with a
+window of 119 and of 121, each of which fails at least one of them.
 
 7 Resets of one domain
 ======================
@@ -940,3 +980,41 @@ report of each lane. ``make handoff`` builds it from the final databases,
 reads each view back and writes a manifest beside the views. The SPEF of
 each level, and the partition's timing views that the top's flow reads, come
 from OpenROAD's extraction of the routed layout, which equals sign-off's.
+
+11 Release 1.2 as an ECO
+========================
+
+Release 1.2 changes the start window (section 5.2) on release 1.1's routed
+top, as a late change is made to a routed block. The frozen RTL, model,
+testbench, constraints and layout scripts stay as they are, so ``make``
+still builds release 1.1's layouts unchanged, and the change stands as
+patches in ``eco/`` that make applies to copies. The partition is not
+touched.
+
+The patched RTL is synthesized with the top's script and settings. Both
+synthesized netlists and release 1.1's routed one are simulated on the same
+65,536 random values at every register output, port and macro output, and
+every register input, macro input and output port is compared. Synthesis
+restructures logic that the change does not touch, so the netlists are
+compared by function, not by structure. The four start_pending registers
+differ, and the routed netlist equals the frozen one everywhere. The gates
+that the patched netlist has before those registers, and no equal net of the
+routed layout gives, are built into release 1.1's final database: 16 cells,
+an INV, an OR5, an OA211 and an AO32 for each channel. Each starts at the
+center of the cells that drive it and that it drives, and is legalized with
+every other cell locked. The 16 old gates that no pin reads any more are
+removed, the touched nets are routed incrementally, fill is placed again,
+and the top's routed repair and finish stages follow. The whole top is then
+timed in both sign-off modes at SS and FF on the sign-off extraction, every
+clock pin's arrival and every endpoint's slack is compared with release
+1.1's, and the routed repair runs on any endpoint that fails. Equivalence
+proves the routed netlist equal to the patched RTL.
+
+The ECO has its own sign-off configuration. It includes the top's limits and
+settings, judges the patched RTL and testbench, and keeps release 1.1's
+ports, pins, pin order, outline, clock tree and placement but for the removed
+gates, with goals on the cells added, removed, resized and moved and on the
+nets rerouted. It inherits release 1.1's outline, so its die-area goal and
+the 52 % start miss as release 1.1's do. ``make handoff-eco`` builds the ECO
+top's views with the partition's in ``build/handoff_eco/``, and ``make
+eco-checks`` runs the own checks on them.

@@ -9,6 +9,8 @@ Runs
 Each row is one run, named by its record in this folder. Timing is at the
 SS corner for setup and the FF corner for hold, in ps; area is the cell
 area in um2 (taps, fill and macros aside); DRC counts the router's markers.
+Rows of dawlish_top_eco are release 1.2's ECO on release 1.1's routed top,
+and the row "ECO, flat" times that top flat with the unchanged partitions.
 
 ====  ===============  ==========  =============  ======  ======  =====  ========  =====  ======
 Run   Level            CORDIC      Stage          WNS     TNS     Hold   Overflow  DRC    Area
@@ -47,4 +49,10 @@ Run   Level            CORDIC      Stage          WNS     TNS     Hold   Overflo
 21    dawlish_channel  14          release PASS   +55.5   0       +12.9  --        0      3,989
 21    dawlish_top      14          release OPEN   +51.5   0       +10.3  --        0      1,556
 21    both, flat       14          flat timing    +26.0   0       +10.9  --        --     --
+22    dawlish_top_eco  14          ECO routed     +43.9   0       +11.0  --        0      1,556
+22    dawlish_top_eco  14          sign-off FAIL  +51.4   0       +10.4  --        0      1,556
+23    dawlish_channel  14          release PASS   +55.5   0       +12.9  --        0      3,989
+23    dawlish_top      14          release OPEN   +51.5   0       +10.3  --        0      1,556
+23    dawlish_top_eco  14          release OPEN   +51.4   0       +10.4  --        0      1,556
+23    ECO, flat        14          flat timing    +27.2   0       +11.0  --        --     --
 ====  ===============  ==========  =============  ======  ======  =====  ========  =====  ======

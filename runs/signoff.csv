@@ -27,3 +27,17 @@ dawlish_top,setup_slack_ns,0.051501
 dawlish_top,synth_cells,5591
 dawlish_top,timed_endpoints,9774
 dawlish_top,wire_length_um,300585
+dawlish_top_eco,bench_samples_per_cycle,8
+dawlish_top_eco,cell_area_um2,1555.82
+dawlish_top_eco,core_area_um2,44454.8
+dawlish_top_eco,die_area_um2,45416.8
+dawlish_top_eco,excepted_endpoints,204
+dawlish_top_eco,exceptions,16
+dawlish_top_eco,hold_slack_ns,0.010409
+dawlish_top_eco,max_delays_ns,1.176
+dawlish_top_eco,period_ns,1.176
+dawlish_top_eco,power_mw,91.0858
+dawlish_top_eco,setup_slack_ns,0.051445
+dawlish_top_eco,synth_cells,5555
+dawlish_top_eco,timed_endpoints,9774
+dawlish_top_eco,wire_length_um,300660
