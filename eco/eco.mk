@@ -228,9 +228,9 @@ eco-all: eco-layout eco-equivalence eco-arrivals
 $(ECO_DIR)/check.txt: $(ECO_DIR)/route.odb scripts/check_floorplan.tcl
 	@echo "floorplan check of $(ECO_NAME)"
 	@CHECK_DATABASE=$(ECO_DIR)/route.odb $(call check_env,$(TOP)) \
-	$(OPENROAD_EXE) -exit scripts/check_floorplan.tcl > $(ECO_DIR)/check.log 2>&1; \
-	grep -E '^(FAIL|PASS|  )' $(ECO_DIR)/check.log | tee $@; \
-	! grep -q '^FAIL' $@
+	$(OPENROAD_EXE) -exit scripts/check_floorplan.tcl > $(ECO_DIR)/check.log 2>&1 \
+	  || { grep -E '^(FAIL|PASS|  )' $(ECO_DIR)/check.log; exit 1; }
+	@grep -E '^(FAIL|PASS|  )' $(ECO_DIR)/check.log | tee $@
 
 eco-check-floorplan: $(ECO_DIR)/check.txt
 
