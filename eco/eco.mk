@@ -99,8 +99,6 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/route_eco.odb flow/dawlish_top_eco/final.tcl $(
 $(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/final.odb
 	@test -f $@
 
-eco-layout: $(ECO_DIR)/final.odb
-
 # ---------------------------------------------------------------------------
 # Arrivals and slack against the start
 # ---------------------------------------------------------------------------
@@ -169,7 +167,7 @@ $(ECO_DIR)/$(TOP).png: $(ECO_DIR)/final.odb flow/common/picture.tcl
 	LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit flow/common/picture.tcl > $(ECO_DIR)/picture.log 2>&1
 
-eco-layout: $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/$(TOP).lef $(ECO_DIR)/$(TOP).png
+eco-layout: $(ECO_DIR)/final.odb $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/$(TOP).lef $(ECO_DIR)/$(TOP).png
 
 # ---------------------------------------------------------------------------
 # Equivalence
@@ -194,6 +192,7 @@ eco-equivalence: $(call equivalence_dir,$(ECO_NAME))/pass
 # with the ECO's top in place of the frozen one and the partition as it
 # stands, in folders of their own.
 ECO_HANDOFF_DIR := $(BUILD)/handoff_eco
+ECO_CHECK_DIR   := $(BUILD)/checks_eco
 ECO_RELEASE     := Release 1.2. The top views are those of the ECO on the final top of release 1.1 \
                    (build/$(TOP)/final.odb), which sets the start window of the block realigner \
                    to 120 cycles in place of 96 (eco/rtl.patch), made by the stages in flow/dawlish_top_eco. \
@@ -202,7 +201,7 @@ ECO_SETTINGS    := HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
                    HANDOFF_TOP_DIR=$(ECO_DIR) \
                    HANDOFF_TOP_SPEF=$(ECO_DIR)/final.spef \
                    HANDOFF_RELEASE='$(ECO_RELEASE)' \
-                   CHECK_DIR=$(BUILD)/checks_eco \
+                   CHECK_DIR=$(ECO_CHECK_DIR) \
                    CHECK_SYNTH_$(TOP)=$(call synth_netlist,$(ECO_NAME)) \
                    IR_REPORTS='$(BUILD)/signoff/$(PARTITION)/report.json $(BUILD)/signoff/$(ECO_NAME)/report.json'
 
@@ -238,12 +237,13 @@ eco-check-floorplan: $(ECO_DIR)/check.txt
 # Faults
 # ---------------------------------------------------------------------------
 
-# Both checks of the ECO, each seen to fail on a bad input: the cone
-# comparison on two equal netlists, and the slack comparison on an ECO
-# table with one hold miss.
-ECO_FAULT_DIR := $(BUILD)/checks/eco_fault
+# The ECO's checks, each seen to fail on a bad input: the cone comparison
+# on two equal netlists, the slack comparison on an ECO table with one hold
+# miss, and the arrival table on a copy of the ECO's layout with one
+# register's clock pin cut.
+ECO_FAULT_DIR := $(ECO_CHECK_DIR)/eco_fault
 
-eco-fault: $(ECO_DIR)/arrivals.rpt tests/eco/fail_one_hold.py
+eco-fault: $(ECO_DIR)/arrivals.rpt tests/eco/fail_one_hold.py tests/eco/cut_one_clock.tcl
 	@mkdir -p $(ECO_FAULT_DIR)
 	@echo "cone comparison of the frozen netlist with itself"
 	@! python3 scripts/eco_cones.py --top $(TOP) \
@@ -256,6 +256,17 @@ eco-fault: $(ECO_DIR)/arrivals.rpt tests/eco/fail_one_hold.py
 	@! python3 scripts/eco_compare.py --names func_FF --start $(ECO_ARRIVALS)/start_func_FF.csv \
 	  --eco $(ECO_FAULT_DIR)/eco_func_FF.csv > $(ECO_FAULT_DIR)/compare.log 2>&1
 	@grep "endpoints fail hold" $(ECO_FAULT_DIR)/compare.log
+	@echo "arrival table of the ECO's layout with one register's clock pin cut"
+	@CUT_DATABASE=$(ECO_DIR)/final.odb CUT_OUT=$(ECO_FAULT_DIR)/cut_clock.odb \
+	$(OPENROAD_EXE) -exit tests/eco/cut_one_clock.tcl > $(ECO_FAULT_DIR)/cut_clock.log 2>&1 \
+	  || { tail -n 20 $(ECO_FAULT_DIR)/cut_clock.log; exit 1; }
+	@tail -n 1 $(ECO_FAULT_DIR)/cut_clock.log
+	@! $(call check_env,$(TOP)) \
+	FAST_LIBERTY='$(FAST_LIBERTY)' \
+	ARRIVAL_DATABASE=$(ECO_FAULT_DIR)/cut_clock.odb ARRIVAL_SPEF=$(ECO_DIR)/final.spef \
+	ARRIVAL_TABLE=$(ECO_FAULT_DIR)/cut_func_SS.csv ARRIVAL_MODE=func ARRIVAL_CORNER=SS \
+	$(OPENROAD_EXE) -exit scripts/eco_arrivals.tcl > $(ECO_FAULT_DIR)/cut_arrivals.log 2>&1
+	@grep "that no clock reaches" $(ECO_FAULT_DIR)/cut_arrivals.log
 
 # ---------------------------------------------------------------------------
 # The new tests on faulty copies
@@ -266,7 +277,7 @@ eco-fault: $(ECO_DIR)/arrivals.rpt tests/eco/fail_one_hold.py
 # of which must end at least one of them on the bench's own fail verdict:
 # release 1.1's RTL (a window of 96) and the patched RTL with a window of
 # 119 and of 121. A run that ends without a verdict fails this target.
-ECO_BENCH_DIR      := $(BUILD)/checks/eco_bench
+ECO_BENCH_DIR      := $(ECO_CHECK_DIR)/eco_bench
 ECO_BENCH_TESTS    := bubbles backpressure
 ECO_BENCH_FAULTS   := frozen window119 window121
 ECO_BENCH_FILES    := $(addprefix $(ECO_SRC)/,$(sort $(wildcard model/*.sv)) tb/cells/ICGx1_ASAP7_75t_R.v $(sort $(wildcard tb/*.sv)))

@@ -43,19 +43,33 @@ set_propagated_clock [all_clocks]
 # top's setup names them for its early branch.
 set sram_pins [get_pins [lindex $early_branches [expr {[lsearch -exact $early_branches sram] + 1}]]]
 
+# Each clock pin is tried on every clock that all_registers relates to it.
+# A partition's pins are listed under each of its clocks, and the SRAMs'
+# under every clock, so a pin counts where a clock reaches it. A clock pin
+# of the top's registers and SRAMs that no clock reaches would leave it out
+# of the comparison, so it stops the session; the partitions' own pins are
+# held to their clocks by the partition's views.
+set listed  [dict create]
+foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne $partition} {
+        dict set listed [get_full_name $pin] 1
+    }
+}
 set stream [open $table w]
 puts $stream "kind,mode,corner,name,clock,early_ps,late_ps"
 set pins 0
+set reached [dict create]
 foreach clock [all_clocks] {
     set clock_name [get_name $clock]
     if {[get_property $clock is_generated]} {
-        continue
+        error "generated clock $clock_name: the comparison takes created clocks only"
     }
     foreach pin [concat [all_registers -clock $clock -clock_pins] $sram_pins] {
         lassign [pin_arrival [get_full_name $pin] $clock_name rise] early late
         if {$early eq ""} {
             continue
         }
+        dict set reached [get_full_name $pin] 1
         puts $stream [join [list arrival $mode $corner_tag [get_full_name $pin] $clock_name $early $late] ,]
         incr pins
     }
@@ -74,4 +88,13 @@ foreach {check delay} {setup max hold min} {
     }
 }
 close $stream
+set unreached {}
+foreach name [dict keys $listed] {
+    if {![dict exists $reached $name]} {
+        lappend unreached $name
+    }
+}
+if {[llength $unreached] > 0} {
+    error "[llength $unreached] clock pins of registers or SRAMs that no clock reaches, such as [lindex $unreached 0]"
+}
 puts "eco_arrivals: $pins clock pins and $ends endpoint checks, $mode $corner_tag, [file tail $database]"

@@ -156,13 +156,13 @@ foreach inst [$block getInsts] {
 
 # Each replaced driver leaves its net before the new cone joins it.
 set swept {}
-    foreach {kind place net_name} $eco_roots {
-        if {$kind eq "driver"} {
-            set iterm [find_iterm $place]
-            lappend swept [[$iterm getInst] getName]
-            $iterm disconnect
-        }
+foreach {kind place net_name} $eco_roots {
+    if {$kind eq "driver"} {
+        set iterm [find_iterm $place]
+        lappend swept [[$iterm getInst] getName]
+        $iterm disconnect
     }
+}
 
 set added {}
 foreach {name master connections} $eco_cells {
