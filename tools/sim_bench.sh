@@ -3,7 +3,8 @@
 # sim_bench.sh : one test of the top's testbench on one copy of the RTL
 # ===========================================================================
 
-# Runs the testbench in poppy with one +test argument and prints one line:
+# Runs the testbench in poppy with one +test argument, and the plusargs in
+# PLUSARGS after it if given, and prints one line:
 # PASS on the bench's own pass verdict, FAIL with its error count on its
 # fail verdict (exit 1), and FAIL without a verdict (exit 2) on a crash,
 # a compile error or a missing verdict line, so that a bench that did not
@@ -13,15 +14,16 @@ set -uo pipefail
 
 check_name="bench.$RUN_NAME"
 source "$(dirname "$0")/sim_inputs.sh"
+read -r -a plusargs <<< "${PLUSARGS:-}"
 
 log=$run_dir/sim.log
 "$SIMULATOR" sim --timescale 1ns/1ps --threads "$SIM_THREADS" --top "$BENCH_TOP" --seed "$SEED" \
-    "${bench_files[@]}" "${netlists[@]}" "${macro_models[@]}" "${kit_models[@]}" "+test=$TEST" > "$log" 2>&1
+    "${bench_files[@]}" "${netlists[@]}" "${macro_models[@]}" "${kit_models[@]}" "+test=$TEST" "${plusargs[@]}" > "$log" 2>&1
 status=$?
 
 verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
 if [ "$verdict" = "BENCH PASS" ] && [ "$status" -eq 0 ]; then
-    echo "PASS bench.$RUN_NAME  test=$TEST, bench verdict PASS"
+    echo "PASS bench.$RUN_NAME  test=$TEST${PLUSARGS:+ $PLUSARGS}, bench verdict PASS"
     exit 0
 elif [[ "$verdict" == "BENCH FAIL"* ]]; then
     echo "FAIL bench.$RUN_NAME  test=$TEST, bench verdict '$verdict', see $log"
