@@ -116,6 +116,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include eco/eco.mk
+include fast/fast.mk
 
 ifeq ($(wildcard flow/layout.mk),)
 floorplan place layout:

@@ -8,7 +8,10 @@ patience = 2
 
 # The layout stage that is judged. A placed database serves the logic checks.
 [vars]
-stage = "final"
+stage         = "final"
+constraints   = "dawlish_top"
+partition     = "dawlish_channel"
+partition_rtl = "rtl"
 
 [files]
 synth = "build/dawlish_top/synth/dawlish_top.v"

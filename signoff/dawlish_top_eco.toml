@@ -9,6 +9,12 @@ include  = ["signoff/dawlish_top.limits.toml", "signoff/dawlish_top.common.toml"
 design   = "designs/dawlish_top_eco.json"
 patience = 2
 
+# The ECO keeps release 1.1's constraints and partition.
+[vars]
+constraints   = "dawlish_top"
+partition     = "dawlish_channel"
+partition_rtl = "rtl"
+
 [files]
 synth = "build/dawlish_top_eco/synth/dawlish_top.v"
 def   = "build/dawlish_top_eco/final.def"
