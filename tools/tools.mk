@@ -39,7 +39,7 @@ SDC_READ_DIR := /opt/signoff
 SYNTH_SETTINGS = $(shell $(GATESYN) --version) dont_use=$(SYNTH_DONT_USE) \
                  blackboxes=$(BLACKBOXES_$(1)) macros=$(MACROS_$(1))
 
-SYNTH_INPUTS = $(RTL_FILES_$(1)) $(wildcard constraints/$(call design_of,$(1)).*.sdc) $(CELL_LIBERTY) \
+SYNTH_INPUTS = $(RTL_FILES_$(1)) $(call constraint_files,$(1)) $(CELL_LIBERTY) \
                $(call MACRO_LIBERTY,$(1)) $(SYNTH_SCRIPT) tools/tools.mk
 
 # ---------------------------------------------------------------------------
