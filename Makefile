@@ -41,7 +41,12 @@ RTL_FILES_dawlish_top     := $(RTL_COMMON) $(RTL_CHANNEL) $(RTL_TOP)
 # A build's design: release 1.2's ECO builds dawlish_top in a folder of its own.
 design_of = $(or $(DESIGN_OF_$(1)),$(1))
 
-FLOW_SDC = constraints/$(call design_of,$(1)).flow.sdc
+# A build's constraints: the 1 GHz grade has its own, which source the scan
+# constraints of the 850 MHz design.
+constraints_of   = $(or $(CONSTRAINTS_OF_$(1)),$(call design_of,$(1)))
+constraint_files = $(wildcard constraints/$(call constraints_of,$(1)).*.sdc) $(CONSTRAINTS_MORE_$(1))
+
+FLOW_SDC = constraints/$(call constraints_of,$(1)).flow.sdc
 
 # The top sees the partition as a hardened block and the SRAM as a macro.
 BLACKBOXES_dawlish_channel :=
