@@ -21,6 +21,9 @@ log=$run_dir/sim.log
     "${bench_files[@]}" "${netlists[@]}" "${macro_models[@]}" "${kit_models[@]}" "+test=$TEST" "${plusargs[@]}" > "$log" 2>&1
 status=$?
 
+# The bench's own lines, without the simulator's messages, for comparisons
+grep -v -E '^poppy: |^[^ ]+:[0-9]+: warning: ' "$log" > "$run_dir/bench.log"
+
 verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
 if [ "$verdict" = "BENCH PASS" ] && [ "$status" -eq 0 ]; then
     echo "PASS bench.$RUN_NAME  test=$TEST${PLUSARGS:+ $PLUSARGS}, bench verdict PASS"
