@@ -7,7 +7,7 @@
 # and then the grade's own patches in this folder, applied to copies under
 # FAST_SRC. The frozen sources and release 1.2's copies stay as they are.
 
-.PHONY: fast-sources fast-synth fast-equivalence fast-check-area fast-area-fault
+.PHONY: fast-sources fast-synth fast-equivalence fast-check-area fast-area-fault fast-bench-neutral fast-bench-fault
 
 FAST_PARTITION := dawlish_channel_fast
 FAST_TOP       := dawlish_top_fast
@@ -102,3 +102,128 @@ fast-area-fault: $(call synth_netlist,$(FAST_PARTITION))
 	@grep -v '^area ' $(call synth_dir,$(FAST_PARTITION))/results.txt > $(FAST_FAULT_DIR)/area_missing.txt
 	@! $(call fast_area_check,$(FAST_FAULT_DIR)/area_over.txt)
 	@! $(call fast_area_check,$(FAST_FAULT_DIR)/area_missing.txt)
+
+# ---------------------------------------------------------------------------
+# The grade's testbench at 1.176 ns
+# ---------------------------------------------------------------------------
+
+# At release 1.2's period the grade's patches must leave the bench as it
+# was: every run of release 1.2's bench (build/dawlish_top_eco/src) and of
+# the grade's (build/fast/src, with +period_ns=1.176) must print the same
+# lines. Each pair of runs writes a difference file, empty when they agree.
+FAST_CHECK_DIR   := $(BUILD)/checks_fast
+FAST_BENCH_DIR   := $(FAST_CHECK_DIR)/bench
+FAST_BENCH_TESTS := $(shell python3 -c "import json; \
+  print(' '.join(arg.split('=')[1] for arg in json.load(open('designs/$(FAST_TOP).json'))['bench']['plusargs']))")
+
+bench_files_in = $(addprefix $(1)/,$(sort $(wildcard model/*.sv)) tb/cells/ICGx1_ASAP7_75t_R.v $(sort $(wildcard tb/*.sv)))
+
+# $(1) run folder, $(2) copy of the sources, $(3) test, $(4) more plusargs
+define fast_bench_run
+RUN_DIR=$(1) \
+RUN_NAME=$(notdir $(1)) \
+BENCH_TOP=dawlish_tb \
+BENCH_FILES='$(call bench_files_in,$(2))' \
+NETLISTS='$(addprefix $(2)/,$(RTL_FILES_$(TOP)))' \
+MACRO_MODELS='$(MACRO_MODELS_$(TOP))' \
+SEED=1 \
+TEST=$(3) \
+PLUSARGS='$(4)' \
+PLATFORM_DIR=$(PLATFORM) \
+SIMULATOR=$(SIMULATOR) \
+SIM_THREADS=$(SIM_THREADS) \
+$(BENCH_SIMULATION)
+endef
+
+fast-bench-neutral: $(ECO_SRC)/applied $(FAST_SRC)/applied $(BENCH_SIMULATION)
+	@status=0; \
+	for test in $(FAST_BENCH_TESTS); do \
+	  $(call fast_bench_run,$(FAST_BENCH_DIR)/release12.$$test,$(ECO_SRC),$$test,) || status=1; \
+	  $(call fast_bench_run,$(FAST_BENCH_DIR)/grade1176.$$test,$(FAST_SRC),$$test,+period_ns=1.176) || status=1; \
+	  if diff $(FAST_BENCH_DIR)/release12.$$test/bench.log $(FAST_BENCH_DIR)/grade1176.$$test/bench.log \
+	       > $(FAST_BENCH_DIR)/$$test.diff 2>&1; then \
+	    echo "PASS fast_bench.neutral.$$test  $$(wc -l < $(FAST_BENCH_DIR)/grade1176.$$test/bench.log) lines, as release 1.2's bench printed them"; \
+	  else \
+	    echo "FAIL fast_bench.neutral.$$test  the grade's bench at 1.176 ns differs from release 1.2's, see $(FAST_BENCH_DIR)/$$test.diff"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# The grade's testbench on bad inputs
+# ---------------------------------------------------------------------------
+
+# Each bad input is a copy of the grade's sources, or release 1.2's, with one
+# fault, run at the grade's period or at 1.176 ns. Each named test must end
+# on the bench's own fail verdict; a run without a verdict fails the target.
+#   release12  release 1.2's bench, whose lanes keep 1.176 ns, at 1.000 ns
+#   window119  the realigner's window at 119 cycles
+#   window121  the realigner's window at 121 cycles
+#   swapped    lanes 0 and 2 at each other's phase, so the skews invert
+#   depth7     the lane FIFO full at 7 entries, which the drift test's
+#              wander must overflow as at 850 MHz
+FAST_FAULT_BENCH := $(FAST_CHECK_DIR)/bench_fault
+FAST_FAULTS      := release12 window119 window121 swapped depth7
+
+FAST_FAULT_SOURCES_release12 := $(ECO_SRC)
+FAST_FAULT_TESTS_release12   := workload backpressure bubbles fast_lane
+FAST_FAULT_TESTS_window119   := bubbles backpressure
+FAST_FAULT_TESTS_window121   := bubbles
+FAST_FAULT_TESTS_swapped     := bubbles
+FAST_FAULT_TESTS_depth7      := drift
+
+fast_fault_sources = $(or $(FAST_FAULT_SOURCES_$(1)),$(FAST_FAULT_BENCH)/$(1)/src)
+
+$(FAST_FAULT_BENCH)/%/src/applied: $(FAST_SRC)/applied tests/fast/lane_fifo_depth7.patch fast/fast.mk
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@cp -r $(FAST_SRC)/rtl $(FAST_SRC)/model $(FAST_SRC)/tb $(@D)/
+	@case $* in \
+	  window*) sed -i "s/START_WINDOW = 7'd120;/START_WINDOW = 7'd$(subst window,,$*);/" $(@D)/rtl/top/block_realigner.v; \
+	           grep -q "START_WINDOW = 7'd$(subst window,,$*);" $(@D)/rtl/top/block_realigner.v ;; \
+	  swapped) sed -i -e 's/lane_phase\[0\]  = 0.0936;/lane_phase[0]  = 0.706;/' \
+	                  -e 's/lane_phase\[2\]  = 0.706;/lane_phase[2]  = 0.0936;/' $(@D)/tb/dawlish_tb.sv; \
+	           grep -q 'lane_phase\[2\]  = 0.0936;' $(@D)/tb/dawlish_tb.sv ;; \
+	  depth7)  patch -p1 --no-backup-if-mismatch -d $(@D) < tests/fast/lane_fifo_depth7.patch > /dev/null ;; \
+	  *)       false ;; \
+	esac || { echo "FAIL fast_bench_fault.$* the faulty copy was not made"; exit 1; }
+	@touch $@
+
+define fast_fault_caught
+caught=1; \
+$(foreach test,$(FAST_FAULT_TESTS_$(1)),\
+  $(call fast_bench_run,$(FAST_FAULT_BENCH)/$(1).$(test),$(call fast_fault_sources,$(1)),$(test),+period_ns=1.0) \
+    && code=0 || code=$$?; \
+  if [ $$code -ne 1 ]; then caught=0; fi; ) \
+if [ $$caught -eq 1 ]; then echo "PASS fast_bench_fault.$(1)  $(FAST_FAULT_TESTS_$(1)) fail on this faulty copy at 1.000 ns, as intended"; \
+else echo "FAIL fast_bench_fault.$(1)  not every one of $(FAST_FAULT_TESTS_$(1)) failed on its verdict at 1.000 ns"; status=1; fi;
+endef
+
+# The neutrality comparison on a copy that takes release 1.2's lane phases,
+# 0.11, 0.47, 0.83 and 0.29, as fractions of the period, which moves them by
+# 19 to 146 ps at 1.176 ns
+FAST_FAULT_NEUTRAL := $(FAST_FAULT_BENCH)/neutral
+
+$(FAST_FAULT_NEUTRAL)/src/applied: $(FAST_SRC)/applied fast/fast.mk
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@cp -r $(FAST_SRC)/rtl $(FAST_SRC)/model $(FAST_SRC)/tb $(@D)/
+	@sed -i -e 's/lane_phase\[0\]  = 0.0936;/lane_phase[0]  = 0.11;/' -e 's/lane_phase\[1\]  = 0.4;/lane_phase[1]  = 0.47;/' \
+	        -e 's/lane_phase\[2\]  = 0.706;/lane_phase[2]  = 0.83;/' -e 's/lane_phase\[3\]  = 0.247;/lane_phase[3]  = 0.29;/' $(@D)/tb/dawlish_tb.sv
+	@test $$(grep -c -E 'lane_phase\[[0-3]\]  = 0\.(11|47|83|29);' $(@D)/tb/dawlish_tb.sv) -eq 4 \
+	  || { echo "FAIL fast_bench_fault.neutral the faulty copy was not made"; exit 1; }
+	@touch $@
+
+fast-bench-fault: $(ECO_SRC)/applied $(foreach fault,$(filter-out release12,$(FAST_FAULTS)),$(FAST_FAULT_BENCH)/$(fault)/src/applied) \
+    $(FAST_FAULT_NEUTRAL)/src/applied $(BENCH_SIMULATION)
+	@status=0; \
+	$(foreach fault,$(FAST_FAULTS),$(call fast_fault_caught,$(fault))) \
+	$(call fast_bench_run,$(FAST_FAULT_NEUTRAL)/release12.bubbles,$(ECO_SRC),bubbles,) || status=1; \
+	$(call fast_bench_run,$(FAST_FAULT_NEUTRAL)/moved.bubbles,$(FAST_FAULT_NEUTRAL)/src,bubbles,+period_ns=1.176) || status=1; \
+	if diff -q $(FAST_FAULT_NEUTRAL)/release12.bubbles/bench.log $(FAST_FAULT_NEUTRAL)/moved.bubbles/bench.log > /dev/null; then \
+	  echo "FAIL fast_bench_fault.neutral  moved lane phases leave test=bubbles unchanged at 1.176 ns"; status=1; \
+	else \
+	  echo "PASS fast_bench_fault.neutral  moved lane phases change test=bubbles at 1.176 ns, as intended"; \
+	fi; \
+	exit $$status
