@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ===========================================================================
-# sim_bench.sh : one test of the top's testbench on one copy of the RTL
+# sim_bench.sh : one test of the top's testbench on RTL or netlists
 # ===========================================================================
 
 # Runs the testbench in poppy with one +test argument, and the plusargs in
@@ -15,6 +15,17 @@ set -uo pipefail
 check_name="bench.$RUN_NAME"
 source "$(dirname "$0")/sim_inputs.sh"
 read -r -a plusargs <<< "${PLUSARGS:-}"
+
+# The kit ships Verilog models of its RVT cells only. A netlist with LVT or
+# SLVT cells is simulated on a copy with their RVT twins, of equal function.
+for index in "${!netlists[@]}"; do
+    netlist=${netlists[$index]}
+    if grep -q -E '^\s*[A-Za-z0-9_]+_ASAP7_75t_(L|SL)\s' "$netlist"; then
+        copy=$run_dir/netlist${index}_$(basename "$netlist")
+        sed -E 's/^(\s*[A-Za-z0-9_]+_ASAP7_75t_)(L|SL)(\s)/\1R\3/' "$netlist" > "$copy"
+        netlists[$index]=$copy
+    fi
+done
 
 log=$run_dir/sim.log
 "$SIMULATOR" sim --timescale 1ns/1ps --threads "$SIM_THREADS" --top "$BENCH_TOP" --seed "$SEED" \
