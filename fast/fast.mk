@@ -7,7 +7,7 @@
 # and then the grade's own patches in this folder, applied to copies under
 # FAST_SRC. The frozen sources and release 1.2's copies stay as they are.
 
-.PHONY: fast-sources fast-synth fast-equivalence fast-check-area fast-area-fault fast-bench-neutral fast-bench-fault
+.PHONY: fast-sources fast-synth fast-equivalence fast-check-area fast-area-fault fast-bench-neutral fast-bench-fault fast-bench-netlist
 
 FAST_PARTITION := dawlish_channel_fast
 FAST_TOP       := dawlish_top_fast
@@ -151,6 +151,39 @@ fast-bench-neutral: $(ECO_SRC)/applied $(FAST_SRC)/applied $(BENCH_SIMULATION)
 	exit $$status
 
 # ---------------------------------------------------------------------------
+# The grade's testbench on the synthesized netlists
+# ---------------------------------------------------------------------------
+
+# All twelve tests at 1.000 ns on both synthesized netlists together, the
+# top's with the partition's in its four places, from an unknown start.
+# The sign-off's own netlist runs need the grade's layouts.
+FAST_NETLISTS := $(call synth_netlist,$(FAST_TOP)) $(call synth_netlist,$(FAST_PARTITION))
+
+# $(1) run folder, $(2) test, $(3) netlists
+define fast_netlist_run
+RUN_DIR=$(1) \
+RUN_NAME=$(notdir $(1)) \
+BENCH_TOP=dawlish_tb \
+BENCH_FILES='$(call bench_files_in,$(FAST_SRC))' \
+NETLISTS='$(3)' \
+MACRO_MODELS='$(MACRO_MODELS_$(TOP))' \
+SEED=1 \
+TEST=$(2) \
+PLUSARGS=+period_ns=1.0 \
+PLATFORM_DIR=$(PLATFORM) \
+SIMULATOR=$(SIMULATOR) \
+SIM_THREADS=$(SIM_THREADS) \
+$(BENCH_SIMULATION)
+endef
+
+fast-bench-netlist: $(FAST_SRC)/applied $(FAST_NETLISTS) $(BENCH_SIMULATION)
+	@status=0; \
+	for test in $(FAST_BENCH_TESTS); do \
+	  $(call fast_netlist_run,$(FAST_CHECK_DIR)/netlist/synth.$$test,$$test,$(FAST_NETLISTS)) || status=1; \
+	done; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
 # The grade's testbench on bad inputs
 # ---------------------------------------------------------------------------
 
@@ -163,6 +196,8 @@ fast-bench-neutral: $(ECO_SRC)/applied $(FAST_SRC)/applied $(BENCH_SIMULATION)
 #   swapped    lanes 0 and 2 at each other's phase, so the skews invert
 #   depth7     the lane FIFO full at 7 entries, which the drift test's
 #              wander must overflow as at 850 MHz
+# The netlist runs are shown failing on release 1.1's synthesized top (a
+# window of 96) with the grade's partition netlist.
 FAST_FAULT_BENCH := $(FAST_CHECK_DIR)/bench_fault
 FAST_FAULTS      := release12 window119 window121 swapped depth7
 
@@ -215,10 +250,18 @@ $(FAST_FAULT_NEUTRAL)/src/applied: $(FAST_SRC)/applied fast/fast.mk
 	  || { echo "FAIL fast_bench_fault.neutral the faulty copy was not made"; exit 1; }
 	@touch $@
 
+FAST_FAULT_NETLISTS := $(call synth_netlist,$(TOP)) $(call synth_netlist,$(FAST_PARTITION))
+
 fast-bench-fault: $(ECO_SRC)/applied $(foreach fault,$(filter-out release12,$(FAST_FAULTS)),$(FAST_FAULT_BENCH)/$(fault)/src/applied) \
-    $(FAST_FAULT_NEUTRAL)/src/applied $(BENCH_SIMULATION)
+    $(FAST_FAULT_NEUTRAL)/src/applied $(FAST_FAULT_NETLISTS) $(BENCH_SIMULATION)
 	@status=0; \
 	$(foreach fault,$(FAST_FAULTS),$(call fast_fault_caught,$(fault))) \
+	caught=1; \
+	$(foreach test,bubbles backpressure,\
+	  $(call fast_netlist_run,$(FAST_FAULT_BENCH)/frozen_netlist.$(test),$(test),$(FAST_FAULT_NETLISTS)) && code=0 || code=$$?; \
+	  if [ $$code -ne 1 ]; then caught=0; fi; ) \
+	if [ $$caught -eq 1 ]; then echo "PASS fast_bench_fault.frozen_netlist  bubbles backpressure fail on release 1.1's synthesized top at 1.000 ns, as intended"; \
+	else echo "FAIL fast_bench_fault.frozen_netlist  not every one of bubbles backpressure failed on its verdict"; status=1; fi; \
 	$(call fast_bench_run,$(FAST_FAULT_NEUTRAL)/release12.bubbles,$(ECO_SRC),bubbles,) || status=1; \
 	$(call fast_bench_run,$(FAST_FAULT_NEUTRAL)/moved.bubbles,$(FAST_FAULT_NEUTRAL)/src,bubbles,+period_ns=1.176) || status=1; \
 	if diff -q $(FAST_FAULT_NEUTRAL)/release12.bubbles/bench.log $(FAST_FAULT_NEUTRAL)/moved.bubbles/bench.log > /dev/null; then \

@@ -50,13 +50,15 @@ step eco_bench_fault          make eco-bench-fault
 step eco_synthesis            make eco-synth
 
 # Release 1.3 groundwork: the 1 GHz grade's copies, its testbench at
-# 1.000 ns and, unchanged, at 1.176 ns, its bad inputs, synthesis and the
-# partition's area, equivalence and cell count
+# 1.000 ns and, unchanged, at 1.176 ns, synthesis and the partition's area,
+# the testbench on both synthesized netlists and on bad inputs, equivalence
+# and the partition's bench and cell count
 step fast_sources             make fast-sources
 signoff_step fast_function    signoff/dawlish_top_fast.toml --only lock,design,bench,coverage,mutants --out "$out/fast_function"
 step fast_bench_neutral       make fast-bench-neutral
-step fast_bench_fault         make fast-bench-fault
 step fast_synthesis           make fast-synth fast-check-area fast-area-fault
+step fast_bench_netlist       make fast-bench-netlist
+step fast_bench_fault         make fast-bench-fault
 step fast_equal               make fast-equivalence
 signoff_step fast_channel     signoff/dawlish_channel_fast.toml --only lock,design,bench,size --out "$out/fast_channel"
 
