@@ -136,11 +136,13 @@ endif
 .PHONY: all kit synth synth-all equivalence ci signoff clean
 
 # The top's layout needs the partition's views, so the partition goes first.
-# Release 1.2's ECO then edits the top's final layout (eco/eco.mk).
+# Release 1.2's ECO then edits the top's final layout (eco/eco.mk), and the
+# 1 GHz grade is synthesized and proved (fast/fast.mk).
 all:
 	$(MAKE) synth layout equivalence LEVEL=$(PARTITION)
 	$(MAKE) synth layout equivalence LEVEL=$(TOP)
 	$(MAKE) eco-all
+	$(MAKE) fast-all
 
 synth: $(call synth_netlist,$(LEVEL))
 
@@ -161,7 +163,8 @@ SIGNOFF_ARGS ?=
 
 # Sign-off judges the partition first, because the top's check of levels
 # needs the partition's passing run. The hand-off views and the own checks
-# follow whatever the verdicts, and the target fails if any step does.
+# follow whatever the verdicts, and the target fails if any step does. The
+# 1 GHz grade has no layout yet, so only its own checks run.
 signoff: all
 	@for level in $(LEVELS) $(ECO_NAME); do \
 	  test -f signoff/$$level.toml || { echo "signoff/$$level.toml is missing"; exit 1; }; \
@@ -173,6 +176,7 @@ signoff: all
 	$(MAKE) handoff || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k eco-checks || status=1; \
+	$(MAKE) -k fast-checks || status=1; \
 	exit $$status
 
 clean:

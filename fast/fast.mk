@@ -7,7 +7,7 @@
 # and then the grade's own patches in this folder, applied to copies under
 # FAST_SRC. The frozen sources and release 1.2's copies stay as they are.
 
-.PHONY: fast-sources fast-synth fast-equivalence fast-check-area fast-area-fault fast-bench-neutral fast-bench-fault fast-bench-netlist
+.PHONY: fast-sources fast-synth fast-equivalence fast-check-area fast-area-fault fast-bench-neutral fast-bench-fault fast-bench-netlist fast-all fast-checks
 
 FAST_PARTITION := dawlish_channel_fast
 FAST_TOP       := dawlish_top_fast
@@ -270,3 +270,11 @@ fast-bench-fault: $(ECO_SRC)/applied $(foreach fault,$(filter-out release12,$(FA
 	  echo "PASS fast_bench_fault.neutral  moved lane phases change test=bubbles at 1.176 ns, as intended"; \
 	fi; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# All of the grade so far
+# ---------------------------------------------------------------------------
+
+fast-all: fast-synth fast-equivalence
+
+fast-checks: fast-check-area fast-area-fault fast-bench-neutral fast-bench-netlist fast-bench-fault
