@@ -229,3 +229,48 @@ words are still being sent while the new starts arrive, begins with more
 words in the earliest channel and has a smaller budget: at S = 0, matches 47
 and 97 cycles late left 205 and 155 cycles in a bench probe that is not a
 test. The specification states the budget with that condition.
+
+8 Review of the 1 GHz grade
+===========================
+
+Release 1.3 is a 1 GHz speed grade of release 1.2. Its plan was read against
+the requirements, the grade's limits and the landed testbench, patches,
+floorplan scripts and run records, and the grade's testbench and synthesis
+were then worked through at both periods. The faults found are given in the
+following table; R35 to R38 are the plan's, and R39 and R40 were found at
+1.000 ns.
+
+====  ========  ====================================================  ==================================================  =============================
+No.   Severity  Failing case                                          Fix                                                 Covered by
+====  ========  ====================================================  ==================================================  =============================
+R35   high      The testbench reads only the core period; every lane  A testbench patch in fast/, applied after release   run 24: bench 21 of 21 at
+                period is 1.176 ns as a literal, and the drift and    1.2's patches: lane periods and factors follow the  1.000 ns, 8.0 samples a
+                fast-lane tests scale it. At 1.000 ns the lanes       core period and phases are fractions of it. It is   cycle; make
+                deliver 0.85 pairs a core cycle, the workload reads   neutral at 1.176 ns and is locked before any        fast-bench-neutral (12 of 12
+                6.8 samples a cycle, the fast lanes overflow nothing  layout of the grade (specification, 12.4).          equal) and make
+                and the skew tests' phases drift.                                                                         fast-bench-fault
+R36   medium    The 1 GHz top keeps release 1.1's outline (45,417     The top's two inherited misses stand in             run 24: 3,302.9 um2, 58.6 %
+                um2 against 40,000, start 26.3 % against 52 %), so    signoff/pending under its name. The partition's     (make fast-check-area); the
+                it can be OPEN at best. The partition's fixed core    outline is set, its synthesis is held to the        rows are judged once the top
+                of 5,641 um2 at 58 % +- 2 points holds only 3,159 to  window, and its speed comes from threshold voltage  is laid out
+                3,385 um2 of synthesized cells.                       and sizing after placement.
+R37   medium    eq_ready's fanout tree and east port registers are    The source is read from the path; the 161 output    open: the grade's layout
+                already built, and release 1.1's +26.0 ps flat was    registers and their select are clocked later
+                measured with them, so about -70 ps remain at 1.000   within the 50 ps clock check and the flat skew,
+                ns.                                                   the select tree gets faster cells, and hold and
+                                                                      eq_data setup are checked again.
+R38   medium    tx_in had +54.7 ps with stage 1 one tree level early  Each early group's offset is a sized branch inside  open: the grade's layout
+                and +85.5 ps without, where hold failed by 26 ps at   its window, not whole tree levels, checked against
+                FF. At 1.000 ns the two whole-level settings give     hold at FF, the clock check and the flat skew.
+                -25.3 ps, or +5.5 ps with the 596 hold cells back.
+R39   medium    The checker matches an equalizer block by its first   The lookup searches only the blocks after the last  run 24: test=ring_access
+                word. At 1.000 ns two of channel 3's blocks in        one read (fast/tb.patch). A block read twice would  passes at both periods
+                test=ring_access start with the same word, and the    still match no block.
+                lookup took the block already read: 256 word errors
+                on a correct design.
+R40   medium    The plan asks for lane phases that give FIFO          The skew tests cover hand-offs of 2.91 and 2.29     run 24: phase sweep in 1 ps
+                hand-offs at the second and third core_clk edge.      cycles after the write at both periods; the         steps at 1.176 and 1.000 ns
+                With no clock or data delay in the simulation, every  second-edge case is listed as untested              (scratch runs)
+                word is handed on at the third edge after its write,  (specification, 12.4).
+                at every phase and both periods.
+====  ========  ====================================================  ==================================================  =============================

@@ -462,3 +462,16 @@ abstract and GDS stages run the same scripts on the ECO's database. The
 specification, section 11, gives the ECO's sign-off configuration and goals,
 and its open items, the die area and the start utilization of release 1.1,
 stand in ``signoff/pending`` under the ECO's name.
+
+11 The 1 GHz grade
+==================
+
+Release 1.3 will be a 1,000 MHz speed grade of release 1.2 that drops in
+for it: the same ports, pins, outline, SRAM and partition places and power
+hookup, with core_clk and fclkN at 1.000 ns and the port budgets of the
+interface specification, section 1.3. The grade's constraints
+(``constraints/*_fast.*.sdc``), testbench patch and synthesis stand, and
+both levels pass their testbench at 1.000 ns (run 24). Its layouts and so
+its hand-off views are not built yet: no LEF, Liberty, GDS, netlist or SPEF
+of the grade exists, and none of its timing, power or drop figures is known.
+An SRAM is taken at 2.35 mW at this grade for the drop analysis.

@@ -91,6 +91,36 @@ other cycles their values have no meaning: rx_data loads at every advance of
 the rotators, also outside TRACK and for the pairs that were not yet tracked,
 and the realigner samples both only together with rx_valid.
 
+1.3 The 1 GHz grade
+-------------------
+
+The 1 GHz grade (specification, section 12) keeps every port, pin and edge
+of release 1.2, and runs core_clk and fclkN at 1,000 MHz. The timings that
+change are given in the following table; every other entry of section 1.1
+stands.
+
+==================  ===  =====  ========  ============  ===========================
+Port                Dir  Width  Edge      Clock         Timing
+==================  ===  =====  ========  ============  ===========================
+adcN_data           in   32     south     fclkN         stable 0.357 ns either side
+adcN_valid          in   1      south     fclkN         of the edge (window 0.357
+                                                        to 0.643 ns)
+fclkN               in   1      south     (clock)       1,000 MHz
+eq_data             out  160    east      core_clk      output delay 0.400 ns
+eq_valid            out  1      east      core_clk      output delay 0.400 ns
+eq_ready            in   1      east      core_clk      input delay 0.450 ns
+tx_in_data          in   256    west      core_clk      input delay 0.544 ns
+tx_in_valid         in   1      west      core_clk      input delay 0.544 ns
+tx_out_data         out  256    east      core_clk      output delay 0.544 ns
+tx_out_valid        out  1      east      core_clk      output delay 0.544 ns
+core_clk            in   1      north     (clock)       1,000 MHz
+==================  ===  =====  ========  ============  ===========================
+
+The partition's lane window is 0.317 to 0.643 ns from its fclk pin and its
+rx outputs have 0.600 ns outside. Cycle counts at the ports, the start
+window and the back-pressure budget of 250 - S cycles are those of release
+1.2.
+
 2 Equalizer interface
 =====================
 

@@ -1018,3 +1018,146 @@ nets rerouted. It inherits release 1.1's outline, so its die-area goal and
 the 52 % start miss as release 1.1's do. ``make handoff-eco`` builds the ECO
 top's views with the partition's in ``build/handoff_eco/``, and ``make
 eco-checks`` runs the own checks on them.
+
+12 The 1 GHz grade
+==================
+
+Release 1.3 is a speed grade of release 1.2 for a modem whose converters,
+framer and equalizer run 17.6 % faster. core_clk and the four forwarded lane
+clocks run at 1,000 MHz (1.000 ns). ring_clk (125 MHz), scan_clk (100 MHz),
+the modes, ports, registers, memories and partitions stay, and so does the
+function: the grade's RTL, model and testbench are release 1.2's, that is
+``rtl/``, ``model/`` and ``tb/`` with the patches in ``eco/``, and then the
+grade's own patches in ``fast/``, which make applies to copies in
+``build/fast/src``. Throughput stays 8 samples a core_clk cycle, 8 Gsample/s
+at this grade. ``make`` keeps building release 1.1 and the release 1.2 ECO
+unchanged.
+
+12.1 Levels
+-----------
+
+The grade has two levels, ``dawlish_channel_fast`` and ``dawlish_top_fast``,
+each a new implementation from synthesis. Its modules keep their names, so
+that the grade is a drop-in replacement: the 1 GHz top instantiates
+``dawlish_channel`` from the 1 GHz partition's views, and both levels keep
+release 1.1's outlines, pins, SRAM and partition places and power grid, so
+that their LEF outlines and pins equal release 1.1's. Each level has its own
+constraints (``constraints/*_fast.*.sdc``) and sign-off configuration, which
+includes the locked limits of its name.
+
+12.2 Budgets
+------------
+
+Every external budget keeps its share of the period, because the parts at
+the other end run at the new rate too. The ring keeps its 3.2 ns and scan
+its 10 ns clock. The budgets that change are given in the following table,
+in ns.
+
+=============================  ================  ================
+Budget                         850 MHz           1 GHz
+=============================  ================  ================
+Lane window at the top's pins  0.420 to 0.756    0.357 to 0.643
+Lane window at a partition     0.380 to 0.756    0.317 to 0.643
+eq_data, eq_valid output       0.470             0.400
+eq_ready input                 0.530             0.450
+tx_in, tx_out                  0.640             0.544
+Partition rx_* output          0.706             0.600
+Crossings, resets, scan ports  1.176             1.000
+=============================  ================  ================
+
+Every other target is that of section 1.1: the uncertainties, the core_clk
+skew of 100 ps and insertion of 595 ps flat, the forwarded clock's 150 ps and
+60 ps spread, the SLVT share, the drop limits, the routing layers, the cell
+ceilings, the outline goals and the 58 % and 52 % starts. An SRAM takes
+2.35 mW at this grade, 2.0 mW scaled with the clock, for the drop analysis.
+The sign-off command's port-register clock check falls with the period to
+50 ps.
+
+12.3 Partition outline and synthesis
+------------------------------------
+
+The partition keeps release 1.1's core of 343 rows of 60.912 um (5,641.1
+um2), so its outline is set rather than derived from its synthesized area
+as in section 9. At 58 % +- 2 points that core holds 3,159 to 3,385 um2 of
+synthesized cells, at most 3.7 % over release 1.1's 3,264 um2, so the grade
+gains its speed from threshold voltage and sizing after placement, not from
+a larger netlist. ``make fast-check-area`` compares the partition's
+synthesized area with that window.
+
+Both levels are synthesized with the 850 MHz script and its RVT and LVT
+cells at the grade's constraints. SLVT is left to the layout's repair, which
+spends it on the paths that need it, by slack, against the 32 % share. At
+850 MHz the partition's worst path had +55.5 ps, so at 1.000 ns it would miss
+by about 121 ps, 11 % of its delay. The known long paths are the vectoring
+CORDIC's iteration (a 26-level AO/OA chain), the two-sample phase update and
+the tracking loop. The logic is restructured only where a path shows that
+cells alone cannot close it, as a patch in ``fast/`` that keeps every port's
+cycle behaviour, the tracking-loop bound and the back-pressure budget of
+250 - S.
+
+At the top, two paths miss at 1.000 ns by arithmetic from release 1.1's
+layout. eq_ready selects the next word of all 161 output registers and had
++26.0 ps flat at 850 MHz: with 176 ps less period and 80 ps less input
+delay it misses by about 70 ps. Its slack follows the output registers'
+clock arrival ps for ps, so those registers and their select are clocked
+later, within the 50 ps port-register clock check and the flat skew, and
+the select tree gets faster cells. A registered eq_ready is ruled out,
+because it lengthens the output buffer's round trip and so changes the
+back-pressure budget. The first pass-through stage, tx_in, had +54.7 ps flat
+with its clock one tree level early, and the budget shrinks by 80 ps, so
+each early group's offset becomes a sized branch inside its window rather
+than a whole tree level, checked against hold at FF, the clock check and the
+flat skew.
+
+12.4 Testbench
+--------------
+
+The grade is judged by release 1.2's testbench with one more patch,
+``fast/tb.patch``, applied after the patches in ``eco/``. The testbench
+reads only the core period from its command line (``+period_ns``), so the
+patch makes every lane period, the drift test's 3 % wander and the fast
+lanes' factors (0.99 - 0.002 c) follow it, and gives the lane phases as
+fractions of it (0.0936, 0.4, 0.706 and 0.247), which land on the
+picosecond of release 1.2's 0.11, 0.47, 0.83 and 0.29 ns at 1.176 ns. The
+watchdog is 34,000 core cycles. At 1.000 ns the lanes then deliver a pair a
+core cycle, the workload reads 8.0 samples a cycle, the fast lanes overflow
+and lane 2 wanders 3 % either side of core_clk, as at 850 MHz.
+
+The checker matches an equalizer block to the model's by its first word.
+At 1.000 ns two of channel 3's blocks in ``test=ring_access`` start with
+the same word, so the patch searches only the blocks after the one last
+read. At 1.176 ns this changes nothing.
+
+Applied at 1.176 ns the patch leaves every line that the testbench prints
+as release 1.2's bench prints it, in all twelve runs (``make
+fast-bench-neutral``). ``make fast-bench-fault`` runs the grade's bench at
+1.000 ns on faulty copies, each of which must fail the named tests, listed
+in the following table.
+
+=============================================  ==========================================
+Faulty copy                                    Tests that fail at 1.000 ns
+=============================================  ==========================================
+Release 1.2's bench, lanes at 1.176 ns         workload, backpressure, bubbles, fast_lane
+Start window of 119 cycles                     bubbles, backpressure
+Start window of 121 cycles                     bubbles
+Lanes 0 and 2 at each other's phase            bubbles
+Lane FIFO full at 7 of its 8 entries           drift
+=============================================  ==========================================
+
+It also runs test=bubbles and test=backpressure on release 1.1's
+synthesized top with the grade's partition netlist, where both must fail,
+and test=bubbles at 1.176 ns on a copy that takes release 1.2's phases as
+fractions of the period, which must differ from release 1.2's bench. ``make
+fast-bench-netlist`` runs all twelve tests at 1.000 ns on both synthesized
+netlists together.
+
+In the simulation, which has no clock or data delay, a lane FIFO hands
+every word to core_clk at the third core_clk edge after its write, at
+every lane phase and at both periods: the word is captured one fclk edge
+after it is driven, written with its Gray pointer at the next, and read
+once two synchronizer flops have taken the pointer. Only the time from the
+write varies, 3 - phase cycles. So the skew cases of ``test=bubbles`` cover
+a hand-off of 2.91 cycles (lane 0, behind by 119.39 cycles at the pins,
+120 at the realigner) and one of 2.29 cycles (lane 2, behind by 119.61 at
+the pins, 119 at the realigner) at both periods, but no hand-off at the
+second edge, which only a clock or data delay can give.

@@ -11,48 +11,51 @@ SS corner for setup and the FF corner for hold, in ps; area is the cell
 area in um2 (taps, fill and macros aside); DRC counts the router's markers.
 Rows of dawlish_top_eco are release 1.2's ECO on release 1.1's routed top,
 and the row "ECO, flat" times that top flat with the unchanged partitions.
+Rows of dawlish_channel_fast and dawlish_top_fast are the 1 GHz grade.
 
-====  ===============  ==========  =============  ======  ======  =====  ========  =====  ======
-Run   Level            CORDIC      Stage          WNS     TNS     Hold   Overflow  DRC    Area
-====  ===============  ==========  =============  ======  ======  =====  ========  =====  ======
-01    dawlish_channel  12          synthesis      --      --      --     --        --     3,176
-01    dawlish_channel  14          synthesis      --      --      --     --        --     3,271
-01    dawlish_top      14          synthesis      --      --      --     --        --     836
-02    dawlish_channel  12          placement      +19.7   0       --     --        --     3,748
-02    dawlish_top      12          placement      +53.9   0       --     --        --     1,432
-02    dawlish_channel  14          placement      +10.6   0       --     --        --     3,747
-02    dawlish_top      14          placement      -3.8    -3.8    --     --        --     1,665
-03    dawlish_channel  14          routed         +39.9   0       +8.1   0         0      3,950
-03    dawlish_channel  14          sign-off       +51.5   0       -27.3  --        --     3,950
-04    dawlish_channel  14          routed         +49.2   0       +10.1  0         0      3,989
-04    dawlish_channel  14          sign-off       +55.5   0       +12.9  --        0      3,989
-05    dawlish_top      14          routed         +6.8    0       +10.4  0         0      2,073
-05    dawlish_top      14          sign-off       +14.7   0       +9.0   --        0      2,073
-06    both, flat       14          flat timing    -5.6    -5.6    +9.0   --        --     --
-07    dawlish_channel  14          sign-off PASS  +55.5   0       +12.9  --        0      3,989
-08    dawlish_top      14          sign-off OPEN  +14.7   0       +9.0   --        0      2,073
-09    dawlish_channel  14          sign-off PASS  +55.5   0       +9.4   --        0      3,965
-10    dawlish_top      14          turned, tree   +52.6   0       +10.0  2         2,404  1,349
-11    dawlish_top      14          turned, GR     -37.5   -2,033  +10.1  2         5,590  1,811
-12    dawlish_top      14          routed         +25.2   0       +9.0   2         0      1,788
-13    dawlish_top      14          sign-off FAIL  +16.1   0       +10.5  --        0      1,788
-14    dawlish_channel  14          sign-off PASS  +55.5   0       +12.9  --        0      3,989
-15    dawlish_top      14          sign-off OPEN  +23.5   0       +11.9  --        0      1,691
-16    both, flat       14          flat timing    -6.2    -6.2    +8.7   --        --     --
-17    dawlish_top      14          sign-off OPEN  +73.5   0       +12.9  --        0      1,704
-18    both, flat       14          flat timing    +54.9   0       -1.1   --        --     --
-19    dawlish_channel  14          release PASS   +55.5   0       +12.9  --        0      3,989
-19    dawlish_top      14          release OPEN   +73.5   0       +12.9  --        0      1,704
-19    both, flat       14          flat timing    +54.9   0       +4.1   --        --     --
-20    dawlish_top      14          routed         +44.1   0       +10.4  --        0      1,556
-20    both, flat       14          flat timing    +26.0   0       +10.9  --        --     --
-21    dawlish_channel  14          release PASS   +55.5   0       +12.9  --        0      3,989
-21    dawlish_top      14          release OPEN   +51.5   0       +10.3  --        0      1,556
-21    both, flat       14          flat timing    +26.0   0       +10.9  --        --     --
-22    dawlish_top_eco  14          ECO routed     +43.9   0       +11.0  --        0      1,556
-22    dawlish_top_eco  14          sign-off FAIL  +51.4   0       +10.4  --        0      1,556
-23    dawlish_channel  14          release PASS   +55.5   0       +12.9  --        0      3,989
-23    dawlish_top      14          release OPEN   +51.5   0       +10.3  --        0      1,556
-23    dawlish_top_eco  14          release OPEN   +51.4   0       +10.4  --        0      1,556
-23    ECO, flat        14          flat timing    +27.2   0       +11.0  --        --     --
-====  ===============  ==========  =============  ======  ======  =====  ========  =====  ======
+====  ====================  ==========  =============  ======  ======  =====  ========  =====  ======
+Run   Level                 CORDIC      Stage          WNS     TNS     Hold   Overflow  DRC    Area
+====  ====================  ==========  =============  ======  ======  =====  ========  =====  ======
+01    dawlish_channel       12          synthesis      --      --      --     --        --     3,176
+01    dawlish_channel       14          synthesis      --      --      --     --        --     3,271
+01    dawlish_top           14          synthesis      --      --      --     --        --     836
+02    dawlish_channel       12          placement      +19.7   0       --     --        --     3,748
+02    dawlish_top           12          placement      +53.9   0       --     --        --     1,432
+02    dawlish_channel       14          placement      +10.6   0       --     --        --     3,747
+02    dawlish_top           14          placement      -3.8    -3.8    --     --        --     1,665
+03    dawlish_channel       14          routed         +39.9   0       +8.1   0         0      3,950
+03    dawlish_channel       14          sign-off       +51.5   0       -27.3  --        --     3,950
+04    dawlish_channel       14          routed         +49.2   0       +10.1  0         0      3,989
+04    dawlish_channel       14          sign-off       +55.5   0       +12.9  --        0      3,989
+05    dawlish_top           14          routed         +6.8    0       +10.4  0         0      2,073
+05    dawlish_top           14          sign-off       +14.7   0       +9.0   --        0      2,073
+06    both, flat            14          flat timing    -5.6    -5.6    +9.0   --        --     --
+07    dawlish_channel       14          sign-off PASS  +55.5   0       +12.9  --        0      3,989
+08    dawlish_top           14          sign-off OPEN  +14.7   0       +9.0   --        0      2,073
+09    dawlish_channel       14          sign-off PASS  +55.5   0       +9.4   --        0      3,965
+10    dawlish_top           14          turned, tree   +52.6   0       +10.0  2         2,404  1,349
+11    dawlish_top           14          turned, GR     -37.5   -2,033  +10.1  2         5,590  1,811
+12    dawlish_top           14          routed         +25.2   0       +9.0   2         0      1,788
+13    dawlish_top           14          sign-off FAIL  +16.1   0       +10.5  --        0      1,788
+14    dawlish_channel       14          sign-off PASS  +55.5   0       +12.9  --        0      3,989
+15    dawlish_top           14          sign-off OPEN  +23.5   0       +11.9  --        0      1,691
+16    both, flat            14          flat timing    -6.2    -6.2    +8.7   --        --     --
+17    dawlish_top           14          sign-off OPEN  +73.5   0       +12.9  --        0      1,704
+18    both, flat            14          flat timing    +54.9   0       -1.1   --        --     --
+19    dawlish_channel       14          release PASS   +55.5   0       +12.9  --        0      3,989
+19    dawlish_top           14          release OPEN   +73.5   0       +12.9  --        0      1,704
+19    both, flat            14          flat timing    +54.9   0       +4.1   --        --     --
+20    dawlish_top           14          routed         +44.1   0       +10.4  --        0      1,556
+20    both, flat            14          flat timing    +26.0   0       +10.9  --        --     --
+21    dawlish_channel       14          release PASS   +55.5   0       +12.9  --        0      3,989
+21    dawlish_top           14          release OPEN   +51.5   0       +10.3  --        0      1,556
+21    both, flat            14          flat timing    +26.0   0       +10.9  --        --     --
+22    dawlish_top_eco       14          ECO routed     +43.9   0       +11.0  --        0      1,556
+22    dawlish_top_eco       14          sign-off FAIL  +51.4   0       +10.4  --        0      1,556
+23    dawlish_channel       14          release PASS   +55.5   0       +12.9  --        0      3,989
+23    dawlish_top           14          release OPEN   +51.5   0       +10.3  --        0      1,556
+23    dawlish_top_eco       14          release OPEN   +51.4   0       +10.4  --        0      1,556
+23    ECO, flat             14          flat timing    +27.2   0       +11.0  --        --     --
+24    dawlish_channel_fast  14          synthesis      --      --      --     --        --     3,303
+24    dawlish_top_fast      14          synthesis      --      --      --     --        --     3,040
+====  ====================  ==========  =============  ======  ======  =====  ========  =====  ======
