@@ -20,16 +20,21 @@ ECO_ORIGINALS := $(sort $(wildcard rtl/*/*.v model/*.sv tb/*.sv tb/cells/*.v))
 $(ECO_SRC)/inputs.sha256: FORCE $(ECO_ORIGINALS) $(ECO_PATCHES)
 	$(call content_stamp,$(ECO_ORIGINALS) $(ECO_PATCHES),patch -p1)
 
-$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
-	@echo "patches of $(ECO_NAME): $(notdir $(ECO_PATCHES))"
-	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb
-	@mkdir -p $(ECO_SRC)
-	@cp -r rtl model tb $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch > /dev/null \
+# $(1) folder of the copies, $(2) patches in the order they apply
+define patched_copy
+	@rm -rf $(1)/rtl $(1)/model $(1)/tb
+	@mkdir -p $(1)
+	@cp -r rtl model tb $(1)/
+	@for patch in $(2); do \
+	  patch -p1 --no-backup-if-mismatch -d $(1) < $$patch > /dev/null \
 	    || { echo "$$patch does not apply"; exit 1; }; \
 	done
 	@touch $@
+endef
+
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
+	@echo "patches of $(ECO_NAME): $(notdir $(ECO_PATCHES))"
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 
 eco-sources: $(ECO_SRC)/applied
 
@@ -280,7 +285,6 @@ eco-fault: $(ECO_DIR)/arrivals.rpt tests/eco/fail_one_hold.py tests/eco/cut_one_
 ECO_BENCH_DIR      := $(ECO_CHECK_DIR)/eco_bench
 ECO_BENCH_TESTS    := bubbles backpressure
 ECO_BENCH_FAULTS   := frozen window119 window121
-ECO_BENCH_FILES    := $(addprefix $(ECO_SRC)/,$(sort $(wildcard model/*.sv)) tb/cells/ICGx1_ASAP7_75t_R.v $(sort $(wildcard tb/*.sv)))
 ECO_BENCH_RTL_patched   := $(ECO_SRC)
 ECO_BENCH_RTL_frozen    := .
 ECO_BENCH_RTL_window119 := $(ECO_BENCH_DIR)/window119/src
@@ -295,20 +299,28 @@ $(ECO_BENCH_DIR)/window%/src/applied: $(ECO_SRC)/applied
 	  || { echo "FAIL eco_bench.window$* the copy's window was not set"; exit 1; }
 	@touch $@
 
-define eco_bench_run
-RUN_DIR=$(ECO_BENCH_DIR)/$(1).$(2) \
-RUN_NAME=$(1).$(2) \
+# One test of the top's testbench: $(1) run folder, $(2) copy of the
+# sources whose model and bench run, $(3) test, $(4) more plusargs, and
+# $(5) netlists in place of the copy's RTL
+bench_files_in = $(addprefix $(1)/,$(sort $(wildcard model/*.sv)) tb/cells/ICGx1_ASAP7_75t_R.v $(sort $(wildcard tb/*.sv)))
+
+define bench_run
+RUN_DIR=$(1) \
+RUN_NAME=$(notdir $(1)) \
 BENCH_TOP=dawlish_tb \
-BENCH_FILES='$(ECO_BENCH_FILES)' \
-NETLISTS='$(addprefix $(ECO_BENCH_RTL_$(1))/,$(RTL_FILES_$(TOP)))' \
+BENCH_FILES='$(call bench_files_in,$(2))' \
+NETLISTS='$(or $(5),$(addprefix $(2)/,$(RTL_FILES_$(TOP))))' \
 MACRO_MODELS='$(MACRO_MODELS_$(TOP))' \
 SEED=1 \
-TEST=$(2) \
+TEST=$(3) \
+PLUSARGS='$(4)' \
 PLATFORM_DIR=$(PLATFORM) \
 SIMULATOR=$(SIMULATOR) \
 SIM_THREADS=$(SIM_THREADS) \
 $(BENCH_SIMULATION)
 endef
+
+eco_bench_run = $(call bench_run,$(ECO_BENCH_DIR)/$(1).$(2),$(ECO_SRC),$(2),,$(addprefix $(ECO_BENCH_RTL_$(1))/,$(RTL_FILES_$(TOP))))
 
 define eco_bench_caught
 caught=0; \

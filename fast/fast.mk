@@ -21,14 +21,7 @@ $(FAST_SRC)/inputs.sha256: FORCE $(ECO_ORIGINALS) $(FAST_PATCHES)
 
 $(FAST_SRC)/applied: $(FAST_SRC)/inputs.sha256
 	@echo "patches of the 1 GHz grade: $(FAST_PATCHES)"
-	@rm -rf $(FAST_SRC)/rtl $(FAST_SRC)/model $(FAST_SRC)/tb
-	@mkdir -p $(FAST_SRC)
-	@cp -r rtl model tb $(FAST_SRC)/
-	@for patch in $(FAST_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch -d $(FAST_SRC) < $$patch > /dev/null \
-	    || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	@touch $@
+	$(call patched_copy,$(FAST_SRC),$(FAST_PATCHES))
 
 fast-sources: $(FAST_SRC)/applied
 
@@ -116,30 +109,11 @@ FAST_BENCH_DIR   := $(FAST_CHECK_DIR)/bench
 FAST_BENCH_TESTS := $(shell python3 -c "import json; \
   print(' '.join(arg.split('=')[1] for arg in json.load(open('designs/$(FAST_TOP).json'))['bench']['plusargs']))")
 
-bench_files_in = $(addprefix $(1)/,$(sort $(wildcard model/*.sv)) tb/cells/ICGx1_ASAP7_75t_R.v $(sort $(wildcard tb/*.sv)))
-
-# $(1) run folder, $(2) copy of the sources, $(3) test, $(4) more plusargs
-define fast_bench_run
-RUN_DIR=$(1) \
-RUN_NAME=$(notdir $(1)) \
-BENCH_TOP=dawlish_tb \
-BENCH_FILES='$(call bench_files_in,$(2))' \
-NETLISTS='$(addprefix $(2)/,$(RTL_FILES_$(TOP)))' \
-MACRO_MODELS='$(MACRO_MODELS_$(TOP))' \
-SEED=1 \
-TEST=$(3) \
-PLUSARGS='$(4)' \
-PLATFORM_DIR=$(PLATFORM) \
-SIMULATOR=$(SIMULATOR) \
-SIM_THREADS=$(SIM_THREADS) \
-$(BENCH_SIMULATION)
-endef
-
 fast-bench-neutral: $(ECO_SRC)/applied $(FAST_SRC)/applied $(BENCH_SIMULATION)
 	@status=0; \
 	for test in $(FAST_BENCH_TESTS); do \
-	  $(call fast_bench_run,$(FAST_BENCH_DIR)/release12.$$test,$(ECO_SRC),$$test,) || status=1; \
-	  $(call fast_bench_run,$(FAST_BENCH_DIR)/grade1176.$$test,$(FAST_SRC),$$test,+period_ns=1.176) || status=1; \
+	  $(call bench_run,$(FAST_BENCH_DIR)/release12.$$test,$(ECO_SRC),$$test,) || status=1; \
+	  $(call bench_run,$(FAST_BENCH_DIR)/grade1176.$$test,$(FAST_SRC),$$test,+period_ns=1.176) || status=1; \
 	  if diff $(FAST_BENCH_DIR)/release12.$$test/bench.log $(FAST_BENCH_DIR)/grade1176.$$test/bench.log \
 	       > $(FAST_BENCH_DIR)/$$test.diff 2>&1; then \
 	    echo "PASS fast_bench.neutral.$$test  $$(wc -l < $(FAST_BENCH_DIR)/grade1176.$$test/bench.log) lines, as release 1.2's bench printed them"; \
@@ -160,21 +134,7 @@ fast-bench-neutral: $(ECO_SRC)/applied $(FAST_SRC)/applied $(BENCH_SIMULATION)
 FAST_NETLISTS := $(call synth_netlist,$(FAST_TOP)) $(call synth_netlist,$(FAST_PARTITION))
 
 # $(1) run folder, $(2) test, $(3) netlists
-define fast_netlist_run
-RUN_DIR=$(1) \
-RUN_NAME=$(notdir $(1)) \
-BENCH_TOP=dawlish_tb \
-BENCH_FILES='$(call bench_files_in,$(FAST_SRC))' \
-NETLISTS='$(3)' \
-MACRO_MODELS='$(MACRO_MODELS_$(TOP))' \
-SEED=1 \
-TEST=$(2) \
-PLUSARGS=+period_ns=1.0 \
-PLATFORM_DIR=$(PLATFORM) \
-SIMULATOR=$(SIMULATOR) \
-SIM_THREADS=$(SIM_THREADS) \
-$(BENCH_SIMULATION)
-endef
+fast_netlist_run = $(call bench_run,$(1),$(FAST_SRC),$(2),+period_ns=1.0,$(3))
 
 fast-bench-netlist: $(FAST_SRC)/applied $(FAST_NETLISTS) $(BENCH_SIMULATION)
 	@status=0; \
@@ -228,7 +188,7 @@ $(FAST_FAULT_BENCH)/%/src/applied: $(FAST_SRC)/applied tests/fast/lane_fifo_dept
 define fast_fault_caught
 caught=1; \
 $(foreach test,$(FAST_FAULT_TESTS_$(1)),\
-  $(call fast_bench_run,$(FAST_FAULT_BENCH)/$(1).$(test),$(call fast_fault_sources,$(1)),$(test),+period_ns=1.0) \
+  $(call bench_run,$(FAST_FAULT_BENCH)/$(1).$(test),$(call fast_fault_sources,$(1)),$(test),+period_ns=1.0) \
     && code=0 || code=$$?; \
   if [ $$code -ne 1 ]; then caught=0; fi; ) \
 if [ $$caught -eq 1 ]; then echo "PASS fast_bench_fault.$(1)  $(FAST_FAULT_TESTS_$(1)) fail on this faulty copy at 1.000 ns, as intended"; \
@@ -262,8 +222,8 @@ fast-bench-fault: $(ECO_SRC)/applied $(foreach fault,$(filter-out release12,$(FA
 	  if [ $$code -ne 1 ]; then caught=0; fi; ) \
 	if [ $$caught -eq 1 ]; then echo "PASS fast_bench_fault.frozen_netlist  bubbles backpressure fail on release 1.1's synthesized top at 1.000 ns, as intended"; \
 	else echo "FAIL fast_bench_fault.frozen_netlist  not every one of bubbles backpressure failed on its verdict"; status=1; fi; \
-	$(call fast_bench_run,$(FAST_FAULT_NEUTRAL)/release12.bubbles,$(ECO_SRC),bubbles,) || status=1; \
-	$(call fast_bench_run,$(FAST_FAULT_NEUTRAL)/moved.bubbles,$(FAST_FAULT_NEUTRAL)/src,bubbles,+period_ns=1.176) || status=1; \
+	$(call bench_run,$(FAST_FAULT_NEUTRAL)/release12.bubbles,$(ECO_SRC),bubbles,) || status=1; \
+	$(call bench_run,$(FAST_FAULT_NEUTRAL)/moved.bubbles,$(FAST_FAULT_NEUTRAL)/src,bubbles,+period_ns=1.176) || status=1; \
 	if diff -q $(FAST_FAULT_NEUTRAL)/release12.bubbles/bench.log $(FAST_FAULT_NEUTRAL)/moved.bubbles/bench.log > /dev/null; then \
 	  echo "FAIL fast_bench_fault.neutral  moved lane phases leave test=bubbles unchanged at 1.176 ns"; status=1; \
 	else \
