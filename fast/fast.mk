@@ -12,8 +12,8 @@
 FAST_PARTITION := dawlish_channel_fast
 FAST_TOP       := dawlish_top_fast
 FAST_LEVELS    := $(FAST_PARTITION) $(FAST_TOP)
-FAST_DIR       := $(BUILD)/fast
-FAST_SRC       := $(FAST_DIR)/src
+FAST_SRC       := $(BUILD)/fast/src
+FAST_CHECK_DIR := $(BUILD)/checks_fast
 FAST_PATCHES   := $(ECO_PATCHES) $(sort $(wildcard fast/*.patch))
 
 $(FAST_SRC)/inputs.sha256: FORCE $(ECO_ORIGINALS) $(FAST_PATCHES)
@@ -31,8 +31,8 @@ fast-sources: $(FAST_SRC)/applied
 
 # The script and cell libraries of release 1.2 at the grade's constraints.
 # SLVT is left to the layout's repair, where it goes by slack: given to
-# synthesis too, it cut no area that counts and left the estimate worse
-# (runs/24_fast_synthesis.rst).
+# synthesis too, it saved 1 % of the partition's area and left every slack
+# figure worse (run record 24).
 DESIGN_OF_$(FAST_PARTITION)       := $(PARTITION)
 DESIGN_OF_$(FAST_TOP)             := $(TOP)
 CONSTRAINTS_OF_$(FAST_PARTITION)  := $(FAST_PARTITION)
@@ -87,7 +87,7 @@ fast-check-area: $(call synth_netlist,$(FAST_PARTITION))
 
 # The same check on two bad copies of the results: cells over the window,
 # and no area line.
-FAST_FAULT_DIR := $(BUILD)/checks_fast/fault
+FAST_FAULT_DIR := $(FAST_CHECK_DIR)/fault
 
 fast-area-fault: $(call synth_netlist,$(FAST_PARTITION))
 	@mkdir -p $(FAST_FAULT_DIR)
@@ -95,6 +95,7 @@ fast-area-fault: $(call synth_netlist,$(FAST_PARTITION))
 	@grep -v '^area ' $(call synth_dir,$(FAST_PARTITION))/results.txt > $(FAST_FAULT_DIR)/area_missing.txt
 	@! $(call fast_area_check,$(FAST_FAULT_DIR)/area_over.txt)
 	@! $(call fast_area_check,$(FAST_FAULT_DIR)/area_missing.txt)
+	@echo "PASS fast_area_fault  the area check fails on both bad copies, as intended"
 
 # ---------------------------------------------------------------------------
 # The grade's testbench at 1.176 ns
@@ -104,7 +105,6 @@ fast-area-fault: $(call synth_netlist,$(FAST_PARTITION))
 # was: every run of release 1.2's bench (build/dawlish_top_eco/src) and of
 # the grade's (build/fast/src, with +period_ns=1.176) must print the same
 # lines. Each pair of runs writes a difference file, empty when they agree.
-FAST_CHECK_DIR   := $(BUILD)/checks_fast
 FAST_BENCH_DIR   := $(FAST_CHECK_DIR)/bench
 FAST_BENCH_TESTS := $(shell python3 -c "import json; \
   print(' '.join(arg.split('=')[1] for arg in json.load(open('designs/$(FAST_TOP).json'))['bench']['plusargs']))")
