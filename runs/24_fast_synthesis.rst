@@ -138,6 +138,14 @@ results with 3,400 um2 and with no area line. Equivalence proved both
 netlists equal to the patched RTL (30 s and 3 s). The 850 MHz levels' and
 the ECO's synthesized netlists came out unchanged to the byte.
 
+The 850 MHz partition's and the ECO's configurations, which now share
+their settings with the grade's through common files, gave the same
+results on release 1.1's and the ECO's builds: dawlish_channel lock,
+crossings, constrained, exceptions and sdc 3, 10, 19, 3 and 25 items
+passed (18 exceptions, 27,615 timed endpoints), dawlish_top_eco macros
+11 and sdc 28. CI on a clean checkout of commit 6cf2ed7, with an empty
+HOME, passed all 20 steps in 24 min 48 s, the grade's among them.
+
 5 What was not run
 ==================
 
