@@ -250,9 +250,9 @@ R35   high      The testbench reads only the core period; every lane  A testbenc
                 6.8 samples a cycle, the fast lanes overflow nothing  layout of the grade (specification, 12.4).          equal) and make
                 and the skew tests' phases drift.                                                                         fast-bench-fault
 R36   medium    The 1 GHz top keeps release 1.1's outline (45,417     The top's two inherited misses stand in             run 24: 3,302.9 um2, 58.6 %
-                um2 against 40,000, start 26.3 % against 52 %), so    signoff/pending under its name. The partition's     (make fast-check-area); the
-                it can be OPEN at best. The partition's fixed core    outline is set, its synthesis is held to the        rows are judged once the top
-                of 5,641 um2 at 58 % +- 2 points holds only 3,159 to  window, and its speed comes from threshold voltage  is laid out
+                um2 against 40,000, start 26.3 % against 52 %), so    signoff/pending under its name. The partition's     (make fast-check-area); die
+                it can be OPEN at best. The partition's fixed core    outline is set, its synthesis is held to the        area row in pending; the start
+                of 5,641 um2 at 58 % +- 2 points holds only 3,159 to  window, and its speed comes from threshold voltage  row comes with the floorplan
                 3,385 um2 of synthesized cells.                       and sizing after placement.
 R37   medium    eq_ready's fanout tree and east port registers are    The source is read from the path; the 161 output    open: the grade's layout
                 already built, and release 1.1's +26.0 ps flat was    registers and their select are clocked later
