@@ -23,10 +23,6 @@ HANDOFF_DIR := $(BUILD)/handoff
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM  := $(FLOW_HOME)/platforms/asap7
 
-ifeq ($(filter $(LEVEL),$(LEVELS)),)
-$(error LEVEL must be one of: $(LEVELS))
-endif
-
 # ---------------------------------------------------------------------------
 # Sources by level
 # ---------------------------------------------------------------------------
@@ -122,6 +118,11 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include eco/eco.mk
 include fast/fast.mk
+
+# The 1 GHz grade's levels (fast/fast.mk) are laid out by the same targets.
+ifeq ($(filter $(LEVEL),$(LEVELS) $(FAST_LEVELS)),)
+$(error LEVEL must be one of: $(LEVELS) $(FAST_LEVELS))
+endif
 
 ifeq ($(wildcard flow/layout.mk),)
 floorplan place layout:

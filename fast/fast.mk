@@ -63,6 +63,43 @@ $(foreach level,$(FAST_LEVELS),$(eval $(call equivalence_rule,$(level))))
 fast-equivalence: $(foreach level,$(FAST_LEVELS),$(call equivalence_dir,$(level))/pass)
 
 # ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+# Each level of the grade runs the 850 MHz level's stage scripts with its
+# own setup read last (flow/<level>/setup.tcl), in its own build folder.
+# The layout may also take SLVT cells, which its repair spends by slack;
+# synthesis keeps to RVT and LVT.
+FAST_VT_FLAVOURS := SLVT
+FAST_SLVT_SOURCES := $(foreach vt,$(FAST_VT_FLAVOURS), \
+                       $(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(CORNER)_nldm_2*.lib*)))
+FAST_CELL_LIBERTY := $(CELL_LIBERTY) $(addprefix $(KIT)/,$(patsubst %.gz,%,$(notdir $(FAST_SLVT_SOURCES))))
+FAST_KIT_LEFS     := $(KIT_LEFS) $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+FLOW_SCRIPTS_$(FAST_PARTITION) := $(PARTITION)
+FLOW_SCRIPTS_$(FAST_TOP)       := $(TOP)
+PARTITION_OF_$(FAST_TOP)       := $(FAST_PARTITION)
+
+$(foreach level,$(FAST_LEVELS),$(eval CELL_LIBERTY_$(level) := $(FAST_CELL_LIBERTY)))
+$(foreach level,$(FAST_LEVELS),$(eval KIT_GDS_MORE_$(level) := $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds))
+
+LEVEL_LEFS_$(FAST_PARTITION) = $(FAST_KIT_LEFS)
+LEVEL_LEFS_$(FAST_TOP)       = $(FAST_KIT_LEFS) $(abspath $(call partition_lef,$(FAST_PARTITION))) \
+                               $(PLATFORM)/lef/fakeregfile_128x64.lef
+
+EXTRA_VIEWS_$(FAST_PARTITION) :=
+EXTRA_VIEWS_$(FAST_TOP)       := $(call partition_views,$(FAST_PARTITION))
+GDS_EXTRA_$(FAST_PARTITION)   :=
+GDS_EXTRA_$(FAST_TOP)         := $(call layout_dir,$(FAST_PARTITION))/$(PARTITION).gds
+FINAL_FROM_$(FAST_PARTITION)  := route
+FINAL_FROM_$(FAST_TOP)        := route_eco
+PLACE_CHECK_$(FAST_PARTITION) := $(call layout_dir,$(FAST_PARTITION))/check.txt
+PLACE_CHECK_$(FAST_TOP)       :=
+
+$(foreach level,$(FAST_LEVELS),$(eval $(call layout_rules,$(level))))
+$(eval $(call partition_view_rules,$(FAST_PARTITION)))
+
+# ---------------------------------------------------------------------------
 # Synthesized area against the fixed partition outline
 # ---------------------------------------------------------------------------
 

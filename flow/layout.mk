@@ -9,18 +9,30 @@
 
 layout_dir        = $(BUILD)/$(1)
 extracted_spef    = $(BUILD)/$(1)/extracted.spef
+
+# A speed grade of a level runs that level's stage scripts (FLOW_SCRIPTS_
+# names their folder) with its own setup read last (GRADE_SETUP), its own
+# cell libraries and, at the top, its own partition.
+flow_scripts_of   = $(or $(FLOW_SCRIPTS_$(1)),$(1))
+grade_setup       = $(if $(FLOW_SCRIPTS_$(1)),flow/$(1)/setup.tcl)
+partition_of      = $(or $(PARTITION_OF_$(1)),$(PARTITION))
+cell_liberty      = $(or $(CELL_LIBERTY_$(1)),$(CELL_LIBERTY))
+fast_liberty      = $(subst _SS_,_FF_,$(call cell_liberty,$(1)))
+typical_liberty   = $(subst _SS_,_TT_,$(call cell_liberty,$(1)))
+level_scripts     = $(addprefix flow/$(call flow_scripts_of,$(1))/,setup.tcl $(2)) $(call grade_setup,$(1))
+
 floorplan_scripts = $(addprefix flow/common/,platform.tcl tracks.tcl stage.tcl pins.tcl regions.tcl scan_swap.tcl) \
-                    $(addprefix flow/$(1)/,setup.tcl floorplan.tcl pins.tcl pdn.tcl)
+                    $(call level_scripts,$(1),floorplan.tcl pins.tcl pdn.tcl)
 place_scripts     = $(addprefix flow/common/,platform.tcl stage.tcl report.tcl place.tcl scan_stitch.tcl scan_enable.tcl) \
-                    $(addprefix flow/$(1)/,setup.tcl place.tcl)
+                    $(call level_scripts,$(1),place.tcl)
 clock_scripts     = $(LAYOUT_OPTIONS) $(addprefix flow/common/,platform.tcl stage.tcl report.tcl clock.tcl) \
-                    $(addprefix flow/$(1)/,setup.tcl clock.tcl clock_tree.tcl)
+                    $(call level_scripts,$(1),clock.tcl clock_tree.tcl)
 route_scripts     = $(LAYOUT_OPTIONS) $(addprefix flow/common/,platform.tcl stage.tcl report.tcl routing.tcl route.tcl extract.tcl) \
-                    $(addprefix flow/$(1)/,setup.tcl route.tcl)
+                    $(call level_scripts,$(1),route.tcl)
 route_eco_scripts = $(addprefix flow/common/,platform.tcl stage.tcl report.tcl routing.tcl route_eco.tcl extract.tcl) \
-                    $(addprefix flow/$(1)/,setup.tcl route_eco.tcl)
+                    $(call level_scripts,$(1),route_eco.tcl)
 final_scripts     = $(addprefix flow/common/,platform.tcl stage.tcl report.tcl routing.tcl extract.tcl final.tcl) \
-                    $(addprefix flow/$(1)/,setup.tcl final.tcl)
+                    $(call level_scripts,$(1),final.tcl)
 
 # A level with scripted edits on its routed database finishes from them.
 FINAL_FROM_dawlish_channel := route
@@ -47,13 +59,18 @@ PLACE_CHECK_dawlish_top     :=
 # views without a mode come from the flow's constraints, which hold both
 # modes, and are the ones that the top's layout reads. VIEW_STAGE=place
 # gives early views, for a first pass of the top.
+# A speed grade's partition writes the same views in its own folder.
 VIEW_STAGE      ?= final
 VIEW_CORNERS    := SS FF TT
 VIEW_MODES      := flow func shift
-view_name        = $(BUILD)/dawlish_channel/dawlish_channel$(if $(filter flow,$(1)),,_$(1))_$(2).lib
-PARTITION_LEF   := $(BUILD)/dawlish_channel/dawlish_channel.lef
-PARTITION_LIBS  := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_name,$(mode),$(corner))))
-PARTITION_VIEWS := $(PARTITION_LEF) $(foreach corner,$(VIEW_CORNERS),$(call view_name,flow,$(corner)))
+partition_view   = $(BUILD)/$(3)/dawlish_channel$(if $(filter flow,$(1)),,_$(1))_$(2).lib
+partition_lef    = $(BUILD)/$(1)/dawlish_channel.lef
+partition_libs   = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call partition_view,$(mode),$(corner),$(1))))
+partition_views  = $(call partition_lef,$(1)) $(foreach corner,$(VIEW_CORNERS),$(call partition_view,flow,$(corner),$(1)))
+view_name        = $(call partition_view,$(1),$(2),$(PARTITION))
+PARTITION_LEF   := $(call partition_lef,$(PARTITION))
+PARTITION_LIBS  := $(call partition_libs,$(PARTITION))
+PARTITION_VIEWS := $(call partition_views,$(PARTITION))
 
 EXTRA_VIEWS_dawlish_channel :=
 EXTRA_VIEWS_dawlish_top     := $(PARTITION_VIEWS)
@@ -73,14 +90,15 @@ define run_layout
 	NETLIST=$(call synth_netlist,$(1)) \
 	SDC_FILE=$(call FLOW_SDC,$(1)) \
 	PLATFORM_DIR=$(PLATFORM) \
-	CELL_LIBERTY='$(CELL_LIBERTY)' \
-	FAST_LIBERTY='$(FAST_LIBERTY)' \
-	TYPICAL_LIBERTY='$(TYPICAL_LIBERTY)' \
+	CELL_LIBERTY='$(call cell_liberty,$(1))' \
+	FAST_LIBERTY='$(call fast_liberty,$(1))' \
+	TYPICAL_LIBERTY='$(call typical_liberty,$(1))' \
 	MACRO_LIBERTY='$(call MACRO_LIBERTY,$(1))' \
-	PARTITION_DIR=$(call layout_dir,$(PARTITION)) \
+	PARTITION_DIR=$(call layout_dir,$(call partition_of,$(1))) \
+	GRADE_SETUP=$(call grade_setup,$(1)) \
 	THREADS=$(LAYOUT_THREADS) \
 	$(3) \
-	$(OPENROAD_EXE) -exit flow/$(1)/$(2).tcl > $(call layout_dir,$(1))/$(or $(4),$(2)).log 2>&1 \
+	$(OPENROAD_EXE) -exit flow/$(call flow_scripts_of,$(1))/$(2).tcl > $(call layout_dir,$(1))/$(or $(4),$(2)).log 2>&1 \
 	  || { tail -n 30 $(call layout_dir,$(1))/$(or $(4),$(2)).log; exit 1; }; \
 	echo "$(or $(4),$(2)) wall_s $$(( $$(date +%s) - start ))" >> $(call layout_dir,$(1))/times.txt
 endef
@@ -90,15 +108,15 @@ endef
 # ---------------------------------------------------------------------------
 
 define layout_rules
-$(call layout_dir,$(1))/floorplan.odb: $(call synth_netlist,$(1)) $(wildcard constraints/$(1).*.sdc) \
-    $(CELL_LIBERTY) $(call MACRO_LIBERTY,$(1)) $(EXTRA_VIEWS_$(1)) $(call floorplan_scripts,$(1))
+$(call layout_dir,$(1))/floorplan.odb: $(call synth_netlist,$(1)) $(call constraint_files,$(1)) \
+    $(call cell_liberty,$(1)) $(call MACRO_LIBERTY,$(1)) $(EXTRA_VIEWS_$(1)) $(call floorplan_scripts,$(1))
 	$$(call run_layout,$(1),floorplan)
 
 $(call layout_dir,$(1))/place.odb: $(call layout_dir,$(1))/floorplan.odb $(call place_scripts,$(1))
 	$$(call run_layout,$(1),place)
 	@grep -E '^clock |^scan chain|^outline|^utilization' $(call layout_dir,$(1))/place.log || true
 
-$(call layout_dir,$(1))/clock.odb: $(call layout_dir,$(1))/place.odb $(call clock_scripts,$(1)) $(FAST_LIBERTY)
+$(call layout_dir,$(1))/clock.odb: $(call layout_dir,$(1))/place.odb $(call clock_scripts,$(1)) $(call fast_liberty,$(1))
 	$$(call run_layout,$(1),clock)
 	@cat $(call layout_dir,$(1))/tree.figures $(call layout_dir,$(1))/clock.figures
 
@@ -117,14 +135,14 @@ $(call layout_dir,$(1))/final.odb: $(call layout_dir,$(1))/$(FINAL_FROM_$(1)).od
 $(call layout_dir,$(1))/final.def $(call layout_dir,$(1))/final.v: $(call layout_dir,$(1))/final.odb
 	@test -f $$@
 
-$(call layout_dir,$(1))/$(1).gds: $(call layout_dir,$(1))/final.odb flow/common/gds.py $(GDS_EXTRA_$(1))
+$(call layout_dir,$(1))/$(call design_of,$(1)).gds: $(call layout_dir,$(1))/final.odb flow/common/gds.py $(GDS_EXTRA_$(1))
 	@echo "GDS of $(1)"
 	@cd $(call layout_dir,$(1)) && \
-	GDS_TOP=$(1) \
+	GDS_TOP=$(call design_of,$(1)) \
 	GDS_DEF=final.def \
-	GDS_OUT=$(1).gds \
+	GDS_OUT=$(call design_of,$(1)).gds \
 	GDS_LEFS='$(LEVEL_LEFS_$(1))' \
-	GDS_CELLS='$(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(abspath $(GDS_EXTRA_$(1)))' \
+	GDS_CELLS='$(KIT_GDS) $(KIT_GDS_MORE_$(1)) $(abspath $(GDS_EXTRA_$(1)))' \
 	GDS_LAYER_MAP=$(PLATFORM)/KLayout/asap7.lyt \
 	GDS_ALLOW_EMPTY='fakeregfile_.*' \
 	klayout -zz -r $(abspath flow/common/gds.py) > gds.log 2>&1 \
@@ -156,9 +174,11 @@ $(call layout_dir,$(1))/$(1).png: $(call layout_dir,$(1))/$(PICTURE_STAGE).odb f
 	openroad -no_init -exit flow/common/picture.tcl > $(call layout_dir,$(1))/picture.log 2>&1
 endef
 
-# Physical views that each level's DEF is read with.
+# Physical views that each level's DEF is read with, and the cells' layouts
+# that its GDS takes in.
 KIT_LEFS                 := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                             $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+KIT_GDS                  := $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
 LEVEL_LEFS_dawlish_channel = $(KIT_LEFS)
 LEVEL_LEFS_dawlish_top     = $(KIT_LEFS) $(abspath $(PARTITION_LEF)) $(PLATFORM)/lef/fakeregfile_128x64.lef
 
@@ -176,19 +196,26 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 
 # Each corner and mode is written in a session of its own.
 # Views of the final layout read its OpenROAD extraction.
-VIEW_INPUTS := $(BUILD)/dawlish_channel/$(VIEW_STAGE).odb flow/dawlish_channel/abstract.tcl \
-               $(wildcard constraints/dawlish_channel.*.sdc) $(FAST_LIBERTY) $(TYPICAL_LIBERTY) \
-               $(if $(filter final,$(VIEW_STAGE)),$(call extracted_spef,dawlish_channel))
+view_inputs = $(BUILD)/$(1)/$(VIEW_STAGE).odb $(call level_scripts,$(1),abstract.tcl) \
+              $(call constraint_files,$(1)) $(call fast_liberty,$(1)) $(call typical_liberty,$(1)) \
+              $(if $(filter final,$(VIEW_STAGE)),$(call extracted_spef,$(1)))
 
-$(PARTITION_LEF): $(VIEW_INPUTS)
-	$(call run_layout,dawlish_channel,abstract,VIEW_STAGE=$(VIEW_STAGE) VIEW_MODE=lef,abstract_lef)
-
+# $(1) mode, $(2) corner, $(3) partition level
 define view_rule
-$(call view_name,$(1),$(2)): $(VIEW_INPUTS)
-	$$(call run_layout,dawlish_channel,abstract,VIEW_STAGE=$(VIEW_STAGE) VIEW_MODE=$(1) VIEW_CORNER=$(2),abstract_$(1)_$(2))
+$(call partition_view,$(1),$(2),$(3)): $(call view_inputs,$(3))
+	$$(call run_layout,$(3),abstract,VIEW_STAGE=$(VIEW_STAGE) VIEW_MODE=$(1) VIEW_CORNER=$(2),abstract_$(1)_$(2))
 endef
 
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(mode),$(corner)))))
+# $(1) partition level
+define partition_view_rules
+$(call partition_lef,$(1)): $(call view_inputs,$(1))
+	$$(call run_layout,$(1),abstract,VIEW_STAGE=$(VIEW_STAGE) VIEW_MODE=lef,abstract_lef)
+
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_rule,$(mode),$(corner),$(1))
+))
+endef
+
+$(eval $(call partition_view_rules,$(PARTITION)))
 
 # The top's abstract, for the chip that places it.
 TOP_LEF := $(BUILD)/$(TOP)/$(TOP).lef
@@ -201,13 +228,14 @@ $(TOP_LEF): $(BUILD)/$(TOP)/final.odb flow/dawlish_top/abstract.tcl
 # ---------------------------------------------------------------------------
 
 check_env = BUILD_DIR=$(call layout_dir,$(1)) \
-	LEVEL=$(1) \
+	LEVEL=$(call flow_scripts_of,$(1)) \
 	NETLIST=$(call synth_netlist,$(1)) \
 	SDC_FILE=$(call FLOW_SDC,$(1)) \
 	PLATFORM_DIR=$(PLATFORM) \
-	CELL_LIBERTY='$(CELL_LIBERTY)' \
+	CELL_LIBERTY='$(call cell_liberty,$(1))' \
 	MACRO_LIBERTY='$(call MACRO_LIBERTY,$(1))' \
-	PARTITION_DIR=$(call layout_dir,$(PARTITION)) \
+	PARTITION_DIR=$(call layout_dir,$(call partition_of,$(1))) \
+	GRADE_SETUP=$(call grade_setup,$(1)) \
 	THREADS=$(LAYOUT_THREADS)
 
 define run_check
@@ -270,7 +298,9 @@ hold-causes: $(HOLD_DIR)/report.txt
 
 floorplan: $(call layout_dir,$(LEVEL))/floorplan.odb
 
-place: $(call layout_dir,$(LEVEL))/place.odb $(PLACE_CHECK_$(LEVEL))
+# A grade's settings come from an include after this one, so they are
+# read in the second expansion.
+place: $(call layout_dir,$(LEVEL))/place.odb $$(PLACE_CHECK_$(LEVEL))
 
 check-floorplan: $(call layout_dir,$(LEVEL))/check.txt
 
@@ -294,7 +324,7 @@ route: $(call layout_dir,$(LEVEL))/route.odb
 
 final: $(call layout_dir,$(LEVEL))/final.odb
 
-gds: $(call layout_dir,$(LEVEL))/$(LEVEL).gds
+gds: $(call layout_dir,$(LEVEL))/$$(call design_of,$(LEVEL)).gds
 
 # An edit round: make eco ECO_SCRIPT=FILE [ECO_FROM=STAGE] runs the script
 # on that stage's database and writes the eco stage beside it.
@@ -306,10 +336,10 @@ eco:
 eco-run:
 	$(call run_layout,$(LEVEL),eco)
 
-abstract: $(PARTITION_VIEWS)
+abstract: $(call partition_views,$(LEVEL))
 
-views: $(PARTITION_LEF) $(PARTITION_LIBS)
+views: $(call partition_lef,$(LEVEL)) $(call partition_libs,$(LEVEL))
 
 picture: $(call layout_dir,$(LEVEL))/$(LEVEL).png
 
-layout: place final gds picture $(if $(filter $(PARTITION),$(LEVEL)),views)
+layout: place final gds picture $$(if $$(filter $(PARTITION) $$(FAST_PARTITION),$(LEVEL)),views)

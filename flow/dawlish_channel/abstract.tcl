@@ -43,11 +43,12 @@ if {$view_stage eq "final"} {
     estimate_parasitics -placement
 }
 
-# The flow's constraints hold both modes, and each mode has its own file.
+# The flow's constraints hold both modes, and each mode has its own file
+# beside them.
 set view_constraints [dict get [list \
     flow   $sdc_file \
-    func   [file dirname $sdc_file]/$design.func.sdc \
-    shift  [file dirname $sdc_file]/$design.shift.sdc] $view_mode]
+    func   [regsub {\.flow\.sdc$} $sdc_file .func.sdc] \
+    shift  [regsub {\.flow\.sdc$} $sdc_file .shift.sdc]] $view_mode]
 
 # The view is written without the SDC's input drivers, because their delay
 # would be counted into every arc of the view and hide hold at the top.

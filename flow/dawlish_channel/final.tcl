@@ -12,7 +12,7 @@ source $flow_dir/common/final.tcl
 # For each capture register, at the slow corner: the fclk pin to its clock
 # pin, the lane pin to its data pin, and their difference. The spread of
 # that difference over the lane is what the window loses inside.
-set input_delay  756.0
+set input_delay  $lane_input_delay
 set stream       [open $build_dir/lane_clock.rpt w]
 set differences  {}
 set clock_times  {}

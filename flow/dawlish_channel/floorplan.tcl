@@ -18,9 +18,9 @@ source $platform_dir/setRC.tcl
 # ---------------------------------------------------------------------------
 
 # The height follows from the synthesized cell area at the starting
-# utilization, over the fixed width less the core margins. The stage's log
-# prints the outline that it builds, and the specification's floorplan
-# section derives the frozen one.
+# utilization, over the fixed width less the core margins, unless the setup
+# fixes the rows (core_rows). The stage's log prints the outline that it
+# builds, and the specification's floorplan section derives the frozen one.
 set block        [ord::get_db_block]
 set site         [[lindex [[ord::get_db] getLibs] 0] findSite $site_name]
 set site_width   [ord::dbu_to_microns [$site getWidth]]
@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 }
 set core_width   [expr {$partition_width - 2 * $core_margin}]
 set core_sites   [expr {round($core_width / $site_width)}]
-set core_rows    [expr {int(ceil($cell_area / $target_utilization / $core_width / $row_height))}]
+set core_rows    [expr {$core_rows ne "" ? $core_rows : int(ceil($cell_area / $target_utilization / $core_width / $row_height))}]
 
 initialize_floorplan -site $site_name -sites $core_sites -rows $core_rows -core_space $core_margin
 odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area

@@ -23,6 +23,7 @@ foreach corner {slow fast typical} {
 set partition_width      63.072
 set core_margin          1.08
 set target_utilization   0.58
+set core_rows            {}
 set site_name            asap7sc7p5t
 set tap_master           TAPCELL_ASAP7_75t_R
 set tap_distance         24
@@ -112,3 +113,21 @@ set route_repair_design  1
 # offered.
 set fill_cells           {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_*
                           DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
+
+# ---------------------------------------------------------------------------
+# Forwarded clock report
+# ---------------------------------------------------------------------------
+
+# The lane's latest input delay at the pins, in ps, from which the final
+# stage's lane report counts each data wire.
+set lane_input_delay     756.0
+
+# ---------------------------------------------------------------------------
+# Speed grade
+# ---------------------------------------------------------------------------
+
+# A speed grade of this level keeps these settings but for those that its
+# own setup, read last, gives again (GRADE_SETUP).
+if {[info exists ::env(GRADE_SETUP)] && $::env(GRADE_SETUP) ne ""} {
+    source $::env(GRADE_SETUP)
+}

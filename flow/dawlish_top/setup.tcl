@@ -197,3 +197,13 @@ set route_repair_design  0
 
 set fill_cells           {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_*
                           DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
+
+# ---------------------------------------------------------------------------
+# Speed grade
+# ---------------------------------------------------------------------------
+
+# A speed grade of this level keeps these settings but for those that its
+# own setup, read last, gives again (GRADE_SETUP).
+if {[info exists ::env(GRADE_SETUP)] && $::env(GRADE_SETUP) ne ""} {
+    source $::env(GRADE_SETUP)
+}
