@@ -7,7 +7,8 @@
 # and then the grade's own patches in this folder, applied to copies under
 # FAST_SRC. The frozen sources and release 1.2's copies stay as they are.
 
-.PHONY: fast-sources fast-synth fast-equivalence fast-check-area fast-area-fault fast-bench-neutral fast-bench-fault fast-bench-netlist fast-all fast-checks
+.PHONY: fast-sources fast-synth fast-equivalence fast-check-area fast-area-fault fast-bench-neutral fast-bench-fault fast-bench-netlist fast-all fast-checks \
+        fast-placed-paths fast-lef fast-lef-fault fast-slvt fast-slvt-fault
 
 FAST_PARTITION := dawlish_channel_fast
 FAST_TOP       := dawlish_top_fast
@@ -98,6 +99,73 @@ PLACE_CHECK_$(FAST_TOP)       :=
 
 $(foreach level,$(FAST_LEVELS),$(eval $(call layout_rules,$(level))))
 $(eval $(call partition_view_rules,$(FAST_PARTITION)))
+
+# ---------------------------------------------------------------------------
+# Placed paths
+# ---------------------------------------------------------------------------
+
+# Setup paths of each partition's placement at SS before the clock tree, by
+# clock and by the structures that they start and end in: the 850 MHz
+# partition at 1.176 ns beside the grade's at 1.000 ns. Endpoints within
+# 50 ps of failing are grouped.
+placed_paths_report = $(call layout_dir,$(1))/placed_paths.rpt
+
+define placed_paths_rule
+$(call placed_paths_report,$(1)): $(call layout_dir,$(1))/place.odb scripts/placed_paths.tcl
+	@echo "placed paths of $(1)"
+	@$$(call check_env,$(1)) PATHS_WINDOW=50 PATHS_REPORT=$$@ \
+	$$(OPENROAD_EXE) -exit scripts/placed_paths.tcl > $(call layout_dir,$(1))/placed_paths.log 2>&1 \
+	  || { tail -n 20 $(call layout_dir,$(1))/placed_paths.log; exit 1; }
+	@sed -n '/^clock/p' $$@
+endef
+
+$(foreach level,$(PARTITION) $(FAST_PARTITION),$(eval $(call placed_paths_rule,$(level))))
+
+fast-placed-paths: $(foreach level,$(PARTITION) $(FAST_PARTITION),$(call placed_paths_report,$(level)))
+
+# ---------------------------------------------------------------------------
+# Partition abstract against release 1.1's
+# ---------------------------------------------------------------------------
+
+# The grade's partition drops into release 1.1's slots only if its abstract
+# has the same outline and pins. The check is seen to fail on a copy of the
+# grade's abstract with adc_data[0] moved by one M5 track (48 nm).
+FAST_LEF_FAULT_DIR := $(FAST_CHECK_DIR)/lef_fault
+
+fast-lef: $(PARTITION_LEF) $(call partition_lef,$(FAST_PARTITION)) scripts/lef_compare.py
+	@python3 scripts/lef_compare.py --macro $(PARTITION) --name fast_lef $(PARTITION_LEF) $(call partition_lef,$(FAST_PARTITION))
+
+fast-lef-fault: $(PARTITION_LEF) $(call partition_lef,$(FAST_PARTITION)) scripts/lef_compare.py tests/fast/move_lef_pin.py
+	@mkdir -p $(FAST_LEF_FAULT_DIR)
+	@python3 tests/fast/move_lef_pin.py --pin 'adc_data[0]' --dx 0.048 \
+	  $(call partition_lef,$(FAST_PARTITION)) $(FAST_LEF_FAULT_DIR)/$(PARTITION).lef
+	@! python3 scripts/lef_compare.py --macro $(PARTITION) --name fast_lef_fault $(PARTITION_LEF) \
+	  $(FAST_LEF_FAULT_DIR)/$(PARTITION).lef > $(FAST_LEF_FAULT_DIR)/compare.log
+	@grep -q '^FAIL fast_lef_fault.pin_shapes 1 pins' $(FAST_LEF_FAULT_DIR)/compare.log
+	@echo "PASS fast_lef_fault  the comparison fails on the abstract with adc_data[0] moved, as intended"
+
+# ---------------------------------------------------------------------------
+# SLVT share
+# ---------------------------------------------------------------------------
+
+# Each level's routed netlist against 32 % SLVT, with release 1.2's levels
+# beside them. The count is seen to fail on a copy of the grade's routed
+# partition with every RVT cell taken as its SLVT twin.
+FAST_SLVT_FAULT_DIR := $(FAST_CHECK_DIR)/slvt_fault
+FAST_SLVT_LEVELS    := $(FAST_LEVELS) $(PARTITION) $(ECO_NAME)
+
+fast-slvt: $(foreach level,$(FAST_SLVT_LEVELS),$(call layout_dir,$(level))/final.v) scripts/vt_share.py
+	@status=0; \
+	$(foreach level,$(FAST_SLVT_LEVELS),python3 scripts/vt_share.py --level $(level) --limit $(SLVT_LIMIT) $(call layout_dir,$(level))/final.v || status=1;) \
+	exit $$status
+
+fast-slvt-fault: $(call layout_dir,$(FAST_PARTITION))/final.v scripts/vt_share.py
+	@mkdir -p $(FAST_SLVT_FAULT_DIR)
+	@sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $< > $(FAST_SLVT_FAULT_DIR)/final.v
+	@! python3 scripts/vt_share.py --level slvt_fault --limit $(SLVT_LIMIT) $(FAST_SLVT_FAULT_DIR)/final.v \
+	  > $(FAST_SLVT_FAULT_DIR)/share.log
+	@grep -q '^FAIL slvt.slvt_fault' $(FAST_SLVT_FAULT_DIR)/share.log
+	@echo "PASS fast_slvt_fault  the share fails on the partition with every RVT cell as SLVT, as intended"
 
 # ---------------------------------------------------------------------------
 # Synthesized area against the fixed partition outline
