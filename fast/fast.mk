@@ -8,7 +8,7 @@
 # FAST_SRC. The frozen sources and release 1.2's copies stay as they are.
 
 .PHONY: fast-sources fast-synth fast-equivalence fast-check-area fast-area-fault fast-bench-neutral fast-bench-fault fast-bench-netlist fast-all fast-checks \
-        fast-placed-paths fast-lef fast-lef-fault fast-slvt fast-slvt-fault
+        fast-check-floorplan-top fast-hold-groups fast-placed-paths handoff-fast fast-own-checks fast-layout fast-lef fast-lef-fault fast-slvt fast-slvt-fault
 
 FAST_PARTITION := dawlish_channel_fast
 FAST_TOP       := dawlish_top_fast
@@ -99,6 +99,55 @@ PLACE_CHECK_$(FAST_TOP)       :=
 
 $(foreach level,$(FAST_LEVELS),$(eval $(call layout_rules,$(level))))
 $(eval $(call partition_view_rules,$(FAST_PARTITION)))
+
+# ---------------------------------------------------------------------------
+# The top's floorplan check
+# ---------------------------------------------------------------------------
+
+# The top's floorplan check on the grade's placed top. The grade keeps
+# release 1.1's floorplan and so its start below the specification's 52 %:
+# the check fails on that item (signoff/pending) and passes every other.
+fast-check-floorplan-top: $(call layout_dir,$(FAST_TOP))/check.txt
+
+# ---------------------------------------------------------------------------
+# Hold repair by group
+# ---------------------------------------------------------------------------
+
+# The cells that hold repair made at the grade's top, in the clock stage and
+# in the final layout, each with the group of the endpoints that it feeds,
+# counted by group beside release 1.1's top (layout.mk's hold-causes).
+FAST_HOLD_DIR    := $(call layout_dir,$(FAST_TOP))/hold_causes
+FAST_HOLD_STAGES := clock final
+
+define fast_hold_rule
+$(FAST_HOLD_DIR)/buffers_$(1).csv: $(call layout_dir,$(FAST_TOP))/$(1).odb scripts/hold_causes.tcl
+	@mkdir -p $(FAST_HOLD_DIR)
+	@$$(call check_env,$(FAST_TOP)) FAST_LIBERTY='$$(call fast_liberty,$(FAST_TOP))' \
+	HOLD_TASK=buffers HOLD_DATABASE=$$< HOLD_TABLE=$$@ \
+	$$(OPENROAD_EXE) -exit scripts/hold_causes.tcl > $$(basename $$@).log 2>&1 \
+	  || { tail -n 20 $$(basename $$@).log; exit 1; }
+endef
+
+$(foreach stage,$(FAST_HOLD_STAGES),$(eval $(call fast_hold_rule,$(stage))))
+
+# One line a stage and group: release 1.1's count, then the grade's.
+FAST_HOLD_TABLES := $(foreach stage,$(FAST_HOLD_STAGES),$(HOLD_DIR)/buffers_$(stage).csv $(FAST_HOLD_DIR)/buffers_$(stage).csv)
+
+$(FAST_HOLD_DIR)/groups.txt: $(FAST_HOLD_TABLES)
+	@for stage in $(FAST_HOLD_STAGES); do \
+	  for table in $(HOLD_DIR)/buffers_$$stage.csv $(FAST_HOLD_DIR)/buffers_$$stage.csv; do \
+	    test "$$(head -n 1 $$table)" = "buffer,master,endpoints,groups" || { echo "FAIL fast_hold $$table has no header"; exit 1; }; \
+	  done; \
+	  awk -F, -v stage=$$stage \
+	    'FNR == 1 { file++; next } { count[$$4, file]++; groups[$$4] = 1; total[file]++ } \
+	     END { for (group in groups) printf "%-6s %-22s %6d %6d\n", stage, group, count[group, 1], count[group, 2]; \
+	           printf "%-6s %-22s %6d %6d\n", stage, "all", total[1], total[2] }' \
+	    $(HOLD_DIR)/buffers_$$stage.csv $(FAST_HOLD_DIR)/buffers_$$stage.csv | sort -k1,1 -k3,3nr; \
+	done > $@
+	@echo "stage  group                   1.1  grade"
+	@cat $@
+
+fast-hold-groups: $(FAST_HOLD_DIR)/groups.txt
 
 # ---------------------------------------------------------------------------
 # Placed paths
@@ -337,9 +386,57 @@ fast-bench-fault: $(ECO_SRC)/applied $(foreach fault,$(filter-out release12,$(FA
 	exit $$status
 
 # ---------------------------------------------------------------------------
-# All of the grade so far
+# Hand-off and own checks
 # ---------------------------------------------------------------------------
 
-fast-all: fast-synth fast-equivalence
+# The top's abstract, for the chip that places it.
+FAST_TOP_LEF := $(call layout_dir,$(FAST_TOP))/$(TOP).lef
 
-fast-checks: fast-check-area fast-area-fault fast-bench-neutral fast-bench-netlist fast-bench-fault
+$(FAST_TOP_LEF): $(call layout_dir,$(FAST_TOP))/final.odb $(call level_scripts,$(FAST_TOP),abstract.tcl)
+	$(call run_layout,$(FAST_TOP),abstract,,abstract_lef)
+
+# The hand-off and the own checks of the grade run as release 1.1's do, with
+# both levels' views from the grade's folders, the grade's constraints and
+# the SLVT cells' abstracts, in folders of their own. The drops summed are
+# those of the grade's sign-off runs.
+FAST_HANDOFF_DIR := $(BUILD)/handoff_fast
+FAST_OWN_DIR     := $(FAST_CHECK_DIR)/own
+FAST_RELEASE     := Release 1.3, the 1 GHz speed grade. Both levels are laid out anew from the synthesis \
+                    of the grade (build/$(FAST_PARTITION), build/$(FAST_TOP)) in the outlines, pins, \
+                    SRAM and partition places and power grid of release 1.1, with RVT, LVT and SLVT cells; \
+                    the function is that of release 1.2. The constraints are constraints/$(FAST_PARTITION).* \
+                    and constraints/$(FAST_TOP).*.
+FAST_SETTINGS    := HANDOFF_DIR=$(FAST_HANDOFF_DIR) \
+                    HANDOFF_TOP_DIR=$(call layout_dir,$(FAST_TOP)) \
+                    HANDOFF_TOP_SPEF=$(call extracted_spef,$(FAST_TOP)) \
+                    HANDOFF_PARTITION=$(FAST_PARTITION) \
+                    HANDOFF_KIT_LEFS='$(FAST_KIT_LEFS)' \
+                    HANDOFF_CONSTRAINTS_$(PARTITION)=$(FAST_PARTITION) \
+                    HANDOFF_CONSTRAINTS_$(TOP)=$(FAST_TOP) \
+                    HANDOFF_RELEASE='$(FAST_RELEASE)' \
+                    CHECK_DIR=$(FAST_OWN_DIR) \
+                    CHECK_SYNTH_$(PARTITION)=$(call synth_netlist,$(FAST_PARTITION)) \
+                    CHECK_SYNTH_$(TOP)=$(call synth_netlist,$(FAST_TOP)) \
+                    IR_REPORTS='$(foreach level,$(FAST_LEVELS),$(BUILD)/signoff/$(level)/report.json)'
+
+handoff-fast: $(call layout_dir,$(FAST_TOP))/$(TOP).gds $(FAST_TOP_LEF) $(call layout_dir,$(FAST_PARTITION))/$(PARTITION).gds \
+    $(call partition_libs,$(FAST_PARTITION)) $(call partition_lef,$(FAST_PARTITION))
+	$(MAKE) --no-print-directory handoff $(FAST_SETTINGS)
+
+fast-own-checks: handoff-fast
+	$(MAKE) --no-print-directory -k check-scan check-xprop check-flat-timing check-forwarded-clock check-ir handoff-fault $(FAST_SETTINGS)
+
+# ---------------------------------------------------------------------------
+# All of the grade
+# ---------------------------------------------------------------------------
+
+# Both levels laid out, the partition first since the top reads its views.
+fast-layout:
+	$(MAKE) --no-print-directory layout LEVEL=$(FAST_PARTITION)
+	$(MAKE) --no-print-directory layout $(FAST_TOP_LEF) LEVEL=$(FAST_TOP)
+
+fast-all: fast-synth fast-equivalence
+	$(MAKE) --no-print-directory fast-layout
+
+fast-checks: fast-check-area fast-area-fault fast-bench-neutral fast-bench-netlist fast-bench-fault \
+    fast-lef fast-lef-fault fast-slvt fast-slvt-fault fast-placed-paths fast-own-checks

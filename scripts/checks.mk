@@ -129,7 +129,7 @@ define flat_session
   PARTITION_SPEF=$(FLAT_SPEF_$(PARTITION)) \
   CORNER_LIBERTY='$(call corner_liberty,$(2))' \
   MACRO_LIBERTY='$(call MACRO_LIBERTY,$(TOP))' \
-  SDC_FILE=constraints/$(TOP).$(1).sdc \
+  SDC_FILE=constraints/$(call handoff_constraints,$(TOP)).$(1).sdc \
   REPORT=$(basename $(4)).rpt \
   THREADS=$(LAYOUT_THREADS) \
   $(call timing_session,$(3),$(4)) && result=0 || result=$$?; \

@@ -52,6 +52,26 @@ foreach {check delay} {setup max hold min} {
 }
 
 # ---------------------------------------------------------------------------
+# Port paths
+# ---------------------------------------------------------------------------
+
+# The worst setup and hold path from eq_ready and from the pass-through's
+# inputs, and to eq_data, noted and not judged: the slack by clock above
+# judges them.
+foreach {label direction ports} {eq_ready -from eq_ready tx_in -from tx_in_* eq_data -to eq_data*} {
+    foreach {check delay} {setup max hold min} {
+        set paths [find_timing_paths $direction [get_ports $ports] -path_delay $delay -group_path_count 1]
+        if {[llength $paths] == 0} {
+            note [format "%-8s %-5s no path" $label $check]
+            continue
+        }
+        set path [lindex $paths 0]
+        note [format "%-8s %-5s %8.1f ps  %s to %s" $label $check [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+}
+
+# ---------------------------------------------------------------------------
 # core_clk insertion and skew
 # ---------------------------------------------------------------------------
 

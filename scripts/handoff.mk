@@ -28,16 +28,21 @@ HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.txt
 SRAM_LEF := $(PLATFORM)/lef/$(MACROS_$(TOP)).lef
 
 # Where each level's views come from. Release 1.2's hand-off takes the top's
-# from the ECO's folder (eco/eco.mk) and the partition's as they stand.
-HANDOFF_TOP_DIR  ?= $(BUILD)/$(TOP)
-HANDOFF_TOP_SPEF ?= $(call extracted_spef,$(TOP))
-HANDOFF_RELEASE  ?=
-handoff_source    = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_DIR),$(BUILD)/$(1))
-handoff_spef      = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_SPEF),$(call extracted_spef,$(1)))
+# from the ECO's folder (eco/eco.mk) and the partition's as they stand; the
+# 1 GHz grade's (fast/fast.mk) takes both levels from the grade's folders,
+# with the grade's constraints and the SLVT cells' abstracts.
+HANDOFF_TOP_DIR   ?= $(BUILD)/$(TOP)
+HANDOFF_TOP_SPEF  ?= $(call extracted_spef,$(TOP))
+HANDOFF_PARTITION ?= $(PARTITION)
+HANDOFF_KIT_LEFS  ?= $(KIT_LEFS)
+HANDOFF_RELEASE   ?=
+handoff_source     = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_DIR),$(BUILD)/$(HANDOFF_PARTITION))
+handoff_spef       = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_SPEF),$(call extracted_spef,$(HANDOFF_PARTITION)))
+handoff_constraints = $(or $(HANDOFF_CONSTRAINTS_$(1)),$(1))
 
 # The top is read as its own flow reads it, with the hand-off abstract.
-HANDOFF_LEFS_$(PARTITION) := $(KIT_LEFS)
-HANDOFF_LEFS_$(TOP)       := $(KIT_LEFS) $(SRAM_LEF) $(HANDOFF_LEF)
+HANDOFF_LEFS_$(PARTITION) := $(HANDOFF_KIT_LEFS)
+HANDOFF_LEFS_$(TOP)       := $(HANDOFF_KIT_LEFS) $(SRAM_LEF) $(HANDOFF_LEF)
 
 # Copies of the flow's views
 define handoff_copy
@@ -46,12 +51,12 @@ $(1): $(2)
 	cp $$< $$@
 endef
 
-$(eval $(call handoff_copy,$(HANDOFF_LEF),$(PARTITION_LEF)))
+$(eval $(call handoff_copy,$(HANDOFF_LEF),$(call partition_lef,$(HANDOFF_PARTITION))))
 $(eval $(call handoff_copy,$(HANDOFF_TOP_LEF),$(HANDOFF_TOP_DIR)/$(TOP).lef))
 $(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level).gds,$(call handoff_source,$(level))/$(level).gds)))
 $(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level).v,$(call handoff_source,$(level))/final.v)))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-  $(eval $(call handoff_copy,$(call handoff_lib,$(mode),$(corner)),$(call view_name,$(mode),$(corner))))))
+  $(eval $(call handoff_copy,$(call handoff_lib,$(mode),$(corner)),$(call partition_view,$(mode),$(corner),$(HANDOFF_PARTITION))))))
 
 # ---------------------------------------------------------------------------
 # Parasitics
@@ -95,8 +100,8 @@ handoff_level_inputs = $(HANDOFF_DIR)/$(1).v $(HANDOFF_DIR)/$(1).spef scripts/ha
 # The committed constraints, written out with their budgets resolved. The
 # writing session's log is not a read of the written file.
 define handoff_sdc_rule
-$(call handoff_sdc,$(1),$(2)): $(call handoff_level_inputs,$(1),$(2)) $(wildcard constraints/$(1).*.sdc)
-	$(call handoff_session,$(1),$(2),SS,write_$(1)_$(2),constraints/$(1).$(2).sdc,WRITE_SDC=$$@)
+$(call handoff_sdc,$(1),$(2)): $(call handoff_level_inputs,$(1),$(2)) $(wildcard constraints/$(call handoff_constraints,$(1)).*.sdc)
+	$(call handoff_session,$(1),$(2),SS,write_$(1)_$(2),constraints/$(call handoff_constraints,$(1)).$(2).sdc,WRITE_SDC=$$@)
 endef
 
 $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
@@ -133,7 +138,7 @@ $(HANDOFF_LOGS)/read_gds.pass: $(HANDOFF_GDS) scripts/handoff_gds.py
 
 # Flat timing reads the hand-off netlists and SPEF of both levels.
 $(HANDOFF_LANES): $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) scripts/forwarded_clocks.tcl scripts/flat_design.tcl \
-    scripts/annotation.tcl $(call corner_liberty,SS) $(wildcard constraints/$(TOP).*.sdc)
+    scripts/annotation.tcl $(call corner_liberty,SS) $(wildcard constraints/$(call handoff_constraints,$(TOP)).*.sdc)
 	@$(call flat_session,func,SS,scripts/forwarded_clocks.tcl,$(CHECK_DIR)/forwarded_clocks/lanes.log)
 	cp $(CHECK_DIR)/forwarded_clocks/lanes.rpt $@
 

@@ -117,13 +117,13 @@ proc split_pin {name} {
 # ---------------------------------------------------------------------------
 
 if {$task eq "paths"} {
-    read_constraints [file dirname $sdc_file]/$design.$hold_mode.sdc
+    read_constraints [regsub {\.flow\.sdc$} $sdc_file .$hold_mode.sdc]
     source $platform_dir/setRC.tcl
     set_wire_rc -clock -layer M5
     set clock_tree_built 1
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
-    read_constraints [file dirname $sdc_file]/$design.$hold_mode.sdc
+    read_constraints [regsub {\.flow\.sdc$} $sdc_file .$hold_mode.sdc]
     set_propagated_clock [all_clocks]
     if {$hold_mode eq "flow"} {
         release_static_selects
