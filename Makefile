@@ -162,18 +162,21 @@ ci:
 # SIGNOFF_ARGS passes options to every sign-off run, such as --record.
 SIGNOFF_ARGS ?=
 
-# Sign-off judges the partition first, because the top's check of levels
-# needs the partition's passing run. The hand-off views and the own checks
-# follow whatever the verdicts, and the target fails if any step does. The
-# 1 GHz grade has no layout yet, so only its own checks run.
+# Sign-off judges each partition before its top, because the top's check
+# of levels needs the partition's passing run: release 1.1's levels, release
+# 1.2's ECO, then the 1 GHz grade's levels. The hand-off views and the own
+# checks follow whatever the verdicts, and the target fails if any step
+# does; an OPEN verdict, whose failures are all in signoff/pending, passes.
 signoff: all
-	@for level in $(LEVELS) $(ECO_NAME); do \
+	@for level in $(LEVELS) $(ECO_NAME) $(FAST_LEVELS); do \
 	  test -f signoff/$$level.toml || { echo "signoff/$$level.toml is missing"; exit 1; }; \
 	done
 	@status=0; \
 	signoff run signoff/$(PARTITION).toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(ECO_NAME).toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(FAST_PARTITION).toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(FAST_TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k eco-checks || status=1; \
@@ -181,4 +184,4 @@ signoff: all
 	exit $$status
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(ECO_DIR) $(KIT)
+	rm -rf $(foreach level,$(LEVELS) $(FAST_LEVELS),$(BUILD)/$(level)) $(ECO_DIR) $(FAST_SRC) $(KIT)

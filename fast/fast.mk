@@ -439,4 +439,4 @@ fast-all: fast-synth fast-equivalence
 	$(MAKE) --no-print-directory fast-layout
 
 fast-checks: fast-check-area fast-area-fault fast-bench-neutral fast-bench-netlist fast-bench-fault \
-    fast-lef fast-lef-fault fast-slvt fast-slvt-fault fast-placed-paths fast-own-checks
+    fast-lef fast-lef-fault fast-slvt fast-slvt-fault fast-placed-paths fast-hold-groups fast-own-checks

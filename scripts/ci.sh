@@ -35,26 +35,67 @@ signoff_step() {
     step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -E "^SIGNOFF (PARTIAL|OPEN|PASS)"' _ "$@"
 }
 
+# A sign-off run in the background writes its log and, once it has ended,
+# a status file; collect waits for all of them and counts each as a step.
+# Each writes only its own folder, so they run beside the make steps.
+background=()
+background_signoff() {
+    local name=$1
+    shift
+    echo "=== $name (in the background)"
+    background+=("$name")
+    ( if signoff run "$@" > "$out/$name.log" 2>&1 \
+           && tail -n 1 "$out/$name.log" | grep -qE "^SIGNOFF (PARTIAL|OPEN|PASS)"; then
+          echo pass > "$out/$name.status"
+      else
+          echo fail > "$out/$name.status"
+      fi ) &
+}
+
+collect() {
+    wait
+    local name
+    for name in "${background[@]}"; do
+        echo "=== $name"
+        if [ "$(cat "$out/$name.status" 2>/dev/null)" = pass ]; then
+            passed=$((passed + 1))
+            echo "PASS $name"
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "FAIL $name (log: $out/$name.log)"
+        fi
+        tail -n 3 "$out/$name.log"
+    done
+}
+
+# ---------------------------------------------------------------------------
+# Patched copies
+# ---------------------------------------------------------------------------
+
+# Release 1.2's and the 1 GHz grade's copies of the RTL, model and testbench
+step eco_sources              make eco-sources
+step fast_sources             make fast-sources
+
 # ---------------------------------------------------------------------------
 # Function: descriptions, testbench and mutants
 # ---------------------------------------------------------------------------
 
-signoff_step top_function     signoff/dawlish_top.toml     --only lock,design,bench,coverage,mutants --out "$out/top_function"
-signoff_step channel_function signoff/dawlish_channel.toml --only lock,design,bench         --out "$out/channel_function"
+# The four function runs go side by side, three cores each, beside the
+# steps below: release 1.1's top and partition, release 1.2's patched top
+# and the 1 GHz top on the grade's testbench at 1.000 ns.
+background_signoff top_function     signoff/dawlish_top.toml      -j 3 --only lock,design,bench,coverage,mutants --out "$out/top_function"
+background_signoff channel_function signoff/dawlish_channel.toml  -j 3 --only lock,design,bench                  --out "$out/channel_function"
+background_signoff eco_function     signoff/dawlish_top_eco.toml  -j 3 --only lock,design,bench,coverage,mutants --out "$out/eco_function"
+background_signoff fast_function    signoff/dawlish_top_fast.toml -j 3 --only lock,design,bench,coverage,mutants --out "$out/fast_function"
 
-# Release 1.2: the patched copies, their testbench, mutants, the new tests
-# on faulty copies, and synthesis
-step eco_sources              make eco-sources
-signoff_step eco_function     signoff/dawlish_top_eco.toml --only lock,design,bench,coverage,mutants --out "$out/eco_function"
+# Release 1.2: the new tests on faulty copies, and synthesis
 step eco_bench_fault          make eco-bench-fault
 step eco_synthesis            make eco-synth
 
-# Release 1.3 groundwork: the 1 GHz grade's copies, its testbench at
-# 1.000 ns and, unchanged, at 1.176 ns, synthesis and the partition's area,
-# the testbench on both synthesized netlists and on bad inputs, equivalence
-# and the partition's bench and cell count
-step fast_sources             make fast-sources
-signoff_step fast_function    signoff/dawlish_top_fast.toml --only lock,design,bench,coverage,mutants --out "$out/fast_function"
+# Release 1.3: the grade's testbench unchanged at 1.176 ns, synthesis and
+# the partition's area, the testbench on both synthesized netlists and on
+# bad inputs, equivalence and the partition's bench and cell count
 step fast_bench_neutral       make fast-bench-neutral
 step fast_synthesis           make fast-synth fast-check-area fast-area-fault
 step fast_bench_netlist       make fast-bench-netlist
@@ -63,13 +104,16 @@ step fast_equal               make fast-equivalence
 signoff_step fast_channel     signoff/dawlish_channel_fast.toml --only lock,design,bench,size --out "$out/fast_channel"
 
 # ---------------------------------------------------------------------------
-# Flow: synthesis, the partition through global placement, equivalence
+# Flow: synthesis, each partition through global placement, equivalence
 # ---------------------------------------------------------------------------
 
 step synthesis        make synth-all
 step channel_place    make place LEVEL=dawlish_channel
 step channel_equal    make equivalence LEVEL=dawlish_channel
 step channel_floorplan make check-floorplan LEVEL=dawlish_channel
+
+# The grade's partition in release 1.1's outline, with its floorplan check
+step fast_channel_place make place LEVEL=dawlish_channel_fast
 
 # ---------------------------------------------------------------------------
 # Constraints before routing
@@ -81,6 +125,8 @@ signoff_step top_early     signoff/dawlish_top.toml     --early build/dawlish_to
 # ---------------------------------------------------------------------------
 # Summary
 # ---------------------------------------------------------------------------
+
+collect
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
