@@ -8,7 +8,7 @@
 # FAST_SRC. The frozen sources and release 1.2's copies stay as they are.
 
 .PHONY: fast-sources fast-synth fast-equivalence fast-check-area fast-area-fault fast-bench-neutral fast-bench-fault fast-bench-netlist fast-all fast-checks \
-        fast-check-floorplan-top fast-hold-groups fast-placed-paths handoff-fast fast-own-checks fast-layout fast-lef fast-lef-fault fast-slvt fast-slvt-fault
+        fast-check-floorplan-top fast-leakage fast-hold-groups fast-placed-paths handoff-fast fast-own-checks fast-layout fast-lef fast-lef-fault fast-slvt fast-slvt-fault
 
 FAST_PARTITION := dawlish_channel_fast
 FAST_TOP       := dawlish_top_fast
@@ -386,6 +386,37 @@ fast-bench-fault: $(ECO_SRC)/applied $(foreach fault,$(filter-out release12,$(FA
 	exit $$status
 
 # ---------------------------------------------------------------------------
+# Leakage
+# ---------------------------------------------------------------------------
+
+# Each routed level's leakage at TT, the grade's beside release 1.2's
+# (release 1.1's partition and the ECO's top), which the sign-off's total
+# power on its workload does not break out. A top counts its own cells and
+# SRAMs; each partition's view states no leakage, so its four copies are
+# added from the partition's line.
+FAST_LEAKAGE        := $(FAST_CHECK_DIR)/leakage.txt
+FAST_LEAKAGE_LEVELS := $(PARTITION) $(ECO_NAME) $(FAST_PARTITION) $(FAST_TOP)
+
+leakage_netlist = $(call layout_dir,$(1))/final.v
+leakage_macros  = $(if $(filter $(PARTITION),$(call design_of,$(1))),,$(call MACRO_LIBERTY,$(TOP)) \
+                    $(call partition_view,flow,TT,$(if $(filter $(FAST_TOP),$(1)),$(FAST_PARTITION),$(PARTITION))))
+
+$(FAST_LEAKAGE): $(foreach level,$(FAST_LEAKAGE_LEVELS),$(call leakage_netlist,$(level)) $(call leakage_macros,$(level))) \
+    $(call corner_liberty,TT) scripts/leakage.tcl
+	@mkdir -p $(@D)
+	@rm -f $@.new
+	@$(foreach level,$(FAST_LEAKAGE_LEVELS),\
+	  THREADS=$(LAYOUT_THREADS) CORNER_LIBERTY='$(call corner_liberty,TT)' MACRO_LIBERTY='$(call leakage_macros,$(level))' \
+	  NETLISTS=$(call leakage_netlist,$(level)) LEVEL_TOP=$(call design_of,$(level)) LEVEL_NAME=$(level) \
+	  $(call timing_session,scripts/leakage.tcl,$(@D)/leakage_$(level).log) \
+	    || { grep -E '^(FAIL|Error)' $(@D)/leakage_$(level).log; tail -n 3 $(@D)/leakage_$(level).log; exit 1; }; \
+	  grep -E '^leakage ' $(@D)/leakage_$(level).log >> $@.new;)
+	@mv -f $@.new $@
+	@cat $@
+
+fast-leakage: $(FAST_LEAKAGE)
+
+# ---------------------------------------------------------------------------
 # Hand-off and own checks
 # ---------------------------------------------------------------------------
 
@@ -439,4 +470,4 @@ fast-all: fast-synth fast-equivalence
 	$(MAKE) --no-print-directory fast-layout
 
 fast-checks: fast-check-area fast-area-fault fast-bench-neutral fast-bench-netlist fast-bench-fault \
-    fast-lef fast-lef-fault fast-slvt fast-slvt-fault fast-placed-paths fast-hold-groups fast-own-checks
+    fast-lef fast-lef-fault fast-slvt fast-slvt-fault fast-placed-paths fast-hold-groups fast-leakage fast-own-checks

@@ -1,0 +1,35 @@
+# ===========================================================================
+# leakage.tcl : leakage power of one routed level at the typical corner
+# ===========================================================================
+
+# Reads the level's routed netlist with the cells' typical Liberty (and the
+# macros' views, where the level has any) and prints one line with the
+# level's leakage in mW, summed over its own cells: a hardened block that
+# the level instantiates counts with what its view states, which for a
+# partition's timing view is nothing. Leakage needs no activity, so the
+# line does not depend on a workload. A cell that does not link fails the
+# session.
+
+set_thread_count $::env(THREADS)
+
+foreach liberty [concat $::env(CORNER_LIBERTY) $::env(MACRO_LIBERTY)] {
+    read_liberty $liberty
+}
+foreach netlist $::env(NETLISTS) {
+    read_verilog $netlist
+}
+link_design $::env(LEVEL_TOP)
+
+with_output_to_variable text {report_power -digits 6}
+set leakage {}
+foreach line [split $text \n] {
+    if {[regexp {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line - internal switching leak total]} {
+        set leakage $leak
+    }
+}
+if {$leakage eq "" || ![string is double -strict $leakage]} {
+    puts "FAIL leakage.$::env(LEVEL_NAME) no Total line in the power report"
+    exit 1
+}
+puts [format "leakage %-22s %9.4f mW at TT, %d instances" $::env(LEVEL_NAME) [expr {$leakage * 1000.0}] \
+    [llength [get_cells *]]]
