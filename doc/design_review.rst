@@ -236,7 +236,8 @@ test. The specification states the budget with that condition.
 Release 1.3 is a 1 GHz speed grade of release 1.2. Its plan was read against
 the requirements, the grade's limits and the landed testbench, patches,
 floorplan scripts and run records, and the grade's testbench and synthesis
-were then worked through at both periods. The faults found are given in the
+were then worked through at both periods; the layouts of runs 25 and 26
+then closed or left open the plan's rows. The faults found are given in the
 following table; R35 to R38 are the plan's, and R39 and R40 were found at
 1.000 ns.
 
@@ -250,27 +251,33 @@ R35   high      The testbench reads only the core period; every lane  A testbenc
                 6.8 samples a cycle, the fast lanes overflow nothing  layout of the grade (specification, 12.4).          equal) and make
                 and the skew tests' phases drift.                                                                         fast-bench-fault
 R36   medium    The 1 GHz top keeps release 1.1's outline (45,417     The top's two inherited misses stand in             run 24: 3,302.9 um2, 58.6 %
-                um2 against 40,000, start 26.3 % against 52 %), so    signoff/pending under its name. The partition's     (make fast-check-area); die
-                it can be OPEN at best. The partition's fixed core    outline is set, its synthesis is held to the        area row in pending; the start
-                of 5,641 um2 at 58 % +- 2 points holds only 3,159 to  window, and its speed comes from threshold voltage  row comes with the floorplan
-                3,385 um2 of synthesized cells.                       and sizing after placement.
-R37   medium    eq_ready's fanout tree and east port registers are    The source is read from the path; the 161 output    open: the grade's layout
-                already built, and release 1.1's +26.0 ps flat was    registers and their select are clocked later
-                measured with them, so about -70 ps remain at 1.000   within the 50 ps clock check and the flat skew,
-                ns.                                                   the select tree gets faster cells, and hold and
-                                                                      eq_data setup are checked again.
-R38   medium    tx_in had +54.7 ps with stage 1 one tree level early  Each early group's offset is a sized branch inside  open: the grade's layout
-                and +85.5 ps without, where hold failed by 26 ps at   its window, not whole tree levels, checked against
-                FF. At 1.000 ns the two whole-level settings give     hold at FF, the clock check and the flat skew.
-                -25.3 ps, or +5.5 ps with the 596 hold cells back.
+                um2 against 40,000, start 26.3 % against 52 %), so    signoff/pending under its name. The partition's     (make fast-check-area); runs
+                it can be OPEN at best. The partition's fixed core    outline is set, its synthesis is held to the        25 to 27: start 58.6 %, LEF
+                of 5,641 um2 at 58 % +- 2 points holds only 3,159 to  window, and its speed comes from threshold voltage  equal to release 1.1's (make
+                3,385 um2 of synthesized cells.                       and sizing after placement.                         fast-lef), both pending rows
+                                                                                                                          fail as listed (make
+                                                                                                                          fast-check-floorplan-top)
+R37   medium    eq_ready's fanout tree and east port registers are    The source is read from the path; the 161 output    runs 26, 27: +101.3 ps flat
+                already built, and release 1.1's +26.0 ps flat was    registers and their select are clocked later        at SS; the select tree is
+                measured with them, so about -70 ps remain at 1.000   within the 50 ps clock check and the flat skew,     183.6 ps faster in SLVT, so
+                ns.                                                   the select tree gets faster cells, and hold and     no later branch was built;
+                                                                      eq_data setup are checked again.                    eq_data +338.6 ps setup and
+                                                                                                                          +50.8 ps hold flat at FF
+R38   medium    tx_in had +54.7 ps with stage 1 one tree level early  Each early group's offset is a sized branch inside  open: runs 26, 27 keep the
+                and +85.5 ps without, where hold failed by 26 ps at   its window, not whole tree levels, checked against  whole level (tx_in +53.0 ps
+                FF. At 1.000 ns the two whole-level settings give     hold at FF, the clock check and the flat skew.      flat, 1,237 hold cells, 469
+                -25.3 ps, or +5.5 ps with the 596 hold cells back.                                                        at stage 1); a two-buffer
+                                                                                                                          branch cut them to 414 and
+                                                                                                                          51 but broke the 60 ps clock
+                                                                                                                          slew (run 26, section 4)
 R39   medium    The checker matches an equalizer block by its first   The lookup searches only the blocks after the last  run 24: test=ring_access
                 word. At 1.000 ns two of channel 3's blocks in        one read (fast/tb.patch). A block read twice would  passes at both periods
                 test=ring_access start with the same word, and the    still match no block.
                 lookup took the block already read: 256 word errors
                 on a correct design.
-R40   medium    The plan asks for lane phases that give FIFO          The skew tests cover hand-offs of 2.91 and 2.29     run 24: phase sweep in 1 ps
-                hand-offs at the second and third core_clk edge.      cycles after the write at both periods; the         steps at 1.176 and 1.000 ns
-                With no clock or data delay in the simulation, every  second-edge case is listed as untested              (scratch runs)
-                word is handed on at the third edge after its write,  (specification, 12.4).
-                at every phase and both periods.
+R40   medium    The plan asks for lane phases that give FIFO          The skew tests cover hand-offs of 2.91 and 2.29     not met: run 24's phase sweep
+                hand-offs at the second and third core_clk edge.      cycles after the write at both periods; the         in 1 ps steps at 1.176 and
+                With no clock or data delay in the simulation, every  second-edge case is listed as untested              1.000 ns (scratch runs); run
+                word is handed on at the third edge after its write,  (specification, 12.4).                              27's bench, unchanged, runs
+                at every phase and both periods.                                                                          the same two hand-offs
 ====  ========  ====================================================  ==================================================  =============================

@@ -466,12 +466,49 @@ stand in ``signoff/pending`` under the ECO's name.
 11 The 1 GHz grade
 ==================
 
-Release 1.3 will be a 1,000 MHz speed grade of release 1.2 that drops in
-for it: the same ports, pins, outline, SRAM and partition places and power
-hookup, with core_clk and fclkN at 1.000 ns and the port budgets of the
-interface specification, section 1.3. The grade's constraints
-(``constraints/*_fast.*.sdc``), testbench patch and synthesis stand, and
-both levels pass their testbench at 1.000 ns (run 24). Its layouts and so
-its hand-off views are not built yet: no LEF, Liberty, GDS, netlist or SPEF
-of the grade exists, and none of its timing, power or drop figures is known.
-An SRAM is taken at 2.35 mW at this grade for the drop analysis.
+Release 1.3 is a 1,000 MHz speed grade of release 1.2 that drops in for it:
+the same ports, pins, outline, SRAM and partition places and power hookup,
+with core_clk and fclkN at 1.000 ns and the port budgets of the interface
+specification, section 1.3. Its function, cycle counts and back-pressure
+budget are release 1.2's. Both levels are new layouts (runs 25 and 26), in
+RVT, LVT and SLVT cells, so a chip that takes the grade needs the SLVT
+cells' abstract (``asap7sc7p5t_28_SL_1x_220121a.lef``) and layout
+(``asap7sc7p5t_28_SL_220121a.gds``) beside the RVT and LVT ones.
+
+``make handoff-fast`` builds the grade's views into ``build/handoff_fast/``
+with the same files, reads and manifest as release 1.1's: both levels'
+GDS, routed netlists and SPEF, the partition's LEF and its Liberty views by
+mode (func, shift) and corner (SS, TT, FF), each written in a session of its
+own, the top's LEF, and each level's constraints by mode, written from
+``constraints/dawlish_channel_fast.*`` and ``constraints/dawlish_top_fast.*``.
+The partition's abstract equals release 1.1's in outline and in every pin
+(``make fast-lef``), so the top's slots take either grade. The manifest
+names the grade's folders. The following figures compare the grade with
+release 1.2 (run 27 against run 23).
+
+==========================================  ==================  ==================
+Figure                                      Release 1.2         Release 1.3
+==========================================  ==================  ==================
+core_clk and fclkN period, ns               1.176               1.000
+Partition cells (final) and area, um2       20,830, 3,989.2     21,263, 4,014.7
+Partition SLVT share                        0 %                 2.3 %
+Partition setup SS, hold FF, ps             +55.5, +12.9        +31.1, +11.5
+Top cells (final) and cell area, um2        11,454, 1,555.8     10,265, 1,520.5
+Top SLVT share                              0 %                 5.4 %
+Top setup SS, hold FF (shift), ps           +51.4, +10.4        +71.0, +4.1
+Flat setup SS, flat hold FF, ps             +27.2, +11.0        +30.1, +7.6
+Flat core_clk skew and insertion, SS, ps    81.2, 378.5         59.8, 359.5
+Forwarded clock, worst lane, ps             101.7               95.0
+Data-minus-clock spread, worst lane, ps     41.9                18.0
+Top port skew, SS, ps                       38.8                37.1
+Partition power at TT, mW                   7.329               8.602
+Top power at TT, mW                         91.086              106.380
+SRAM power for the drop analysis, mW        2.0                 2.35
+Static drop, partition and top, VDD, %      0.16, 1.10          0.22, 1.28
+==========================================  ==================  ==================
+
+The top's hold in shift at FF is +4.1 ps on the partition's timing view,
+from adc2_data[9] to u_channel2's pin, and +7.6 ps flat; a chip that adds
+delay on the lane clocks inside its own routing should read it flat. The
+top's die area and its start utilization stand in ``signoff/pending`` under
+the grade's name, as release 1.1's do.

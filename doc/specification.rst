@@ -1086,28 +1086,36 @@ synthesized area with that window.
 
 Both levels are synthesized with the 850 MHz script and its RVT and LVT
 cells at the grade's constraints. SLVT is left to the layout's repair, which
-spends it on the paths that need it, by slack, against the 32 % share. At
-850 MHz the partition's worst path had +55.5 ps, so at 1.000 ns it would miss
-by about 121 ps, 11 % of its delay. The known long paths are the vectoring
-CORDIC's iteration (a 26-level AO/OA chain), the two-sample phase update and
-the tracking loop. The logic is restructured only where a path shows that
-cells alone cannot close it, as a patch in ``fast/`` that keeps every port's
-cycle behaviour, the tracking-loop bound and the back-pressure budget of
-250 - S.
+spends it on the paths that need it, by slack, against the 32 % share
+(``make fast-slvt``). The logic is restructured only where a path shows
+that cells alone cannot close it, as a patch in ``fast/`` that keeps every
+port's cycle behaviour, the tracking-loop bound and the back-pressure
+budget of 250 - S; the grade's layout needed none (run 25). Its placement
+missed by 49.5 ps before the clock tree, all of it in the acquisition's
+vectoring CORDIC iteration and the hop from rotator 0 to the guard timing
+detector, and repair behind the tree closed it with 2.3 % SLVT cells.
 
-At the top, two paths miss at 1.000 ns by arithmetic from release 1.1's
-layout. eq_ready selects the next word of all 161 output registers and had
-+26.0 ps flat at 850 MHz: with 176 ps less period and 80 ps less input
-delay it misses by about 70 ps. Its slack follows the output registers'
-clock arrival ps for ps, so those registers and their select are clocked
-later, within the 50 ps port-register clock check and the flat skew, and
-the select tree gets faster cells. A registered eq_ready is ruled out,
-because it lengthens the output buffer's round trip and so changes the
-back-pressure budget. The first pass-through stage, tx_in, had +54.7 ps flat
-with its clock one tree level early, and the budget shrinks by 80 ps, so
-each early group's offset becomes a sized branch inside its window rather
-than a whole tree level, checked against hold at FF, the clock check and the
-flat skew.
+12.3.1 Layout
+~~~~~~~~~~~~~
+
+Each level of the grade runs its 850 MHz level's stage scripts with a setup
+of its own read last (``flow/dawlish_channel_fast/setup.tcl``,
+``flow/dawlish_top_fast/setup.tcl``): the partition sets its 343 rows, both
+levels may take SLVT cells, and the lane report counts from the grade's
+input delay. Pins, power grid, capture band, scan chains, clock trees and
+repair settings are release 1.1's, and the top instantiates the 1 GHz
+partition's views.
+
+At the top, eq_ready selects the next word of all 161 output registers and
+had +26.0 ps flat at 850 MHz; by arithmetic it would miss by about 70 ps at
+1.000 ns. A registered eq_ready is ruled out, because it lengthens the
+output buffer's round trip and so changes the back-pressure budget. The
+grade's layout built its select tree 183.6 ps faster, in SLVT cells, so the
+output registers keep the tree's clock (run 26). The first pass-through
+stage, tx_in, keeps release 1.1's early branch one tree level up; a branch
+sized inside the 50 ps port-register clock check was tried and broke the
+clock slew limit (run 26, section 4), so its hold repair (469 cells, against
+8 in release 1.1) stands.
 
 12.4 Testbench
 --------------

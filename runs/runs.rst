@@ -58,4 +58,11 @@ Run   Level                 CORDIC      Stage          WNS     TNS     Hold   Ov
 23    ECO, flat             14          flat timing    +27.2   0       +11.0  --        --     --
 24    dawlish_channel_fast  14          synthesis      --      --      --     --        --     3,303
 24    dawlish_top_fast      14          synthesis      --      --      --     --        --     3,040
+25    dawlish_channel_fast  14          placement      -49.5   -374.6  --     --        --     3,898
+25    dawlish_channel_fast  14          routed         +26.4   0       +10.2  2         0      4,015
+25    dawlish_channel_fast  14          sign-off PASS  +31.1   0       +11.5  --        0      4,015
+26    dawlish_top_fast      14          routed         +56.3   0       +0.6   321       0      1,521
+26    dawlish_top_fast      14          sized branch   +30.6   0       +10.0  --        0      1,657
+26    dawlish_top_fast      14          sign-off OPEN  +71.0   0       +4.1   --        0      1,521
+26    fast, flat            14          flat timing    +30.1   0       +7.6   --        --     --
 ====  ====================  ==========  =============  ======  ======  =====  ========  =====  ======
