@@ -13,11 +13,9 @@ failed=0
 failures=()
 
 # Each step's log goes to build/ci; a step that cannot run counts as failed.
-step() {
-    local name=$1
-    shift
-    echo "=== $name"
-    if "$@" > "$out/$name.log" 2>&1; then
+tally() {
+    local name=$1 verdict=$2
+    if [ "$verdict" = pass ]; then
         passed=$((passed + 1))
         echo "PASS $name"
     else
@@ -26,6 +24,17 @@ step() {
         echo "FAIL $name (log: $out/$name.log)"
     fi
     tail -n 3 "$out/$name.log"
+}
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@" > "$out/$name.log" 2>&1; then
+        tally "$name" pass
+    else
+        tally "$name" fail
+    fi
 }
 
 # Verdicts other than PARTIAL or OPEN fail the step.
@@ -57,15 +66,7 @@ collect() {
     local name
     for name in "${background[@]}"; do
         echo "=== $name"
-        if [ "$(cat "$out/$name.status" 2>/dev/null)" = pass ]; then
-            passed=$((passed + 1))
-            echo "PASS $name"
-        else
-            failed=$((failed + 1))
-            failures+=("$name")
-            echo "FAIL $name (log: $out/$name.log)"
-        fi
-        tail -n 3 "$out/$name.log"
+        tally "$name" "$(cat "$out/$name.status" 2>/dev/null)"
     done
 }
 
