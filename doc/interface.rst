@@ -121,12 +121,12 @@ rx outputs have 0.600 ns outside. Cycle counts at the ports, the start
 window and the back-pressure budget of 250 - S cycles are those of release
 1.2.
 
-Release 1.3's layouts meet these budgets at both levels and flat (runs 25
-to 27, release 1.2's figures in brackets): flat at SS, eq_ready keeps
-+101.3 ps of setup (+27.2), eq_data +146.2 ps and tx_in
-+53.0 ps; at FF eq_data keeps +50.8 ps of hold and tx_in +23.4 ps. Each
-lane's latest capture flop is 95.0 ps after its fclkN pin (101.7) with at
-most 18.0 ps of data-minus-clock spread (41.9).
+Release 1.3's layouts meet these budgets at both levels and flat (run 27,
+release 1.2's figures of the same run in brackets): flat at SS, eq_ready
+keeps +101.3 ps of setup (+27.2), eq_data +146.2 ps (+241.1) and tx_in
++53.0 ps (+55.8); at FF eq_data keeps +50.8 ps of hold (+56.1) and tx_in
++23.4 ps (+19.7). Each lane's latest capture flop is 95.0 ps after its
+fclkN pin (101.7) with at most 18.0 ps of data-minus-clock spread (41.9).
 
 2 Equalizer interface
 =====================

@@ -65,4 +65,10 @@ Run   Level                 CORDIC      Stage          WNS     TNS     Hold   Ov
 26    dawlish_top_fast      14          sized branch   +30.6   0       +10.0  --        0      1,657
 26    dawlish_top_fast      14          sign-off OPEN  +71.0   0       +4.1   --        0      1,521
 26    fast, flat            14          flat timing    +30.1   0       +7.6   --        --     --
+27    dawlish_channel       14          release PASS   +55.5   0       +12.9  --        0      3,989
+27    dawlish_top           14          release OPEN   +51.5   0       +10.3  --        0      1,556
+27    dawlish_top_eco       14          release OPEN   +51.4   0       +10.4  --        0      1,556
+27    dawlish_channel_fast  14          release PASS   +31.1   0       +11.5  --        0      4,015
+27    dawlish_top_fast      14          release OPEN   +71.0   0       +4.1   --        0      1,521
+27    fast, flat            14          flat timing    +30.1   0       +7.6   --        --     --
 ====  ====================  ==========  =============  ======  ======  =====  ========  =====  ======

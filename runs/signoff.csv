@@ -13,6 +13,20 @@ dawlish_channel,setup_slack_ns,0.055507
 dawlish_channel,synth_cells,18524
 dawlish_channel,timed_endpoints,27615
 dawlish_channel,wire_length_um,74623.9
+dawlish_channel_fast,bench_samples_per_cycle,8
+dawlish_channel_fast,cell_area_um2,4014.66
+dawlish_channel_fast,core_area_um2,5641.06
+dawlish_channel_fast,die_area_um2,5977.33
+dawlish_channel_fast,excepted_endpoints,354
+dawlish_channel_fast,exceptions,18
+dawlish_channel_fast,hold_slack_ns,0.011464
+dawlish_channel_fast,max_delays_ns,1
+dawlish_channel_fast,period_ns,1
+dawlish_channel_fast,power_mw,8.60167
+dawlish_channel_fast,setup_slack_ns,0.031084
+dawlish_channel_fast,synth_cells,19097
+dawlish_channel_fast,timed_endpoints,27615
+dawlish_channel_fast,wire_length_um,76392.4
 dawlish_top,bench_samples_per_cycle,8
 dawlish_top,cell_area_um2,1555.82
 dawlish_top,core_area_um2,44454.8
@@ -41,3 +55,17 @@ dawlish_top_eco,setup_slack_ns,0.051445
 dawlish_top_eco,synth_cells,5555
 dawlish_top_eco,timed_endpoints,9774
 dawlish_top_eco,wire_length_um,300660
+dawlish_top_fast,bench_samples_per_cycle,8
+dawlish_top_fast,cell_area_um2,1520.5
+dawlish_top_fast,core_area_um2,44454.8
+dawlish_top_fast,die_area_um2,45416.8
+dawlish_top_fast,excepted_endpoints,204
+dawlish_top_fast,exceptions,16
+dawlish_top_fast,hold_slack_ns,0.004111
+dawlish_top_fast,max_delays_ns,1
+dawlish_top_fast,period_ns,1
+dawlish_top_fast,power_mw,106.38
+dawlish_top_fast,setup_slack_ns,0.07096
+dawlish_top_fast,synth_cells,5603
+dawlish_top_fast,timed_endpoints,9774
+dawlish_top_fast,wire_length_um,279738
