@@ -64,9 +64,11 @@ SCAN_OUTPUTS := scan_out
 CORNER      := SS
 VT_FLAVOURS := RVT LVT
 
-KIT_SOURCES := $(foreach vt,$(VT_FLAVOURS), \
-                 $(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(CORNER)_nldm_2*.lib*)))
-CELL_LIBERTY := $(addprefix $(KIT)/,$(patsubst %.gz,%,$(notdir $(KIT_SOURCES))))
+# The kit's slow Liberty files of the given flavours, as unpacked in KIT.
+# The own checks and the 1 GHz grade's layout take other flavours by it.
+kit_liberty  = $(addprefix $(KIT)/,$(patsubst %.gz,%,$(notdir $(foreach vt,$(1), \
+                 $(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(CORNER)_nldm_2*.lib*))))))
+CELL_LIBERTY := $(call kit_liberty,$(VT_FLAVOURS))
 MACRO_LIBERTY = $(foreach macro,$(MACROS_$(1)),$(KIT)/$(macro).lib)
 
 $(KIT)/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz

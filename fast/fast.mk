@@ -71,10 +71,7 @@ fast-equivalence: $(foreach level,$(FAST_LEVELS),$(call equivalence_dir,$(level)
 # own setup read last (flow/<level>/setup.tcl), in its own build folder.
 # The layout may also take SLVT cells, which its repair spends by slack;
 # synthesis keeps to RVT and LVT.
-FAST_VT_FLAVOURS := SLVT
-FAST_SLVT_SOURCES := $(foreach vt,$(FAST_VT_FLAVOURS), \
-                       $(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(CORNER)_nldm_2*.lib*)))
-FAST_CELL_LIBERTY := $(CELL_LIBERTY) $(addprefix $(KIT)/,$(patsubst %.gz,%,$(notdir $(FAST_SLVT_SOURCES))))
+FAST_CELL_LIBERTY := $(CELL_LIBERTY) $(call kit_liberty,SLVT)
 FAST_KIT_LEFS     := $(KIT_LEFS) $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 FLOW_SCRIPTS_$(FAST_PARTITION) := $(PARTITION)
@@ -116,25 +113,15 @@ fast-check-floorplan-top: $(call layout_dir,$(FAST_TOP))/check.txt
 # The cells that hold repair made at the grade's top, in the clock stage and
 # in the final layout, each with the group of the endpoints that it feeds,
 # counted by group beside release 1.1's top (layout.mk's hold-causes).
-FAST_HOLD_DIR    := $(call layout_dir,$(FAST_TOP))/hold_causes
-FAST_HOLD_STAGES := clock final
+FAST_HOLD_DIR := $(call hold_dir,$(FAST_TOP))
 
-define fast_hold_rule
-$(FAST_HOLD_DIR)/buffers_$(1).csv: $(call layout_dir,$(FAST_TOP))/$(1).odb scripts/hold_causes.tcl
-	@mkdir -p $(FAST_HOLD_DIR)
-	@$$(call check_env,$(FAST_TOP)) FAST_LIBERTY='$$(call fast_liberty,$(FAST_TOP))' \
-	HOLD_TASK=buffers HOLD_DATABASE=$$< HOLD_TABLE=$$@ \
-	$$(OPENROAD_EXE) -exit scripts/hold_causes.tcl > $$(basename $$@).log 2>&1 \
-	  || { tail -n 20 $$(basename $$@).log; exit 1; }
-endef
-
-$(foreach stage,$(FAST_HOLD_STAGES),$(eval $(call fast_hold_rule,$(stage))))
+$(foreach stage,$(HOLD_STAGES),$(eval $(call hold_buffers_rule,$(stage),$(FAST_TOP))))
 
 # One line a stage and group: release 1.1's count, then the grade's.
-FAST_HOLD_TABLES := $(foreach stage,$(FAST_HOLD_STAGES),$(HOLD_DIR)/buffers_$(stage).csv $(FAST_HOLD_DIR)/buffers_$(stage).csv)
+FAST_HOLD_TABLES := $(foreach stage,$(HOLD_STAGES),$(HOLD_DIR)/buffers_$(stage).csv $(FAST_HOLD_DIR)/buffers_$(stage).csv)
 
 $(FAST_HOLD_DIR)/groups.txt: $(FAST_HOLD_TABLES)
-	@for stage in $(FAST_HOLD_STAGES); do \
+	@for stage in $(HOLD_STAGES); do \
 	  for table in $(HOLD_DIR)/buffers_$$stage.csv $(FAST_HOLD_DIR)/buffers_$$stage.csv; do \
 	    test "$$(head -n 1 $$table)" = "buffer,master,endpoints,groups" || { echo "FAIL fast_hold $$table has no header"; exit 1; }; \
 	  done; \
@@ -392,8 +379,9 @@ fast-bench-fault: $(ECO_SRC)/applied $(foreach fault,$(filter-out release12,$(FA
 # Each routed level's leakage at TT, the grade's beside release 1.2's
 # (release 1.1's partition and the ECO's top), which the sign-off's total
 # power on its workload does not break out. A top counts its own cells and
-# SRAMs; each partition's view states no leakage, so its four copies are
-# added from the partition's line.
+# SRAMs; each partition's view states no leakage, so the top's line leaves
+# its four partitions out, and the documents give them from the
+# partition's line.
 FAST_LEAKAGE        := $(FAST_CHECK_DIR)/leakage.txt
 FAST_LEAKAGE_LEVELS := $(PARTITION) $(ECO_NAME) $(FAST_PARTITION) $(FAST_TOP)
 
@@ -420,11 +408,10 @@ fast-leakage: $(FAST_LEAKAGE)
 # Hand-off and own checks
 # ---------------------------------------------------------------------------
 
-# The top's abstract, for the chip that places it.
-FAST_TOP_LEF := $(call layout_dir,$(FAST_TOP))/$(TOP).lef
+# The top's abstract, for the chip that places it (layout.mk).
+FAST_TOP_LEF := $(call top_lef,$(FAST_TOP))
 
-$(FAST_TOP_LEF): $(call layout_dir,$(FAST_TOP))/final.odb $(call level_scripts,$(FAST_TOP),abstract.tcl)
-	$(call run_layout,$(FAST_TOP),abstract,,abstract_lef)
+$(eval $(call top_lef_rule,$(FAST_TOP)))
 
 # The hand-off and the own checks of the grade run as release 1.1's do, with
 # both levels' views from the grade's folders, the grade's constraints and

@@ -217,11 +217,17 @@ endef
 
 $(eval $(call partition_view_rules,$(PARTITION)))
 
-# The top's abstract, for the chip that places it.
-TOP_LEF := $(BUILD)/$(TOP)/$(TOP).lef
+# The top's abstract, for the chip that places it; the 1 GHz top's is made
+# by the same rule (fast/fast.mk).
+top_lef = $(BUILD)/$(1)/$(TOP).lef
 
-$(TOP_LEF): $(BUILD)/$(TOP)/final.odb flow/dawlish_top/abstract.tcl
-	$(call run_layout,$(TOP),abstract,,abstract_lef)
+define top_lef_rule
+$(call top_lef,$(1)): $(BUILD)/$(1)/final.odb $(call level_scripts,$(1),abstract.tcl)
+	$$(call run_layout,$(1),abstract,,abstract_lef)
+endef
+
+TOP_LEF := $(call top_lef,$(TOP))
+$(eval $(call top_lef_rule,$(TOP)))
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan check
@@ -253,7 +259,8 @@ endef
 # The top's endpoints below the hold margin on the tree before repair, in
 # each sign-off mode at FF and SS, and the cells that hold repair made in
 # the clock stage and in the final layout, each with its group.
-HOLD_DIR     := $(BUILD)/$(TOP)/hold_causes
+hold_dir      = $(BUILD)/$(1)/hold_causes
+HOLD_DIR     := $(call hold_dir,$(TOP))
 HOLD_MODES   := func shift
 HOLD_CORNERS := FF SS
 HOLD_PATHS   := $(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(HOLD_DIR)/paths_$(mode)_$(corner).csv))
@@ -263,10 +270,12 @@ HOLD_BUFFERS := $(foreach stage,$(HOLD_STAGES),$(HOLD_DIR)/buffers_$(stage).csv)
 $(BUILD)/$(TOP)/tree.odb: $(BUILD)/$(TOP)/clock.odb
 	@test -f $@
 
+# $(1) task, $(2) database, $(3) more settings, $(4) level (the top if
+# not given)
 define hold_session
-	@mkdir -p $(HOLD_DIR)
-	@$(call check_env,$(TOP)) \
-	FAST_LIBERTY='$(FAST_LIBERTY)' \
+	@mkdir -p $$(@D)
+	@$(call check_env,$(or $(4),$(TOP))) \
+	FAST_LIBERTY='$(call fast_liberty,$(or $(4),$(TOP)))' \
 	HOLD_TASK=$(1) HOLD_DATABASE=$(2) HOLD_TABLE=$$@ $(3) \
 	$(OPENROAD_EXE) -exit scripts/hold_causes.tcl > $$(basename $$@).log 2>&1 \
 	  || { tail -n 20 $$(basename $$@).log; exit 1; }
@@ -278,13 +287,15 @@ $(HOLD_DIR)/paths_$(1)_$(2).csv: $(BUILD)/$(TOP)/tree.odb scripts/hold_causes.tc
 	$(call hold_session,paths,$(BUILD)/$(TOP)/tree.odb,HOLD_MODE=$(1) HOLD_CORNER=$(2))
 endef
 
+# $(1) stage, $(2) top level; the 1 GHz top's are made by it too
+# (fast/fast.mk).
 define hold_buffers_rule
-$(HOLD_DIR)/buffers_$(1).csv: $(BUILD)/$(TOP)/$(1).odb scripts/hold_causes.tcl
-	$(call hold_session,buffers,$(BUILD)/$(TOP)/$(1).odb)
+$(call hold_dir,$(2))/buffers_$(1).csv: $(BUILD)/$(2)/$(1).odb scripts/hold_causes.tcl
+	$(call hold_session,buffers,$(BUILD)/$(2)/$(1).odb,,$(2))
 endef
 
 $(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(eval $(call hold_paths_rule,$(mode),$(corner)))))
-$(foreach stage,$(HOLD_STAGES),$(eval $(call hold_buffers_rule,$(stage))))
+$(foreach stage,$(HOLD_STAGES),$(eval $(call hold_buffers_rule,$(stage),$(TOP))))
 
 $(HOLD_DIR)/report.txt: $(HOLD_PATHS) $(HOLD_BUFFERS) scripts/hold_report.py
 	python3 scripts/hold_report.py --dir $(HOLD_DIR) > $@

@@ -26,8 +26,7 @@ XPROP_SEEDS   := 1 2
 
 # Each corner's files are named as the slow ones, because the kit ships a
 # second, newer fast library of some groups that the flow does not use.
-SLOW_CHECK_LIBERTY := $(addprefix $(KIT)/,$(patsubst %.gz,%,$(notdir $(foreach vt,$(CHECK_VT), \
-                        $(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))))))
+SLOW_CHECK_LIBERTY := $(call kit_liberty,$(CHECK_VT))
 corner_liberty      = $(subst _SS_,_$(1)_,$(SLOW_CHECK_LIBERTY))
 CHECK_LIBERTY       = $(foreach corner,$(CHECK_CORNERS),$(call corner_liberty,$(corner)))
 
