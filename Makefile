@@ -136,7 +136,7 @@ endif
 # Targets
 # ---------------------------------------------------------------------------
 
-.PHONY: all kit synth synth-all equivalence ci signoff clean
+.PHONY: all kit synth synth-all equivalence ci signoff top-floorplan-checks clean
 
 # The top's layout needs the partition's views, so the partition goes first.
 # Release 1.2's ECO then edits the top's final layout (eco/eco.mk), and the
@@ -183,7 +183,17 @@ signoff: all
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k eco-checks || status=1; \
 	$(MAKE) -k fast-checks || status=1; \
+	$(MAKE) -k top-floorplan-checks || status=1; \
 	exit $$status
+
+# The floorplan checks of the three tops, which pass where their only
+# failures have rows in signoff/pending.
+# The judgement is seen to fail once on a copy of the 1 GHz top's log with
+# one more item failed, which has no row.
+top-floorplan-checks: $(call layout_dir,$(TOP))/check.txt $(ECO_DIR)/check.txt $(call layout_dir,$(FAST_TOP))/check.txt
+	@sed 's/^PASS pins.sides/FAIL pins.sides/' $(call layout_dir,$(FAST_TOP))/check.log > $(call layout_dir,$(FAST_TOP))/check_fault.log
+	@! python3 scripts/floorplan_pending.py --log $(call layout_dir,$(FAST_TOP))/check_fault.log \
+	  --row $(FAST_TOP).floorplan. --pending signoff/pending
 
 clean:
 	rm -rf $(foreach level,$(LEVELS) $(FAST_LEVELS),$(BUILD)/$(level)) $(ECO_DIR) $(FAST_SRC) $(KIT)

@@ -228,13 +228,10 @@ eco-all: eco-layout eco-equivalence eco-arrivals
 
 # The top's floorplan check on the ECO's routed database before fill,
 # which keeps release 1.1's floorplan and so its start below the
-# specification's 52 %. It fails on that item (signoff/pending).
-$(ECO_DIR)/check.txt: $(ECO_DIR)/route.odb scripts/check_floorplan.tcl
-	@echo "floorplan check of $(ECO_NAME)"
-	@CHECK_DATABASE=$(ECO_DIR)/route.odb $(call check_env,$(TOP)) \
-	$(OPENROAD_EXE) -exit scripts/check_floorplan.tcl > $(ECO_DIR)/check.log 2>&1 \
-	  || { grep -E '^(FAIL|PASS|  )' $(ECO_DIR)/check.log; exit 1; }
-	@grep -E '^(FAIL|PASS|  )' $(ECO_DIR)/check.log | tee $@
+# specification's 52 %. It fails on that item alone, whose row is in
+# signoff/pending.
+$(ECO_DIR)/check.txt: $(ECO_DIR)/route.odb scripts/check_floorplan.tcl scripts/floorplan_pending.py signoff/pending
+	$(call run_check,$(TOP),$(ECO_DIR)/check.log,CHECK_DATABASE=$(ECO_DIR)/route.odb,$(ECO_NAME).floorplan.)
 
 eco-check-floorplan: $(ECO_DIR)/check.txt
 

@@ -8,7 +8,7 @@
 # FAST_SRC. The frozen sources and release 1.2's copies stay as they are.
 
 .PHONY: fast-sources fast-synth fast-equivalence fast-check-area fast-area-fault fast-bench-neutral fast-bench-fault fast-bench-netlist fast-all fast-checks \
-        fast-check-floorplan-top fast-leakage fast-hold-groups fast-placed-paths handoff-fast fast-own-checks fast-layout fast-lef fast-lef-fault fast-slvt fast-slvt-fault
+        fast-check-floorplan-top fast-leakage fast-hold-groups fast-hold-causes fast-hold-margin fast-port-clock fast-placed-paths handoff-fast fast-own-checks fast-layout fast-lef fast-lef-fault fast-slvt fast-slvt-fault
 
 FAST_PARTITION := dawlish_channel_fast
 FAST_TOP       := dawlish_top_fast
@@ -135,6 +135,91 @@ $(FAST_HOLD_DIR)/groups.txt: $(FAST_HOLD_TABLES)
 	@cat $@
 
 fast-hold-groups: $(FAST_HOLD_DIR)/groups.txt
+
+# The causes at the grade's top, cell by cell: the stage that added each
+# hold cell (clock stage, setup repair on global routes, route stage, routed
+# ECO), its endpoints' slack before repair in each mode at FF and SS (at the
+# tree on the placement's wires, and on the extracted wires before the
+# route stage's repair) with both clock arrivals, and the cells on the
+# repaired endpoints' shortest paths that setup repair made faster. Every
+# endpoint under 60 ps of hold is tabled, so that each repaired one is.
+FAST_HOLD_LIMIT   := 60
+FAST_HOLD_STAGES  := clock global_route route route_eco final
+FAST_MASTER_DBS   := tree clock global_route route_detailed route final
+FAST_PATH_MODES   := func shift
+
+$(foreach stage,global_route route_detailed,$(call layout_dir,$(FAST_TOP))/$(stage).odb): $(call layout_dir,$(FAST_TOP))/route.odb
+	@test -f $@
+$(call layout_dir,$(FAST_TOP))/route_detailed.spef: $(call layout_dir,$(FAST_TOP))/route.odb
+	@test -f $@
+$(call layout_dir,$(FAST_TOP))/tree.odb: $(call layout_dir,$(FAST_TOP))/clock.odb
+	@test -f $@
+
+$(foreach stage,global_route route route_eco,$(eval $(call hold_buffers_rule,$(stage),$(FAST_TOP))))
+$(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(eval $(call hold_paths_rule,$(mode),$(corner),$(FAST_TOP),paths,$(call layout_dir,$(FAST_TOP))/tree.odb,,HOLD_LIMIT=$(FAST_HOLD_LIMIT)))))
+$(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(eval $(call hold_paths_rule,$(mode),$(corner),$(FAST_TOP),detailed,$(call layout_dir,$(FAST_TOP))/route_detailed.odb,$(call layout_dir,$(FAST_TOP))/route_detailed.spef,HOLD_LIMIT=$(FAST_HOLD_LIMIT)))))
+
+define fast_masters_rule
+$(FAST_HOLD_DIR)/masters_$(1).csv: $(call layout_dir,$(FAST_TOP))/$(1).odb scripts/hold_causes.tcl
+	$(call hold_session,masters,$(call layout_dir,$(FAST_TOP))/$(1).odb,,$(FAST_TOP))
+endef
+$(foreach stage,$(FAST_MASTER_DBS),$(eval $(call fast_masters_rule,$(stage))))
+
+$(FAST_HOLD_DIR)/endpoints.txt: $(FAST_HOLD_DIR)/buffers_final.csv scripts/hold_report.py
+	python3 scripts/hold_report.py --endpoints $< > $@
+
+define fast_path_cells_rule
+$(FAST_HOLD_DIR)/path_cells_$(1)_FF.csv: $(call layout_dir,$(FAST_TOP))/final.odb $(call extracted_spef,$(FAST_TOP)) \
+    $(FAST_HOLD_DIR)/endpoints.txt scripts/hold_causes.tcl constraints/$(FAST_TOP).$(1).sdc
+	$(call hold_session,path_cells,$(call layout_dir,$(FAST_TOP))/final.odb,HOLD_MODE=$(1) HOLD_CORNER=FF \
+	  HOLD_SPEF=$(call extracted_spef,$(FAST_TOP)) HOLD_ENDPOINTS=$(FAST_HOLD_DIR)/endpoints.txt,$(FAST_TOP))
+endef
+$(foreach mode,$(FAST_PATH_MODES),$(eval $(call fast_path_cells_rule,$(mode))))
+
+FAST_CAUSE_TABLES := $(foreach stage,$(FAST_HOLD_STAGES),$(FAST_HOLD_DIR)/buffers_$(stage).csv) \
+    $(foreach kind,paths detailed,$(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(FAST_HOLD_DIR)/$(kind)_$(mode)_$(corner).csv))) \
+    $(foreach stage,$(FAST_MASTER_DBS),$(FAST_HOLD_DIR)/masters_$(stage).csv) \
+    $(foreach mode,$(FAST_PATH_MODES),$(FAST_HOLD_DIR)/path_cells_$(mode)_FF.csv)
+
+$(FAST_HOLD_DIR)/causes.txt: $(FAST_CAUSE_TABLES) scripts/hold_report.py
+	python3 scripts/hold_report.py --dir $(FAST_HOLD_DIR) --cells $(FAST_HOLD_DIR)/cells.csv > $@
+	@cat $@
+
+fast-hold-causes: $(FAST_HOLD_DIR)/causes.txt
+
+# The hold repair margin of the grade's top (its setup): each repaired
+# endpoint's slack as the route stage left it, read as the flow reads it
+# (both corners, the flow's constraints, the stage's extraction), against
+# its least slack in either mode at FF on the final layout, read as
+# sign-off reads it. The largest loss, rounded up, is the margin.
+$(foreach mode,flow,$(eval $(call hold_paths_rule,$(mode),FF,$(FAST_TOP),repair,$(call layout_dir,$(FAST_TOP))/route.odb,$(call layout_dir,$(FAST_TOP))/route.spef,HOLD_LIMIT=$(FAST_HOLD_LIMIT) HOLD_SESSION=flow)))
+$(foreach mode,$(FAST_PATH_MODES),$(eval $(call hold_paths_rule,$(mode),FF,$(FAST_TOP),final,$(call layout_dir,$(FAST_TOP))/final.odb,$(call extracted_spef,$(FAST_TOP)),HOLD_LIMIT=$(FAST_HOLD_LIMIT))))
+
+$(call layout_dir,$(FAST_TOP))/route.spef: $(call layout_dir,$(FAST_TOP))/route.odb
+	@test -f $@
+
+$(FAST_HOLD_DIR)/margin.txt: $(FAST_HOLD_DIR)/endpoints.txt $(FAST_HOLD_DIR)/repair_flow_FF.csv \
+    $(foreach mode,$(FAST_PATH_MODES),$(FAST_HOLD_DIR)/final_$(mode)_FF.csv) scripts/hold_margin.py
+	python3 scripts/hold_margin.py --endpoints $(FAST_HOLD_DIR)/endpoints.txt --repair $(FAST_HOLD_DIR)/repair_flow_FF.csv \
+	  --final $(foreach mode,$(FAST_PATH_MODES),$(FAST_HOLD_DIR)/final_$(mode)_FF.csv) > $@
+	@cat $@
+
+fast-hold-margin: $(FAST_HOLD_DIR)/margin.txt
+
+# The port registers' clock against the mean arrival that the port
+# constraints count from, on the final layout at each corner, one corner a
+# session, read as sign-off's port-register item reads it (midway between
+# early and late arrival), with the pass-through's offsets.
+FAST_PORT_CLOCK := $(foreach corner,SS TT FF,$(FAST_HOLD_DIR)/port_clock_$(corner).csv)
+
+$(FAST_HOLD_DIR)/port_clock_%.csv: $(call layout_dir,$(FAST_TOP))/final.odb $(call extracted_spef,$(FAST_TOP)) scripts/port_clock.tcl
+	@mkdir -p $(@D)
+	@$(call check_env,$(FAST_TOP)) FAST_LIBERTY='$(call fast_liberty,$(FAST_TOP))' TYPICAL_LIBERTY='$(call typical_liberty,$(FAST_TOP))' \
+	PORT_DATABASE=$< PORT_CORNER=$* PORT_WIRES=spef:$(call extracted_spef,$(FAST_TOP)) PORT_SESSION=one PORT_TABLE=$@ \
+	$(OPENROAD_EXE) -exit scripts/port_clock.tcl > $(basename $@).log 2>&1 || { tail -n 20 $(basename $@).log; exit 1; }
+	@grep '^port_clock' $(basename $@).log
+
+fast-port-clock: $(FAST_PORT_CLOCK)
 
 # ---------------------------------------------------------------------------
 # Placed paths
@@ -457,4 +542,5 @@ fast-all: fast-synth fast-equivalence
 	$(MAKE) --no-print-directory fast-layout
 
 fast-checks: fast-check-area fast-area-fault fast-bench-neutral fast-bench-netlist fast-bench-fault \
-    fast-lef fast-lef-fault fast-slvt fast-slvt-fault fast-placed-paths fast-hold-groups fast-leakage fast-own-checks
+    fast-lef fast-lef-fault fast-slvt fast-slvt-fault fast-placed-paths fast-hold-groups fast-hold-causes fast-hold-margin \
+    fast-port-clock fast-leakage fast-own-checks

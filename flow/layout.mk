@@ -164,8 +164,8 @@ $(call extracted_spef,$(1)): $(call layout_dir,$(1))/final.def flow/common/extra
 $(call layout_dir,$(1))/place.v: $(call layout_dir,$(1))/place.odb
 	@test -f $$@
 
-$(call layout_dir,$(1))/check.txt: $(call layout_dir,$(1))/place.odb scripts/check_floorplan.tcl
-	$$(call run_check,$(1))
+$(call layout_dir,$(1))/check.txt: $(call layout_dir,$(1))/place.odb scripts/check_floorplan.tcl scripts/floorplan_pending.py signoff/pending
+	$$(call run_check,$(1),$(call layout_dir,$(1))/check.log)
 
 $(call layout_dir,$(1))/$(1).png: $(call layout_dir,$(1))/$(PICTURE_STAGE).odb flow/common/picture.tcl
 	@LAYOUT_DEF=$(call layout_dir,$(1))/$(PICTURE_STAGE).def \
@@ -244,12 +244,22 @@ check_env = BUILD_DIR=$(call layout_dir,$(1)) \
 	GRADE_SETUP=$(call grade_setup,$(1)) \
 	THREADS=$(LAYOUT_THREADS)
 
+# A failed item passes the check's target only where signoff/pending has
+# its row (scripts/floorplan_pending.py), named by the level's prefix.
+floorplan_row = $(or $(FLOORPLAN_ROW_$(1)),$(1).floorplan.)
+FLOORPLAN_ROW_dawlish_top := floorplan.top.
+
+# $(1) level, $(2) check log, $(3) more settings
 define run_check
 	@echo "floorplan check of $(1)"
-	@$(call check_env,$(1)) \
-	$(OPENROAD_EXE) -exit scripts/check_floorplan.tcl > $(call layout_dir,$(1))/check.log 2>&1 \
-	  || { grep -E '^(FAIL|PASS|  )' $(call layout_dir,$(1))/check.log; exit 1; }
-	@grep -E '^(FAIL|PASS|  )' $(call layout_dir,$(1))/check.log | tee $(call layout_dir,$(1))/check.txt
+	@$(3) $(call check_env,$(1)) \
+	$(OPENROAD_EXE) -exit scripts/check_floorplan.tcl > $(2) 2>&1; \
+	grep -E '^(FAIL|PASS|  )' $(2); \
+	python3 scripts/floorplan_pending.py --log $(2) --row $(or $(4),$(call floorplan_row,$(1))) --pending signoff/pending > $(2:.log=.pending) \
+	  || { cat $(2:.log=.pending); exit 1; }
+	@cat $(2:.log=.pending)
+	@grep -E '^(FAIL|PASS|  )' $(2) > $@
+	@cat $(2:.log=.pending) >> $@
 endef
 
 # ---------------------------------------------------------------------------
@@ -282,9 +292,12 @@ define hold_session
 	@tail -n 1 $$(basename $$@).log
 endef
 
+# $(1) mode, $(2) corner, $(3) top level, $(4) table name, $(5) database,
+# $(6) its extraction (the placement's estimate if none), $(7) more
+# settings
 define hold_paths_rule
-$(HOLD_DIR)/paths_$(1)_$(2).csv: $(BUILD)/$(TOP)/tree.odb scripts/hold_causes.tcl $(PARTITION_LIBS) constraints/$(TOP).$(1).sdc
-	$(call hold_session,paths,$(BUILD)/$(TOP)/tree.odb,HOLD_MODE=$(1) HOLD_CORNER=$(2))
+$(call hold_dir,$(3))/$(4)_$(1)_$(2).csv: $(5) $(6) scripts/hold_causes.tcl $(call partition_libs,$(call partition_of,$(3))) constraints/$(3).$(1).sdc
+	$(call hold_session,paths,$(5),HOLD_MODE=$(1) HOLD_CORNER=$(2) $(if $(6),HOLD_SPEF=$(6)) $(7),$(3))
 endef
 
 # $(1) stage, $(2) top level; the 1 GHz top's are made by it too
@@ -294,7 +307,7 @@ $(call hold_dir,$(2))/buffers_$(1).csv: $(BUILD)/$(2)/$(1).odb scripts/hold_caus
 	$(call hold_session,buffers,$(BUILD)/$(2)/$(1).odb,,$(2))
 endef
 
-$(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(eval $(call hold_paths_rule,$(mode),$(corner)))))
+$(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(eval $(call hold_paths_rule,$(mode),$(corner),$(TOP),paths,$(BUILD)/$(TOP)/tree.odb))))
 $(foreach stage,$(HOLD_STAGES),$(eval $(call hold_buffers_rule,$(stage),$(TOP))))
 
 $(HOLD_DIR)/report.txt: $(HOLD_PATHS) $(HOLD_BUFFERS) scripts/hold_report.py

@@ -9,6 +9,13 @@
 #                      SS), with both clock arrivals and the endpoint's group
 #   HOLD_TASK=buffers  every cell that hold repair made, with the endpoints
 #                      that its chain feeds and their groups
+#   HOLD_TASK=masters  every cell's master, to follow what later stages
+#                      changed
+#   HOLD_TASK=path_cells  for each endpoint in HOLD_ENDPOINTS (one pin a
+#                      line), the cells of its shortest path, at the corner
+#
+# HOLD_SPEF, where given, times the database on that extraction instead of
+# the placement's estimate.
 #
 # Groups are found by query: the cell and pin of the endpoint, and for a
 # register the cells that drive its data input within a few levels.
@@ -22,11 +29,21 @@ set hold_mode  [expr {[info exists ::env(HOLD_MODE)] ? $::env(HOLD_MODE) : "flow
 set corner_tag [expr {[info exists ::env(HOLD_CORNER)] ? $::env(HOLD_CORNER) : "FF"}]
 set limit_ps   [expr {[info exists ::env(HOLD_LIMIT)] ? $::env(HOLD_LIMIT) : $hold_margin}]
 
-# The partition's timing view of the mode, and the SRAM's one view.
-set timing_corners [list [dict get {SS slow FF fast TT typical} $corner_tag]]
-set view_suffix    [expr {$hold_mode eq "flow" ? "" : "_$hold_mode"}]
-set extra_libs([lindex $timing_corners 0]) \
-    [concat [list $::env(PARTITION_DIR)/${partition}${view_suffix}_$corner_tag.lib] $::env(MACRO_LIBERTY)]
+# The partition's timing view of the mode, and the SRAM's one view. With
+# HOLD_SESSION=flow the session loads the slow and fast corners and the
+# flow's views, as the layout's stages do, and reads the worse of the two.
+set flow_session [expr {[info exists ::env(HOLD_SESSION)] && $::env(HOLD_SESSION) eq "flow"}]
+if {$flow_session} {
+    if {$hold_mode ne "flow"} {
+        error "a flow session reads the flow's constraints"
+    }
+    set timing_corners {slow fast}
+} else {
+    set timing_corners [list [dict get {SS slow FF fast TT typical} $corner_tag]]
+    set view_suffix    [expr {$hold_mode eq "flow" ? "" : "_$hold_mode"}]
+    set extra_libs([lindex $timing_corners 0]) \
+        [concat [list $::env(PARTITION_DIR)/${partition}${view_suffix}_$corner_tag.lib] $::env(MACRO_LIBERTY)]
+}
 
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/stage.tcl
@@ -122,7 +139,17 @@ if {$task eq "paths"} {
     set_wire_rc -clock -layer M5
     set clock_tree_built 1
     set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
+    if {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""} {
+        foreach corner $timing_corners {
+            if {$flow_session} {
+                read_spef -corner $corner $::env(HOLD_SPEF)
+            } else {
+                read_spef $::env(HOLD_SPEF)
+            }
+        }
+    } else {
+        estimate_parasitics -placement
+    }
     read_constraints [regsub {\.flow\.sdc$} $sdc_file .$hold_mode.sdc]
     set_propagated_clock [all_clocks]
     if {$hold_mode eq "flow"} {
@@ -164,7 +191,7 @@ if {$task eq "buffers"} {
     puts $stream "buffer,master,endpoints,groups"
     set count 0
     foreach inst [$block getInsts] {
-        if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+        if {![regexp {^(hold[0-9]+|eco_hold.*)$} [$inst getName]]} {
             continue
         }
         incr count
@@ -214,4 +241,68 @@ if {$task eq "buffers"} {
     exit
 }
 
-error "HOLD_TASK must be paths or buffers"
+# ---------------------------------------------------------------------------
+# Masters
+# ---------------------------------------------------------------------------
+
+if {$task eq "masters"} {
+    set stream [open $table w]
+    puts $stream "instance,master"
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP} || [string match FILLER* [$master getName]]
+                || [string match DECAP* [$master getName]]} {
+            continue
+        }
+        puts $stream "[$inst getName],[$master getName]"
+    }
+    close $stream
+    puts "hold_causes: masters of [$block getName] written"
+    exit
+}
+
+# ---------------------------------------------------------------------------
+# Cells of the shortest path to given endpoints
+# ---------------------------------------------------------------------------
+
+if {$task eq "path_cells"} {
+    read_constraints [regsub {\.flow\.sdc$} $sdc_file .$hold_mode.sdc]
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set clock_tree_built 1
+    set_propagated_clock [all_clocks]
+    if {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""} {
+        read_spef $::env(HOLD_SPEF)
+    } else {
+        estimate_parasitics -placement
+    }
+    read_constraints [regsub {\.flow\.sdc$} $sdc_file .$hold_mode.sdc]
+    set_propagated_clock [all_clocks]
+    set stream [open $::env(HOLD_ENDPOINTS)]
+    set names [split [string trim [read $stream]] \n]
+    close $stream
+    set stream [open $table w]
+    puts $stream "mode,corner,endpoint,slack_ps,cells"
+    set found 0
+    foreach name $names {
+        set target [expr {[string first / $name] < 0 ? [get_ports $name] : [get_pins $name]}]
+        set ends [find_timing_paths -to $target -path_delay min -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $ends] == 0} {
+            continue
+        }
+        set end [lindex $ends 0]
+        set cells {}
+        foreach pin [[$end path] pins] {
+            if {[catch {get_cells -quiet -of_objects $pin} cell] == 0 && $cell ne ""} {
+                lappend cells [get_full_name $cell]
+            }
+        }
+        puts $stream [join [list $hold_mode $corner_tag $name [format %.1f [expr {[$end slack] * 1e12}]] [join [lsort -unique $cells] " "]] ,]
+        incr found
+    }
+    close $stream
+    puts "hold_causes: shortest paths of $found of [llength $names] endpoints, $hold_mode $corner_tag"
+    exit
+}
+
+error "HOLD_TASK must be paths, buffers, masters or path_cells"
