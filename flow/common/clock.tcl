@@ -33,9 +33,14 @@ write_db [stage_path tree odb]
 # Timing repair
 # ---------------------------------------------------------------------------
 
+# A level whose hold is repaired on the extracted wires alone
+# (hold_repair_on_placement 0) leaves it here, since the placement's wires
+# read its tree later than extraction does.
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}[hold_repair_options]
+repair_setup $setup_margin
+if {![info exists hold_repair_on_placement] || $hold_repair_on_placement} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}[hold_repair_options]
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

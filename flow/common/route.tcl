@@ -54,7 +54,7 @@ global_route -start_incremental
 if {$route_repair_design} {
     repair_design
 }
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 if {$hold_repair_on_global_routes} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}[hold_repair_options]
 }
@@ -83,17 +83,43 @@ route_details
 # over the slew limit, so extraction and sizing repeat until none is over,
 # three rounds more at most. Each round ends with a route, since extraction
 # drops the router's patches.
-for {set round 1} {$round <= 4} {incr round} {
+#
+# A level may instead repair hold after the last sizing
+# (hold_repair_after_sizing 1), since sizing a driver up after the repair
+# takes back hold that the repair gave: the rounds then size drivers until
+# none is over the limit, repair hold in that round, and stop once a round
+# neither sizes nor repairs. Such a level may also return fast-Vt cells
+# with setup to spare (vt_return_margin) in the first round, ahead of any
+# hold repair, so that no hold buffer stands behind a cell that is later
+# made slow again. The database and wires before the repair are kept for
+# the hold report.
+set hold_after_sizing [expr {[info exists hold_repair_after_sizing] && $hold_repair_after_sizing}]
+set rounds [expr {$hold_after_sizing ? 6 : 4}]
+for {set round 1} {$round <= $rounds} {incr round} {
     extract_for_timing
+    if {$round == 1 && $hold_after_sizing} {
+        write_db $build_dir/route_detailed.odb
+        file copy -force $build_dir/route.spef $build_dir/route_detailed.spef
+    }
+    set held 0
+    set vt_return {}
+    if {$round == 1 && [info exists vt_return_margin] && $vt_return_margin ne ""} {
+        set vt_return {return_fast_vt $vt_return_margin}
+    }
     route_edit {
         if {$round == 1} {
             repair_timing -setup -setup_margin $setup_margin
-            repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}[hold_repair_options]
+            if {!$hold_after_sizing} {
+                repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}[hold_repair_options]
+            }
         }
         set sized [size_up_slew_drivers]
-    }
+        if {$hold_after_sizing && $sized == 0} {
+            set held [repair_hold_counted]
+        }
+    } $vt_return
     puts "after repair round $round on extracted wires: [route_markers $build_dir/route_drc.rpt] markers"
-    if {$round > 1 && $sized == 0} {
+    if {$round > 1 && $sized == 0 && $held == 0} {
         break
     }
 }

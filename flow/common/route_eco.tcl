@@ -22,15 +22,35 @@ set block [ord::get_db_block]
 # hold delay on that path alone; the pin's old net loses its wires, so that
 # both nets are routed afresh. With nothing failing the database passes
 # unchanged.
+#
+# A level may set the least hold slack kept (eco_hold_margin, in ps; 0 if
+# not given) and have output ports repaired too (eco_hold_ports 1): the
+# buffer then goes before the input of the port's own buffer.
+set eco_margin_ps [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 0.0}]
+set eco_on_ports  [expr {[info exists eco_hold_ports] && $eco_hold_ports}]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     extract_for_timing route_eco
     set failing {}
-    foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
-        if {[$end slack] < 0.0 && ![[$end pin] is_top_level_port]} {
+    foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $eco_margin_ps] {
+        if {[$end slack] * 1e12 >= $eco_margin_ps} {
+            continue
+        }
+        if {![[$end pin] is_top_level_port]} {
             lappend failing [get_full_name [$end pin]]
+        } elseif {$eco_on_ports} {
+            set port_net [$block findNet [get_full_name [get_nets -of_objects [$end pin]]]]
+            set driver   [net_driver $port_net]
+            if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+                error "route_eco: output [get_full_name [$end pin]] has no port buffer"
+            }
+            lappend failing [[$driver getInst] getName]/A
         }
     }
-    puts "route_eco round $round: [llength $failing] endpoints fail hold"
+    # Output ports that share a port buffer's input are repaired once.
+    if {$eco_on_ports} {
+        set failing [lsort -unique $failing]
+    }
+    puts "route_eco round $round: [llength $failing] endpoints under $eco_margin_ps ps of hold"
     if {[llength $failing] == 0} {
         break
     }

@@ -135,8 +135,13 @@ proc extract_for_timing {{stage route}} {
 
 # An edit on the routed design. Cells that stand keep their places while the
 # edit's cells are legalized, and the nets that changed are routed again.
-proc route_edit {edit} {
+proc route_edit {edit {unlocked_edit {}}} {
     global_route -start_incremental
+    # An edit that only changes cells' masters in place, which the repair
+    # does not make on locked cells, runs before the lock.
+    if {$unlocked_edit ne ""} {
+        uplevel #0 $unlocked_edit
+    }
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -154,4 +159,53 @@ proc route_edit {edit} {
     global_connect
     global_route -end_incremental
     route_details
+}
+
+# Hold repair to the level's margin, with the number of cells that it
+# added.
+proc repair_hold_counted {} {
+    set before [llength [[ord::get_db_block] getInsts]]
+    repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent {*}[hold_repair_options]
+    set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
+    puts "hold repair on extracted wires: $added cells"
+    return $added
+}
+
+# Cells with setup to spare give it back for power: fast-Vt cells return
+# to a slower Vt and cells are sized down, down to the margin. Cells on the
+# setup paths from the inputs that vt_return_kept_inputs names keep their
+# Vt and size, since flat timing reads those paths tighter than the
+# level's own port reference does.
+proc return_fast_vt {margin} {
+    set kept {}
+    if {[info exists ::vt_return_kept_inputs] && $::vt_return_kept_inputs ne ""} {
+        foreach end [find_timing_paths -from [get_ports $::vt_return_kept_inputs] -path_delay max \
+                -group_path_count 1000000 -endpoint_path_count 1] {
+            foreach pin [[$end path] pins] {
+                if {[catch {get_full_name [get_cells -quiet -of_objects $pin]} name] == 0 && $name ne ""} {
+                    lappend kept $name
+                }
+            }
+        }
+    }
+    set kept [lsort -unique $kept]
+    if {[llength $kept] > 0} {
+        set_dont_touch [get_cells $kept]
+    }
+    set before [fast_vt_cells]
+    repair_timing -recover_power 100 -setup_margin $margin
+    if {[llength $kept] > 0} {
+        unset_dont_touch [get_cells $kept]
+    }
+    puts "fast Vt returned down to $margin ps of setup: SLVT cells $before -> [fast_vt_cells], [llength $kept] cells kept on input paths"
+}
+
+proc fast_vt_cells {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match *_SL [[$inst getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
 }

@@ -59,6 +59,24 @@ proc hold_repair_options {} {
     return {}
 }
 
+# Setup repair. The layout tool's setup repair mends hold as it goes. A
+# level whose hold is repaired on the extracted wires alone keeps it from
+# that (setup_repair_mends_hold 0), since the placement's and the global
+# routes' wires read the level's tree later than extraction does: every
+# hold check is hidden for the call, and the constraints are read again
+# after it, as behind the tree.
+proc repair_setup {margin} {
+    set hide_hold [expr {[info exists ::setup_repair_mends_hold] && !$::setup_repair_mends_hold}]
+    if {$hide_hold} {
+        set_clock_uncertainty -hold -1000 [all_clocks]
+    }
+    repair_timing -setup -setup_margin $margin
+    if {$hide_hold} {
+        unset_clock_uncertainty -hold [all_clocks]
+        follow_clock_tree
+    }
+}
+
 # A constraint whose object is not found is an error here, not a warning,
 # because it would leave its paths unconstrained without notice.
 proc read_constraints {file} {

@@ -99,6 +99,162 @@ foreach {group pin_patterns levels} $early_branches {
 }
 
 # ---------------------------------------------------------------------------
+# Sized branches
+# ---------------------------------------------------------------------------
+
+# Where the setup gives a group a sized branch (sized_branches: group, its
+# clock pins as in early_branches, tree levels up, buffers in the branch,
+# the register clock pins that the offset is read at, and the most offset
+# in ps), the pins leave their leaves for the net that many levels up,
+# behind a branch of their own. Each buffer size of sized_branch_cells is
+# timed for the whole branch at the slow corner on the placement's wires,
+# and the one that gives the largest offset of the earliest read pin's late
+# arrival ahead of the mean late arrival of the top's core_clk registers,
+# within the most offset, stays. The placement's wires read such an offset
+# 11 to 17 ps over what the routed layout gives at sign-off (the tree's
+# lower levels read late on them, and the branch skips those), so the setup
+# names a size that was judged on routed layouts and sets the bound
+# against a branch far off.
+proc register_clock_pins {clock_name} {
+    set pins {}
+    foreach cell [all_registers -clock [get_clocks $clock_name] -cells] {
+        if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+            foreach pin [get_pins -quiet [get_full_name $cell]/CLK] {
+                lappend pins [get_full_name $pin]
+            }
+        }
+    }
+    return $pins
+}
+
+proc late_arrivals {pins} {
+    set times {}
+    foreach pin $pins {
+        set arrival [pin_arrival $pin core_clk rise]
+        if {[llength $arrival] == 2} {
+            lappend times [lindex $arrival 1]
+        }
+    }
+    return $times
+}
+
+proc pin_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach pin [get_pins $pattern] {
+            lappend names [get_full_name $pin]
+        }
+    }
+    return $names
+}
+
+# The clock input of each pin, or of the leaf buffer that it has to
+# itself, leaves its net for a branch buffer on the net the given levels
+# up; pins whose upper nets differ get a buffer each. A buffer left with
+# no load goes. Returns the branch buffers' names.
+proc sized_branch {group pins levels first_cell} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $first_cell]
+    array set terms {}
+    foreach pin [get_pins $pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set driver [net_driver [$iterm getNet]]
+        if {$driver ne "NULL" && [llength [[$iterm getNet] getITerms]] == 2
+                && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set iterm [[$driver getInst] findITerm A]
+        }
+        set net [$iterm getNet]
+        for {set level 0} {$level < $levels} {incr level} {
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                error "[get_full_name $pin]: no tree buffer $levels levels up"
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        lappend terms([$net getName]) $iterm
+    }
+    set buffers {}
+    set index 0
+    foreach upper_name [lsort [array names terms]] {
+        set name   ${group}_branch_buffer_$index
+        set buffer [odb::dbInst_create $block $master $name]
+        set branch [odb::dbNet_create $block ${group}_branch_$index]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect [$block findNet $upper_name]
+        [$buffer findITerm Y] connect $branch
+        set sum_x 0
+        set sum_y 0
+        set leaves {}
+        foreach iterm $terms($upper_name) {
+            lappend leaves [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $branch
+            lassign [$iterm getAvgXY] - x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $terms($upper_name)]
+        $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $buffer setPlacementStatus PLACED
+        foreach leaf [lsort -unique $leaves] {
+            while {[llength [$leaf getITerms]] == 1 && [llength [$leaf getBTerms]] == 0} {
+                set empty [[lindex [$leaf getITerms] 0] getInst]
+                set input [[$empty findITerm A] getNet]
+                odb::dbInst_destroy $empty
+                odb::dbNet_destroy $leaf
+                set leaf $input
+            }
+        }
+        lappend buffers $name
+        incr index
+    }
+    return $buffers
+}
+
+if {[info exists sized_branches] && [llength $sized_branches] > 0} {
+    set ::clock_tree_built 1
+    set_propagated_clock [all_clocks]
+    foreach {group pin_patterns levels stages read_patterns most_offset} $sized_branches {
+        set pins      [pin_names $pin_patterns]
+        set buffers   [sized_branch $group $pins $levels [lindex $sized_branch_cells 0]]
+        foreach buffer $buffers {
+            set output [[[[ord::get_db_block] findInst $buffer] findITerm Y] getNet]
+            for {set stage 2} {$stage <= $stages} {incr stage} {
+                set added [insert_buffer -net [$output getName] -buffer_cell [lindex $sized_branch_cells 0] \
+                    -buffer_name ${buffer}_$stage -net_name [$output getName]_$stage]
+                lappend buffers [get_full_name $added]
+                set output [[[[ord::get_db_block] findInst [get_full_name $added]] findITerm Y] getNet]
+            }
+        }
+        set read_pins [pin_names $read_patterns]
+        set best {}
+        foreach cell $sized_branch_cells {
+            foreach buffer $buffers {
+                replace_cell $buffer $cell
+            }
+            estimate_parasitics -placement
+            set everyone [late_arrivals [register_clock_pins core_clk]]
+            set ours     [late_arrivals $read_pins]
+            set mean     [expr {[tcl::mathop::+ {*}$everyone] / [llength $everyone]}]
+            set offset   [expr {$mean - [tcl::mathfunc::min {*}$ours]}]
+            puts [format "sized branch %-14s %-22s offset %6.1f ps (mean %.1f ps)" $group $cell $offset $mean]
+            if {$offset <= $most_offset && ($best eq "" || $offset > [lindex $best 1])} {
+                set best [list $cell $offset]
+            }
+        }
+        if {$best eq ""} {
+            error "sized branch $group: no buffer keeps the offset within $most_offset ps"
+        }
+        foreach buffer $buffers {
+            replace_cell $buffer [lindex $best 0]
+            set_dont_touch [get_cells $buffer]
+        }
+        puts [format "sized branch %-14s %3d clock pins behind %d %s, offset %.1f ps, at most %.1f ps" \
+            $group [llength $pins] [llength $buffers] [lindex $best 0] [lindex $best 1] $most_offset]
+    }
+}
+
+# ---------------------------------------------------------------------------
 # Lane clock port buffers
 # ---------------------------------------------------------------------------
 

@@ -14,3 +14,68 @@
 
 # The grade's layout may also take SLVT cells, which repair spends by slack.
 lappend extra_lefs $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+# The pass-through's early group stands two tree levels up, behind one
+# branch buffer whose size sets its offset ahead of the mean clock arrival
+# of all the top's core_clk registers, the reference of the port
+# constraints and of sign-off's port-register item (at most 50 ps). The
+# group's 514 registers are about 31 % of the top's, so the mean follows
+# 0.31 of the branch's move. Judged on routed layouts by that item and by
+# clock slew at TT (run 29): release 1.1's whole level, one level up, 37.1,
+# 27.7 and 22.9 ps at SS, TT and FF (run 27); BUFx2 RVT 43.6, 41.7 and 40.7
+# ps with 77.8 ps of slew, over the 60 ps limit; BUFx4 RVT 46.6, 44.7 and
+# 43.2 ps with 50.1 ps of slew. The bound guards the placement's reading,
+# which stands 11 to 17 ps over the routed one (R41). The SRAMs' group
+# keeps its one level.
+set early_branches {
+    sram         {u_sram*/rclk u_sram*/wclk} 1
+}
+set sized_branch_cells {BUFx4_ASAP7_75t_R}
+set sized_branches {
+    pass_through {u_pass_through.u_stage_gate.u_cell/CLK u_pass_through.u_out_gate.u_cell/CLK
+                  u_pass_through.stage_valid*/CLK u_pass_through.out_valid*/CLK} 2 1
+                 {u_pass_through.stage_*/CLK u_pass_through.out_*/CLK} 60
+}
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+
+# Hold is repaired once, on the extracted wires, after the last sizing of
+# drivers (R43). The placement's and the global routes' wires read the
+# top's tree 23 to 34 ps later than extraction does at SS, while the
+# partitions' registers sit inside their views and do not move, so hold
+# repaired on them padded endpoints that the routed layout does not need:
+# of release 1.3's 1,237 hold cells, 513 came behind the tree and 429 from
+# setup repair on global routes, which mends hold as it goes; 145 of these
+# fed SRAM write pins that had 16.1 ps or more of hold at the tree (run 28).
+# Setup repair is kept from mending hold on those wires too.
+set hold_repair_on_placement 0
+set setup_repair_mends_hold  0
+set hold_repair_after_sizing 1
+
+# Cells with setup to spare return to a slower Vt and size on the extracted
+# wires before hold is repaired (R44), so that no hold buffer stands behind
+# a cell that setup repair made faster than it needed. The cells on the
+# setup paths from tx_in and eq_ready keep theirs, since flat timing counts
+# those inputs from the partitions' registers, at least 18 ps later than the
+# top's own reference (R42).
+set vt_return_margin      $setup_margin
+set vt_return_kept_inputs {tx_in_* eq_ready}
+
+# The hold margin beyond the 8 ps hold uncertainty, from what repaired
+# endpoints lose between repair and sign-off (make fast-hold-margin): with
+# hold repaired after the last sizing, none of the 151 repaired endpoints,
+# nor any endpoint under 20 ps, read less in sign-off's reading of the
+# final layout than in the flow's after the repair (largest loss 0.0 ps,
+# median a gain of 2.6 ps; run 29). The largest loss rounded up is 0 ps.
+set hold_margin          0
+
+# The routed ECO stage repairs every endpoint under the margin, output
+# ports too, in the flow's constraints, which hold both modes.
+set eco_hold_margin      $hold_margin
+set eco_hold_ports       1
