@@ -6,7 +6,8 @@
 # macros' views, where the level has any) and prints one line with the
 # level's leakage in mW, summed over its own cells: a hardened block that
 # the level instantiates counts with what its view states, which for a
-# partition's timing view is nothing. Leakage needs no activity, so the
+# partition's timing view is nothing. The line also gives the level's own
+# cells' share, the macros' views apart. Leakage needs no activity, so the
 # line does not depend on a workload. A cell that does not link fails the
 # session.
 
@@ -22,14 +23,23 @@ link_design $::env(LEVEL_TOP)
 
 with_output_to_variable text {report_power -digits 6}
 set leakage {}
+set macro_leakage {}
 foreach line [split $text \n] {
     if {[regexp {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line - internal switching leak total]} {
         set leakage $leak
+    }
+    if {[regexp {^Macro\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line - internal switching leak total]} {
+        set macro_leakage $leak
     }
 }
 if {$leakage eq "" || ![string is double -strict $leakage]} {
     puts "FAIL leakage.$::env(LEVEL_NAME) no Total line in the power report"
     exit 1
 }
-puts [format "leakage %-22s %9.4f mW at TT, %d instances" $::env(LEVEL_NAME) [expr {$leakage * 1000.0}] \
-    [llength [get_cells *]]]
+if {$macro_leakage eq "" || ![string is double -strict $macro_leakage]} {
+    puts "FAIL leakage.$::env(LEVEL_NAME) no Macro line in the power report"
+    exit 1
+}
+# The second figure is the level's own cells', the macros' views apart.
+puts [format "leakage %-22s %9.4f mW at TT, %d instances; own cells %.4f mW" $::env(LEVEL_NAME) [expr {$leakage * 1000.0}] \
+    [llength [get_cells *]] [expr {($leakage - $macro_leakage) * 1000.0}]]
