@@ -263,7 +263,9 @@ R37   medium    eq_ready's fanout tree and east port registers are    The source
                 ns.                                                   the select tree gets faster cells, and hold and     no later branch was built;
                                                                       eq_data setup are checked again.                    eq_data +338.6 ps setup and
                                                                                                                           +50.8 ps hold flat at FF
-R38   medium    tx_in had +54.7 ps with stage 1 one tree level early  Each early group's offset is a sized branch inside  open: runs 26, 27 keep the
+R38   medium    tx_in had +54.7 ps with stage 1 one tree level early  Each early group's offset is a sized branch inside  open in release 1.3 (closed by
+                                                                                                                          R41, release 1.4): runs 26,
+                                                                                                                          27 keep the
                 and +85.5 ps without, where hold failed by 26 ps at   its window, not whole tree levels, checked against  whole level (tx_in +53.0 ps
                 FF. At 1.000 ns the two whole-level settings give     hold at FF, the clock check and the flat skew.      flat, 1,237 hold cells, 469
                 -25.3 ps, or +5.5 ps with the 596 hold cells back.                                                        at stage 1); a two-buffer
@@ -280,4 +282,35 @@ R40   medium    The plan asks for lane phases that give FIFO          The skew t
                 With no clock or data delay in the simulation, every  second-edge case is listed as untested              1.000 ns (scratch runs); run
                 word is handed on at the third edge after its write,  (specification, 12.4).                              27's bench, unchanged, runs
                 at every phase and both periods.                                                                          the same two hand-offs
+====  ========  ====================================================  ==================================================  =============================
+
+Release 1.4 recovers the 1 GHz top's hold repair and threshold voltage in
+place. Its plan was read against release 1.3's records and the top's stage
+scripts before any layout; the cause report of run 28 and the tries of run
+29 then closed its rows. R41 to R44 are the plan's. R38, left open by
+release 1.3, is closed by R41's branch.
+
+====  ========  ====================================================  ==================================================  =============================
+No.   Severity  Failing case                                          Fix                                                 Covered by
+====  ========  ====================================================  ==================================================  =============================
+R41   high      The plan sized the pass-through's branch against the  The reference is the mean of all the top's core_clk  runs 29, 30: 47.0, 45.0 and
+                port registers' mean, but sign-off and the port       registers, and an offset X needs a move of X /      43.3 ps at SS, TT and FF
+                constraints count from the mean of all the top's      0.69. The 42.8 ps was read on the placement's       against 50; clock slew 50.1
+                core_clk registers, and run 26's two-buffer try read  wires, which read such an offset 11 to 17 ps high   ps at TT (BUFx2: 77.8 ps);
+                42.8 ps in the flow and 26.0 ps at sign-off.          (run 28), so each branch size is judged on the      make fast-port-clock
+                                                                      routed layout by sign-off's item: one BUFx4 RVT
+                                                                      two tree levels up.
+R42   high      The top's slack overstates a port path's (tx_in       The threshold-voltage return keeps the cells of     runs 29, 30: flat tx_in
+                +71.0 ps at the top, +53.0 ps flat), so a return      the setup paths from tx_in and eq_ready; port       +59.4 ps and eq_ready +102.7
+                judged on the top's slack could take tx_in and        paths are judged by flat timing after each try.     ps of setup at SS, eq_data
+                eq_ready below 0 flat.                                                                                    +69.4 ps of hold at FF
+R43   medium    The route stage sized slew drivers after its only     Hold is repaired in the route stage's last sizing   runs 29, 30: make
+                hold repair, the route ECO repaired only negative     round; the margin is the largest loss of a          fast-hold-margin, largest
+                slack and skipped ports, and the 10 ps margin was     repaired endpoint from repair to sign-off, 0.0 ps,  loss 0.0 ps; sign-off hold
+                not derived.                                          so 0 ps; the routed ECO repairs every endpoint      at FF +0.2 ps func, +1.5 ps
+                                                                      under it, output ports included.                    shift (run 29, try 5)
+R44   medium    Returning SLVT cells after hold repair leaves the     The return runs on the extracted wires before the   runs 29, 30: SLVT 704 to 307
+                hold buffers behind cells that are slow again.        route stage's hold repair, ahead of the route       before the repair, 307 at
+                                                                      edit's lock, which keeps repair from changing       the end (release 1.3: 557);
+                                                                      cells.                                              102 hold cells, all RVT
 ====  ========  ====================================================  ==================================================  =============================

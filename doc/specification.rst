@@ -1115,7 +1115,69 @@ output registers keep the tree's clock (run 26). The first pass-through
 stage, tx_in, keeps release 1.1's early branch one tree level up; a branch
 sized inside the 50 ps port-register clock check was tried and broke the
 clock slew limit (run 26, section 4), so its hold repair (469 cells, against
-8 in release 1.1) stands.
+8 in release 1.1) stands in release 1.3; release 1.4 replaces it (12.3.2).
+
+12.3.2 Release 1.4: the 1 GHz top's clocking and repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 changes the 1 GHz top's layout alone, in place: its function,
+netlist, outline, pins, SRAM and partition places, power grid, constraints
+and the 1 GHz partition are release 1.3's. Release 1.3's top is made again
+from its release commit.
+
+*Causes.* Release 1.3's top had 1,237 hold cells: 513 from the clock
+stage, 429 from setup repair on global routes, which repairs hold as it
+goes, and 295 from the route stage (run 28). The placement's and the
+global routes' wires read the top's tree 23 to 34 ps later at SS than the
+extracted ones, while the partitions' registers sit inside their views, so
+hold repaired there padded endpoints that a partition launches and the top
+captures (the realigner's capture) and the SRAMs' write pins, which all had
+16.1 ps or more of hold at the tree. The pass-through's first stage sat 0
+to 11 ps after the port reference at FF one tree level up, where release
+1.1's sat 9 to 16 ps ahead.
+
+*Repair.* Hold is repaired once, on the extracted wires, in the route
+stage's last sizing round, so that no later step makes a driver faster:
+the clock stage repairs none, and setup repair on the placement's and the
+global routes' wires runs with the hold checks hidden. Before that repair,
+cells with setup to spare return to a slower threshold voltage and size on
+the extracted wires, down to the 10 ps setup margin; the cells on the setup
+paths from tx_in and eq_ready keep theirs, since flat timing counts those
+inputs from the partitions' registers, at least 18 ps later than the top's
+reference. Hold buffers are RVT. The routed ECO stage repairs every
+endpoint under the margin, output ports included, in the flow's
+constraints, which hold both modes.
+
+*Margin.* The hold margin beyond the 8 ps hold uncertainty is the largest
+loss of a repaired endpoint's hold between the repair and sign-off,
+rounded up to a whole picosecond: each repaired endpoint's slack as the
+route stage leaves it, read as the flow reads it (both corners, the flow's
+constraints), against its least slack in either mode at FF on the final
+layout, read as sign-off reads it (make fast-hold-margin). With hold
+repaired after the last sizing the largest loss is 0.0 ps (151 endpoints
+at a 6 ps margin, median gain 2.6 ps; 81 endpoints at 0 ps, median gain
+3.8 ps; run 29), so the margin is 0 ps. Release 1.0's 10 ps was set on the
+router's own extraction, and release 1.3's route stage sized drivers after
+its repair.
+
+*Pass-through branch.* The group's clock gates and valid registers take
+their clock two tree levels up, behind one BUFx4 RVT branch buffer. Its
+offset is read as sign-off's port-register item reads it: each register
+midway between its early and late arrival, against the mean of all the
+top's core_clk registers, the port constraints' reference (make
+fast-port-clock). The group's 514 registers are about 31 % of the top's,
+so the mean follows 0.31 of the branch's move, and an offset X needs a
+move of X / 0.69. The placement's wires read such an offset 11 to 17 ps
+over the routed layout's, so each size was judged on a routed layout: one
+BUFx2 RVT gave 43.6, 41.7 and 40.7 ps at SS, TT and FF and 77.8 ps of clock
+slew at TT, over the 60 ps limit; one BUFx4 RVT gives 47.0, 45.0 and 43.3
+ps and 50.1 ps of slew (run 29, try 5), within the 50 ps check at every
+corner. The realigner's capture and the SRAMs' clock pins keep their tree
+levels: their hold cells came from repair on estimated wires.
+
+*Port paths.* tx_in and eq_ready setup at SS and tx_out and eq_data hold
+at FF are judged by flat timing with the four 1 GHz partitions after each
+change, since the top's own slack reads them kinder.
 
 12.4 Testbench
 --------------

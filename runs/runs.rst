@@ -11,7 +11,9 @@ SS corner for setup and the FF corner for hold, in ps; area is the cell
 area in um2 (taps, fill and macros aside); DRC counts the router's markers.
 Rows of dawlish_top_eco are release 1.2's ECO on release 1.1's routed top,
 and the row "ECO, flat" times that top flat with the unchanged partitions.
-Rows of dawlish_channel_fast and dawlish_top_fast are the 1 GHz grade.
+Rows of dawlish_channel_fast and dawlish_top_fast are the 1 GHz grade;
+run 29's tries are routed in scratch folders from release 1.3's placement,
+and "slack" is sign-off's slack group alone.
 
 ====  ====================  ==========  =============  ======  ======  =====  ========  =====  ======
 Run   Level                 CORDIC      Stage          WNS     TNS     Hold   Overflow  DRC    Area
@@ -71,4 +73,13 @@ Run   Level                 CORDIC      Stage          WNS     TNS     Hold   Ov
 27    dawlish_channel_fast  14          release PASS   +31.1   0       +11.5  --        0      4,015
 27    dawlish_top_fast      14          release OPEN   +71.0   0       +4.1   --        0      1,521
 27    fast, flat            14          flat timing    +30.1   0       +7.6   --        --     --
+28    dawlish_top_fast      14          hold causes    --      --      --     --        --     1,521
+29    dawlish_top_fast      14          try 3, BUFx2   +8.0    0       +6.1   --        0      1,411
+29    dawlish_top_fast      14          try 3, BUFx4   +11.8   0       +6.3   --        0      1,464
+29    dawlish_top_fast      14          try 4, V1      +24.8   0       +6.2   --        0      1,428
+29    dawlish_top_fast      14          try 4, V2      +11.7   0       +6.1   --        0      1,421
+29    dawlish_top_fast      14          try 4, F       +6.4    0       +0.2   --        0      1,598
+29    dawlish_top_fast      14          try 5, routed  +11.8   0       +0.1   --        0      1,457
+29    dawlish_top_fast      14          try 5, slack   +13.0   0       +0.2   --        --     1,457
+29    fast, flat            14          try 5, flat    +9.1    0       +0.9   --        --     --
 ====  ====================  ==========  =============  ======  ======  =====  ========  =====  ======
