@@ -249,12 +249,14 @@ check_env = BUILD_DIR=$(call layout_dir,$(1)) \
 floorplan_row = $(or $(FLOORPLAN_ROW_$(1)),$(1).floorplan.)
 FLOORPLAN_ROW_dawlish_top := floorplan.top.
 
-# $(1) level, $(2) check log, $(3) more settings
+# $(1) level, $(2) check log, $(3) more settings. The session's own exit
+# status is not the verdict: a failed item that has its row passes, and a
+# session that ends without its closing line fails the judgement.
 define run_check
 	@echo "floorplan check of $(1)"
 	@$(3) $(call check_env,$(1)) \
-	$(OPENROAD_EXE) -exit scripts/check_floorplan.tcl > $(2) 2>&1; \
-	grep -E '^(FAIL|PASS|  )' $(2); \
+	$(OPENROAD_EXE) -exit scripts/check_floorplan.tcl > $(2) 2>&1 || true; \
+	grep -E '^(FAIL|PASS|  )' $(2) || true; \
 	python3 scripts/floorplan_pending.py --log $(2) --row $(or $(4),$(call floorplan_row,$(1))) --pending signoff/pending > $(2:.log=.pending) \
 	  || { cat $(2:.log=.pending); exit 1; }
 	@cat $(2:.log=.pending)

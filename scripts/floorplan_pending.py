@@ -69,9 +69,12 @@ def main():
             print(f"FAIL {row} is open in signoff/pending, but its items pass: {' '.join(items)}")
             status = 1
     passed = sum(1 for verdict in verdicts.values() if verdict == "PASS")
-    print(f"{'PASS' if status == 0 else 'FAIL'} {args.log}: {passed} of {len(verdicts)} items passed, "
-          f"the rest open in signoff/pending" if status == 0 else
-          f"FAIL {args.log}: failures outside signoff/pending")
+    if status:
+        print(f"FAIL {args.log}: failures outside signoff/pending")
+    elif passed == len(verdicts):
+        print(f"PASS {args.log}: {passed} of {len(verdicts)} items passed")
+    else:
+        print(f"PASS {args.log}: {passed} of {len(verdicts)} items passed, the rest open in signoff/pending")
     return status
 
 
