@@ -507,7 +507,7 @@ FAST_OWN_DIR     := $(FAST_CHECK_DIR)/own
 FAST_RELEASE     := Release 1.4, the 1 GHz speed grade with the hold repair and threshold voltage of its \
                     top recovered. Both levels are laid out from the synthesis of the grade (build/$(FAST_PARTITION), \
                     build/$(FAST_TOP)) in the outlines, pins, SRAM and partition places and power grid of \
-                    release 1.1, with RVT, LVT and SLVT cells; the partition is release 1.3's, and the function \
+                    release 1.1, with RVT, LVT and SLVT cells; the partition is that of release 1.3, and the function \
                     is that of release 1.2. The constraints are constraints/$(FAST_PARTITION).* and \
                     constraints/$(FAST_TOP).*.
 FAST_SETTINGS    := HANDOFF_DIR=$(FAST_HANDOFF_DIR) \
