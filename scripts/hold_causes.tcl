@@ -133,11 +133,15 @@ proc split_pin {name} {
 # Hold slack by endpoint
 # ---------------------------------------------------------------------------
 
-if {$task eq "paths"} {
+# The database timed behind its tree, in the mode's constraints, on the
+# given extraction or the placement's estimate. The constraints are read
+# again once the wires are in, so that the port reference is taken on them.
+proc time_database {} {
+    global sdc_file hold_mode platform_dir timing_corners flow_session
     read_constraints [regsub {\.flow\.sdc$} $sdc_file .$hold_mode.sdc]
     source $platform_dir/setRC.tcl
     set_wire_rc -clock -layer M5
-    set clock_tree_built 1
+    set ::clock_tree_built 1
     set_propagated_clock [all_clocks]
     if {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""} {
         foreach corner $timing_corners {
@@ -152,6 +156,10 @@ if {$task eq "paths"} {
     }
     read_constraints [regsub {\.flow\.sdc$} $sdc_file .$hold_mode.sdc]
     set_propagated_clock [all_clocks]
+}
+
+if {$task eq "paths"} {
+    time_database
     if {$hold_mode eq "flow"} {
         release_static_selects
     }
@@ -266,18 +274,7 @@ if {$task eq "masters"} {
 # ---------------------------------------------------------------------------
 
 if {$task eq "path_cells"} {
-    read_constraints [regsub {\.flow\.sdc$} $sdc_file .$hold_mode.sdc]
-    source $platform_dir/setRC.tcl
-    set_wire_rc -clock -layer M5
-    set clock_tree_built 1
-    set_propagated_clock [all_clocks]
-    if {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""} {
-        read_spef $::env(HOLD_SPEF)
-    } else {
-        estimate_parasitics -placement
-    }
-    read_constraints [regsub {\.flow\.sdc$} $sdc_file .$hold_mode.sdc]
-    set_propagated_clock [all_clocks]
+    time_database
     set stream [open $::env(HOLD_ENDPOINTS)]
     set names [split [string trim [read $stream]] \n]
     close $stream

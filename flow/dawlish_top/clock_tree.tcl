@@ -48,6 +48,37 @@ foreach {pin count} [list core_clk $partition_clock_buffers scan_clk $partition_
 # Early branches
 # ---------------------------------------------------------------------------
 
+# The clock input of a pin, or of the leaf buffer that it has to itself,
+# and the tree net the given number of levels up from it.
+proc clock_input_up {pin levels} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "NULL" && [llength [[$iterm getNet] getITerms]] == 2
+            && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set iterm [[$driver getInst] findITerm A]
+    }
+    set net [$iterm getNet]
+    for {set level 0} {$level < $levels} {incr level} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            error "[get_full_name $pin]: no tree buffer $levels levels up"
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [list $iterm $net]
+}
+
+# A leaf net left with only its driver goes with that buffer, and so on up.
+proc remove_empty_leaves {leaf} {
+    while {[llength [$leaf getITerms]] == 1 && [llength [$leaf getBTerms]] == 0} {
+        set buffer [[lindex [$leaf getITerms] 0] getInst]
+        set input  [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $leaf
+        set leaf $input
+    }
+}
+
 # A group that lacks hold from clock arrival is clocked ahead of the others
 # by a branch taken before the leaves: each of its clock pins leaves its
 # leaf net for the net that drives that leaf's buffer, the given number of
@@ -58,31 +89,12 @@ proc clock_branch_up {pin_pattern levels} {
     set block [ord::get_db_block]
     set moved 0
     foreach pin [get_pins $pin_pattern] {
-        set iterm [sta::sta_to_db_pin $pin]
-        set driver [net_driver [$iterm getNet]]
-        if {$driver ne "NULL" && [llength [[$iterm getNet] getITerms]] == 2
-                && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            set iterm [[$driver getInst] findITerm A]
-        }
-        set net   [$iterm getNet]
-        for {set level 0} {$level < $levels} {incr level} {
-            set driver [net_driver $net]
-            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-                error "[get_full_name $pin]: no tree buffer $levels levels up"
-            }
-            set net [[[$driver getInst] findITerm A] getNet]
-        }
+        lassign [clock_input_up $pin $levels] iterm net
         set leaf [$iterm getNet]
         $iterm disconnect
         $iterm connect $net
         incr moved
-        while {[llength [$leaf getITerms]] == 1 && [llength [$leaf getBTerms]] == 0} {
-            set buffer [[lindex [$leaf getITerms] 0] getInst]
-            set input  [[$buffer findITerm A] getNet]
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $leaf
-            set leaf $input
-        }
+        remove_empty_leaves $leaf
     }
     if {$moved == 0} {
         error "early branch: no pin matches $pin_pattern"
@@ -157,20 +169,7 @@ proc sized_branch {group pins levels first_cell} {
     set master [[ord::get_db] findMaster $first_cell]
     array set terms {}
     foreach pin [get_pins $pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        set driver [net_driver [$iterm getNet]]
-        if {$driver ne "NULL" && [llength [[$iterm getNet] getITerms]] == 2
-                && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            set iterm [[$driver getInst] findITerm A]
-        }
-        set net [$iterm getNet]
-        for {set level 0} {$level < $levels} {incr level} {
-            set driver [net_driver $net]
-            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-                error "[get_full_name $pin]: no tree buffer $levels levels up"
-            }
-            set net [[[$driver getInst] findITerm A] getNet]
-        }
+        lassign [clock_input_up $pin $levels] iterm net
         lappend terms([$net getName]) $iterm
     }
     set buffers {}
@@ -197,13 +196,7 @@ proc sized_branch {group pins levels first_cell} {
         $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
         $buffer setPlacementStatus PLACED
         foreach leaf [lsort -unique $leaves] {
-            while {[llength [$leaf getITerms]] == 1 && [llength [$leaf getBTerms]] == 0} {
-                set empty [[lindex [$leaf getITerms] 0] getInst]
-                set input [[$empty findITerm A] getNet]
-                odb::dbInst_destroy $empty
-                odb::dbNet_destroy $leaf
-                set leaf $input
-            }
+            remove_empty_leaves $leaf
         }
         lappend buffers $name
         incr index
