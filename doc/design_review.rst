@@ -293,24 +293,24 @@ release 1.3, is closed by R41's branch.
 ====  ========  ====================================================  ==================================================  =============================
 No.   Severity  Failing case                                          Fix                                                 Covered by
 ====  ========  ====================================================  ==================================================  =============================
-R41   high      The plan sized the pass-through's branch against the  The reference is the mean of all the top's core_clk  runs 29, 30: 47.0, 45.0 and
-                port registers' mean, but sign-off and the port       registers, and an offset X needs a move of X /      43.3 ps at SS, TT and FF
-                constraints count from the mean of all the top's      0.69. The 42.8 ps was read on the placement's       against 50; clock slew 50.1
-                core_clk registers, and run 26's two-buffer try read  wires, which read such an offset 11 to 17 ps high   ps at TT (BUFx2: 77.8 ps);
-                42.8 ps in the flow and 26.0 ps at sign-off.          (run 28), so each branch size is judged on the      make fast-port-clock
-                                                                      routed layout by sign-off's item: one BUFx4 RVT
-                                                                      two tree levels up.
-R42   high      The top's slack overstates a port path's (tx_in       The threshold-voltage return keeps the cells of     runs 29, 30: flat tx_in
-                +71.0 ps at the top, +53.0 ps flat), so a return      the setup paths from tx_in and eq_ready; port       +59.4 ps and eq_ready +102.7
-                judged on the top's slack could take tx_in and        paths are judged by flat timing after each try.     ps of setup at SS, eq_data
-                eq_ready below 0 flat.                                                                                    +69.4 ps of hold at FF
-R43   medium    The route stage sized slew drivers after its only     Hold is repaired in the route stage's last sizing   runs 29, 30: make
-                hold repair, the route ECO repaired only negative     round; the margin is the largest loss of a          fast-hold-margin, largest
-                slack and skipped ports, and the 10 ps margin was     repaired endpoint from repair to sign-off, 0.0 ps,  loss 0.0 ps; sign-off hold
-                not derived.                                          so 0 ps; the routed ECO repairs every endpoint      at FF +0.2 ps func, +1.5 ps
-                                                                      under it, output ports included.                    shift (run 29, try 5)
+R41   high      The plan sized the pass-through's branch against the  The reference is the mean of all the top's          runs 29, 30: 47.0, 45.0 and
+                port registers' mean, but sign-off and the port       core_clk registers, and an offset X needs a move    43.3 ps at SS, TT and FF
+                constraints count from the mean of all the top's      of X / 0.69. The 42.8 ps was read on the            against 50; clock slew 50.1
+                core_clk registers, and run 26's two-buffer try read  placement's wires, which read such an offset 11 to  ps at TT (BUFx2: 77.8 ps);
+                42.8 ps in the flow and 26.0 ps at sign-off.          17 ps high (run 28), so each branch size is judged  make fast-port-clock
+                                                                      on the routed layout by sign-off's item: one BUFx4
+                                                                      RVT two tree levels up.
+R42   high      The top's slack overstates a port path's (tx_in       The threshold-voltage return keeps the cells of     runs 29, 30: flat tx_in +59.4
+                +71.0 ps at the top, +53.0 ps flat), so a return      the setup paths from tx_in and eq_ready; port       ps and eq_ready +102.7 ps of
+                judged on the top's slack could take tx_in and        paths are judged by flat timing after each try.     setup at SS, eq_data +69.4 ps
+                eq_ready below 0 flat.                                                                                    of hold at FF
+R43   medium    The route stage sized slew drivers after its only     Hold is repaired in the route stage's last sizing   runs 29, 30: make fast-hold-
+                hold repair, the route ECO repaired only negative     round; the margin is the largest loss of a          margin, largest loss 0.0 ps;
+                slack and skipped ports, and the 10 ps margin was     repaired endpoint from repair to sign-off, 0.0 ps,  sign-off hold at FF +0.2 ps
+                not derived.                                          so 0 ps; the routed ECO repairs every endpoint      func, +1.5 ps shift
+                                                                      under it, output ports included.
 R44   medium    Returning SLVT cells after hold repair leaves the     The return runs on the extracted wires before the   runs 29, 30: SLVT 704 to 307
-                hold buffers behind cells that are slow again.        route stage's hold repair, ahead of the route       before the repair, 307 at
-                                                                      edit's lock, which keeps repair from changing       the end (release 1.3: 557);
-                                                                      cells.                                              102 hold cells, all RVT
+                hold buffers behind cells that are slow again.        route stage's hold repair, ahead of the route       before the repair, 307 at the
+                                                                      edit's lock, which keeps repair from changing       end (release 1.3: 557); 102
+                                                                      cells.                                              hold cells, all RVT
 ====  ========  ====================================================  ==================================================  =============================

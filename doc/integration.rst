@@ -512,3 +512,45 @@ from adc2_data[9] to u_channel2's pin, and +7.6 ps flat; a chip that adds
 delay on the lane clocks inside its own routing should read it flat. The
 top's die area and its start utilization stand in ``signoff/pending`` under
 the grade's name, as release 1.1's do.
+
+12 Release 1.4
+==============
+
+Release 1.4 lays the 1 GHz top out again in place, with its hold repaired
+once on the extracted wires and its threshold voltage recovered
+(specification, section 12.3.2). Its ports, pins, outline, SRAM and
+partition places, power hookup, constraints, function and the 1 GHz
+partition with all its views are release 1.3's, so the hand-off differs
+only in the top's GDS, routed netlist, SPEF and LEF. ``make handoff-fast``
+builds release 1.4's; release 1.3's comes from its release commit,
+94c0cd2. The following figures compare the two tops (run 30 against run 27;
+own-cell leakage of release 1.3 from run 28).
+
+========================================  ====================  ====================
+Figure                                    Release 1.3           Release 1.4
+========================================  ====================  ====================
+Top cells (final) and cell area, um2      10,265, 1,520.5       10,332, 1,456.5
+Top hold repair cells                     1,237                 102
+Top SLVT cells and share                  557, 5.4 %            307, 3.0 %
+Top setup SS, hold FF (shift), ps         +71.0, +12.8 (+4.1)   +13.0, +0.2 (+1.5)
+Flat setup SS, flat hold FF (shift), ps   +30.1, +12.8 (+7.6)   +9.1, +0.9 (+7.8)
+Flat tx_in and eq_ready setup, SS, ps     +53.0, +101.3         +59.4, +102.7
+Flat core_clk skew and insertion, SS, ps  59.8, 359.5           73.9, 374.8
+Top port skew, SS, TT, FF, ps             37.1, 27.7, 22.9      47.0, 45.0, 43.3
+Top clock slew at TT, ps                  40.1                  50.1
+Forwarded clock, worst lane, ps           95.0                  95.0
+Data-minus-clock spread, worst lane, ps   18.0                  42.2
+Top power at TT, own logic, mW            106.38, 9.09          106.31, 9.01
+Top leakage at TT, own cells, mW          1.0448, 0.0136        1.0379, 0.0067
+Static drop, top, VDD and VSS, %          1.28, 1.16            1.28, 1.17
+========================================  ====================  ====================
+
+The top's hold at FF is +0.2 ps in func and +1.5 ps in shift at sign-off,
+beyond the SDC's 8 ps hold uncertainty, and +0.9 ps flat: the repair margin
+is 0 ps, derived from the layout, so a chip that adds delay on the lane or
+core clocks inside its own routing should read the top flat. The
+pass-through's clock gates and valid registers take their clock two tree
+levels up, behind one branch buffer, 43.3 to 47.0 ps ahead of the registers'
+mean arrival; tx_in's input budget counts from that mean as before. The
+top's die area and its start utilization stand in ``signoff/pending`` under
+the grade's name, as release 1.3's do.

@@ -139,7 +139,20 @@ of all the top's registers, and the definition (late against midway)
 moves the figure by about 1 ps (37.6 ps late against 36.5 ps midway at the clock stage). Every branch is therefore judged on the
 routed layout by sign-off's item.
 
-5 What run 29 takes from this
+5 Leakage and power of the top's own logic
+==========================================
+
+``scripts/leakage.tcl`` of commit 24abfd5, which gives a level's own cells'
+leakage beside its total, read run 27's routed netlist of the 1 GHz top at
+TT with the SRAM's view and the 1 GHz partition's TT view::
+
+    leakage dawlish_top_fast          1.0448 mW at TT, 44826 instances; own cells 0.0136 mW
+
+Run 27's sign-off report of the top gives 106.38 mW at TT on the workload,
+97.29 mW of it in the macros (partitions and SRAMs), so the top's own logic
+takes 9.09 mW.
+
+6 What run 29 takes from this
 =============================
 
 Hold is repaired on the extracted wires alone, after the last sizing, and

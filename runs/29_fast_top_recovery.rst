@@ -27,6 +27,14 @@ Release 1.3's figures (run 27): 1,237 hold cells, 1,520.5 um2, 557 SLVT
 cells; sign-off hold at FF +12.8 ps func, +4.1 ps shift; port-register
 offset 37.1, 27.7 and 22.9 ps at SS, TT and FF.
 
+Flat timing judged tries 3 (B2), 4 (V1) and 5; tries 1 and 2 were stopped
+or replaced before it, and B1, V2 and F were set aside on sign-off's clock
+slew or their own figures first. Of run 26's one-buffer sizes two were
+routed, BUFx2 and BUFx4 RVT; BUFx4 came to 47.0 ps at SS against the 50 ps
+check, 7.6 ps under its placement reading of 54.6 ps, and run 26 read every
+larger size at 60.5 ps or more on the placement's wires, so none was
+routed.
+
 2 Tries
 =======
 
@@ -71,6 +79,13 @@ Try 4: what the setup repair needs, on B1's branch and margin 6 ps::
     V1   mends hold (as release 1.3)    172         1,428.0    242   slew 77.4 ps (B1's branch)
     V2   hidden hold, no buffering      248         1,421.0    177   route ECO repaired 93 ends
     F    mends hold, B2's branch, 0 ps  112         1,598.0    891   Vt return taken back
+
+V1 at sign-off: setup func SS +31.3 ps, hold func FF +6.2 ps, shift FF
++7.0 ps, port-register offset 43.0 ps at SS, clock slew 77.4 ps at TT
+(fail). Flat, V1 missed setup at SS by 8.8 ps on 3 core_clk endpoints
+(tx_in +58.5 ps, eq_ready +96.1 ps), where the top alone read +31.3 ps:
+the top's own slack overstates paths that cross into the partitions as
+well as the port paths.
 
 In F the Vt return ended 0.5 ps under its 10 ps setup margin (9.494 ps)
 and the tool took the whole return back ("The repair is taken back"), so

@@ -82,4 +82,10 @@ Run   Level                 CORDIC      Stage          WNS     TNS     Hold   Ov
 29    dawlish_top_fast      14          try 5, routed  +11.8   0       +0.1   --        0      1,457
 29    dawlish_top_fast      14          try 5, slack   +13.0   0       +0.2   --        --     1,457
 29    fast, flat            14          try 5, flat    +9.1    0       +0.9   --        --     --
+30    dawlish_channel       14          release PASS   +55.5   0       +12.9  --        0      3,989
+30    dawlish_top           14          release OPEN   +51.5   0       +10.3  --        0      1,556
+30    dawlish_top_eco       14          release OPEN   +51.4   0       +10.4  --        0      1,556
+30    dawlish_channel_fast  14          release PASS   +31.1   0       +11.5  --        0      4,015
+30    dawlish_top_fast      14          release OPEN   +13.0   0       +0.2   --        0      1,457
+30    fast, flat            14          flat timing    +9.1    0       +0.9   --        --     --
 ====  ====================  ==========  =============  ======  ======  =====  ========  =====  ======
