@@ -49,8 +49,9 @@ for the first group that its chain feeds)::
 global routes and 295 from the route stage's repair on the extracted wires;
 the routed ECO added none. The flow sets no hold repair on global routes:
 the 429 are hold buffers that the layout tool's setup repair adds as it
-goes (its log, route stage: "Inserted 44 hold buffers", "11", "374", the
-last pass stopped at the buffer limit).
+goes: the route stage's log shows three passes of hold repair inside the
+setup repair on global routes, adding 44, 11 and 374 cells, the last
+stopped at its buffer limit.
 
 3 Causes
 ========

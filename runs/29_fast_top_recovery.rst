@@ -88,7 +88,7 @@ the top's own slack overstates paths that cross into the partitions as
 well as the port paths.
 
 In F the Vt return ended 0.5 ps under its 10 ps setup margin (9.494 ps)
-and the tool took the whole return back ("The repair is taken back"), so
+and the repair took the whole return back, as its log says, so
 no cell returned, and setup repair on global routes had added 1,800 cells.
 Not kept. From V1 the margin was derived (section 3).
 
