@@ -192,7 +192,7 @@ fast-hold-causes: $(FAST_HOLD_DIR)/causes.txt
 # (both corners, the flow's constraints, the stage's extraction), against
 # its least slack in either mode at FF on the final layout, read as
 # sign-off reads it. The largest loss, rounded up, is the margin.
-$(foreach mode,flow,$(eval $(call hold_paths_rule,$(mode),FF,$(FAST_TOP),repair,$(call layout_dir,$(FAST_TOP))/route.odb,$(call layout_dir,$(FAST_TOP))/route.spef,HOLD_LIMIT=$(FAST_HOLD_LIMIT) HOLD_SESSION=flow)))
+$(eval $(call hold_paths_rule,flow,FF,$(FAST_TOP),repair,$(call layout_dir,$(FAST_TOP))/route.odb,$(call layout_dir,$(FAST_TOP))/route.spef,HOLD_LIMIT=$(FAST_HOLD_LIMIT) HOLD_SESSION=flow))
 $(foreach mode,$(FAST_PATH_MODES),$(eval $(call hold_paths_rule,$(mode),FF,$(FAST_TOP),final,$(call layout_dir,$(FAST_TOP))/final.odb,$(call extracted_spef,$(FAST_TOP)),HOLD_LIMIT=$(FAST_HOLD_LIMIT))))
 
 $(call layout_dir,$(FAST_TOP))/route.spef: $(call layout_dir,$(FAST_TOP))/route.odb

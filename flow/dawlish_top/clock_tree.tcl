@@ -116,17 +116,14 @@ foreach {group pin_patterns levels} $early_branches {
 
 # Where the setup gives a group a sized branch (sized_branches: group, its
 # clock pins as in early_branches, tree levels up, buffers in the branch,
-# the register clock pins that the offset is read at, and the most offset
-# in ps), the pins leave their leaves for the net that many levels up,
-# behind a branch of their own. Each buffer size of sized_branch_cells is
-# timed for the whole branch at the slow corner on the placement's wires,
-# and the one that gives the largest offset of the earliest read pin's late
-# arrival ahead of the mean late arrival of the top's core_clk registers,
-# within the most offset, stays. The placement's wires read such an offset
-# 11 to 17 ps over what the routed layout gives at sign-off (the tree's
-# lower levels read late on them, and the branch skips those), so the setup
-# names a size that was judged on routed layouts and sets the bound
-# against a branch far off.
+# the buffer cell, and the register clock pins that the offset is read
+# at), the pins leave their leaves for the net that many levels up, behind
+# a branch of their own. The cell is named by the setup, from routed
+# layouts judged by sign-off's port-register item: the placement's wires
+# read such an offset 11 to 17 ps over the routed layout's (the tree's lower
+# levels read late on them, and the branch skips those), so the offset that
+# is printed here, the earliest read pin's late arrival ahead of the mean
+# late arrival of the top's core_clk registers, chooses nothing.
 proc register_clock_pins {clock_name} {
     set pins {}
     foreach cell [all_registers -clock [get_clocks $clock_name] -cells] {
@@ -207,43 +204,28 @@ proc sized_branch {group pins levels first_cell} {
 if {[info exists sized_branches] && [llength $sized_branches] > 0} {
     set ::clock_tree_built 1
     set_propagated_clock [all_clocks]
-    foreach {group pin_patterns levels stages read_patterns most_offset} $sized_branches {
-        set pins      [pin_names $pin_patterns]
-        set buffers   [sized_branch $group $pins $levels [lindex $sized_branch_cells 0]]
+    foreach {group pin_patterns levels stages cell read_patterns} $sized_branches {
+        set pins    [pin_names $pin_patterns]
+        set buffers [sized_branch $group $pins $levels $cell]
         foreach buffer $buffers {
             set output [[[[ord::get_db_block] findInst $buffer] findITerm Y] getNet]
             for {set stage 2} {$stage <= $stages} {incr stage} {
-                set added [insert_buffer -net [$output getName] -buffer_cell [lindex $sized_branch_cells 0] \
+                set added [insert_buffer -net [$output getName] -buffer_cell $cell \
                     -buffer_name ${buffer}_$stage -net_name [$output getName]_$stage]
                 lappend buffers [get_full_name $added]
                 set output [[[[ord::get_db_block] findInst [get_full_name $added]] findITerm Y] getNet]
             }
         }
-        set read_pins [pin_names $read_patterns]
-        set best {}
-        foreach cell $sized_branch_cells {
-            foreach buffer $buffers {
-                replace_cell $buffer $cell
-            }
-            estimate_parasitics -placement
-            set everyone [late_arrivals [register_clock_pins core_clk]]
-            set ours     [late_arrivals $read_pins]
-            set mean     [expr {[tcl::mathop::+ {*}$everyone] / [llength $everyone]}]
-            set offset   [expr {$mean - [tcl::mathfunc::min {*}$ours]}]
-            puts [format "sized branch %-14s %-22s offset %6.1f ps (mean %.1f ps)" $group $cell $offset $mean]
-            if {$offset <= $most_offset && ($best eq "" || $offset > [lindex $best 1])} {
-                set best [list $cell $offset]
-            }
-        }
-        if {$best eq ""} {
-            error "sized branch $group: no buffer keeps the offset within $most_offset ps"
-        }
+        estimate_parasitics -placement
+        set everyone [late_arrivals [register_clock_pins core_clk]]
+        set ours     [late_arrivals [pin_names $read_patterns]]
+        set mean     [expr {[tcl::mathop::+ {*}$everyone] / [llength $everyone]}]
+        set offset   [expr {$mean - [tcl::mathfunc::min {*}$ours]}]
         foreach buffer $buffers {
-            replace_cell $buffer [lindex $best 0]
             set_dont_touch [get_cells $buffer]
         }
-        puts [format "sized branch %-14s %3d clock pins behind %d %s, offset %.1f ps, at most %.1f ps" \
-            $group [llength $pins] [llength $buffers] [lindex $best 0] [lindex $best 1] $most_offset]
+        puts [format "sized branch %-14s %3d clock pins behind %d %s, offset %.1f ps on the placement's wires (mean %.1f ps)" \
+            $group [llength $pins] [llength $buffers] $cell $offset $mean]
     }
 }
 

@@ -27,18 +27,17 @@ lappend extra_lefs $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 # 0.31 of the branch's move. Judged on routed layouts by that item and by
 # clock slew at TT (run 29): release 1.1's whole level, one level up, 37.1,
 # 27.7 and 22.9 ps at SS, TT and FF (run 27); BUFx2 RVT 43.6, 41.7 and 40.7
-# ps with 77.8 ps of slew, over the 60 ps limit; BUFx4 RVT 46.6, 44.7 and
-# 43.2 ps with 50.1 ps of slew. The bound guards the placement's reading,
-# which stands 11 to 17 ps over the routed one (R41). The SRAMs' group
-# keeps its one level.
+# ps with 77.8 ps of slew, over the 60 ps limit (run 29, try 3); BUFx4 RVT
+# 47.0, 45.0 and 43.3 ps with 50.1 ps of slew (run 30). The placement's
+# reading stands 11 to 17 ps over the routed one (R41), so it chooses
+# nothing. The SRAMs' group keeps its one level.
 set early_branches {
     sram         {u_sram*/rclk u_sram*/wclk} 1
 }
-set sized_branch_cells {BUFx4_ASAP7_75t_R}
 set sized_branches {
     pass_through {u_pass_through.u_stage_gate.u_cell/CLK u_pass_through.u_out_gate.u_cell/CLK
-                  u_pass_through.stage_valid*/CLK u_pass_through.out_valid*/CLK} 2 1
-                 {u_pass_through.stage_*/CLK u_pass_through.out_*/CLK} 60
+                  u_pass_through.stage_valid*/CLK u_pass_through.out_valid*/CLK} 2 1 BUFx4_ASAP7_75t_R
+                 {u_pass_through.stage_*/CLK u_pass_through.out_*/CLK}
 }
 
 # ---------------------------------------------------------------------------
