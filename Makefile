@@ -120,6 +120,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include eco/eco.mk
 include fast/fast.mk
+include fast/eco/eco.mk
 
 # The 1 GHz grade's levels (fast/fast.mk) are laid out by the same targets.
 ifeq ($(filter $(LEVEL),$(LEVELS) $(FAST_LEVELS)),)
