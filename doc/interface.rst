@@ -238,12 +238,42 @@ Address  Name             Kind  Fields                                 Reset
                                 [1] valid
 0x020    REALIGN          ro    [3:0] rx_locked of channels 3 to 0,    0
                                 [5:4] realigner state,
+                                [6] WINDOW_EXPIRED (release 1.5),
                                 [31:16] dropped blocks
 0x021    OVERFLOWS        ro    [8c+7:8c] overflows of channel c       0
 =======  ===============  ====  =====================================  =========
 
 Realigner state codes are 0 WAIT, 1 READ and 2 FILL (sending the zero words of
 a dropped block). Counts saturate and are cleared by core reset.
+
+REALIGN bit 6, WINDOW_EXPIRED, exists in release 1.5's top
+(``dawlish_top_fast_eco``) and reads 0 in every other level. It tells that
+a channel's pending block start aged out while the realigner waited for a
+match, which happens when the channels' skew at the realigner exceeds the
+120-cycle start window. The bit is set in the core_clk domain in a cycle in
+which all of the following hold:
+
+* the realigner is in WAIT,
+* all four channels are locked, and each has delivered a block start (valid
+  with block start at the realigner's input) since it locked,
+* some channel's pending start is cleared because its age reached 120
+  cycles alone: there is no match, no drop and no new start on that channel
+  in that cycle.
+
+READ and FILL never set it, since each block start there ages out by design
+while the next block is read without a new match. A start that ages out
+while another channel is still acquiring, or has locked but not yet
+delivered its first start (about 15 cycles after its TRACK entry), does not
+set it either, so a normal start-up leaves it 0. The bit is cleared when a
+snapshot captures it and by core reset, so each snapshot tells whether a
+start expired since the previous capture. An expiry in the capture cycle
+itself is reported by the next snapshot.
+
+WINDOW_EXPIRED is read through SNAPSHOT like the other REALIGN fields: it
+reads 0 until a snapshot has completed and while one is in flight, and
+otherwise the copy taken by the last completed snapshot. A ring reset after
+the capture and before the answer clears the snapshot's valid flag, so an
+expiry that this capture cleared is never reported.
 
 5 Requests that meet
 ====================

@@ -116,11 +116,14 @@ ECO_COMPARE_CORNERS := SS FF
 ECO_COMPARE_NAMES   := $(foreach mode,$(ECO_COMPARE_MODES),$(foreach corner,$(ECO_COMPARE_CORNERS),$(mode)_$(corner)))
 ECO_ARRIVALS        := $(ECO_DIR)/arrivals
 
+# $(1) start or eco, $(2) mode_corner, $(3) database without its suffix,
+# $(4) folder of the tables, $(5) the level whose settings time it
 define arrival_rule
-$(ECO_ARRIVALS)/$(1)_$(2).csv: $(3).odb $(3).spef scripts/eco_arrivals.tcl $(PARTITION_LIBS) constraints/$(TOP).$(word 1,$(subst _, ,$(2))).sdc
+$(4)/$(1)_$(2).csv: $(3).odb $(3).spef scripts/eco_arrivals.tcl $(call partition_libs,$(call partition_of,$(5))) \
+    constraints/$(call constraints_of,$(5)).$(word 1,$(subst _, ,$(2))).sdc
 	@mkdir -p $$(@D)
-	@$(call check_env,$(TOP)) \
-	FAST_LIBERTY='$(FAST_LIBERTY)' \
+	@$(call check_env,$(5)) \
+	FAST_LIBERTY='$(call fast_liberty,$(5))' \
 	ARRIVAL_DATABASE=$(3).odb ARRIVAL_SPEF=$(3).spef ARRIVAL_TABLE=$$@ \
 	ARRIVAL_MODE=$(word 1,$(subst _, ,$(2))) ARRIVAL_CORNER=$(word 2,$(subst _, ,$(2))) \
 	$(OPENROAD_EXE) -exit scripts/eco_arrivals.tcl > $$(basename $$@).log 2>&1 \
@@ -128,8 +131,8 @@ $(ECO_ARRIVALS)/$(1)_$(2).csv: $(3).odb $(3).spef scripts/eco_arrivals.tcl $(PAR
 	@tail -n 1 $$(basename $$@).log
 endef
 
-$(foreach name,$(ECO_COMPARE_NAMES),$(eval $(call arrival_rule,start,$(name),$(ECO_START))))
-$(foreach name,$(ECO_COMPARE_NAMES),$(eval $(call arrival_rule,eco,$(name),$(ECO_DIR)/final)))
+$(foreach name,$(ECO_COMPARE_NAMES),$(eval $(call arrival_rule,start,$(name),$(ECO_START),$(ECO_ARRIVALS),$(TOP))))
+$(foreach name,$(ECO_COMPARE_NAMES),$(eval $(call arrival_rule,eco,$(name),$(ECO_DIR)/final,$(ECO_ARRIVALS),$(TOP))))
 
 $(ECO_START).spef $(ECO_DIR)/final.spef: %.spef: %.odb
 	@test -f $@

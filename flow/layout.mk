@@ -132,6 +132,18 @@ $(call layout_dir,$(1))/final.odb: $(call layout_dir,$(1))/$(FINAL_FROM_$(1)).od
 	$$(call run_layout,$(1),final,FINAL_FROM=$(FINAL_FROM_$(1)))
 	@cat $(call layout_dir,$(1))/final.figures
 
+$(call layout_dir,$(1))/place.v: $(call layout_dir,$(1))/place.odb
+	@test -f $$@
+
+$(call layout_dir,$(1))/check.txt: $(call layout_dir,$(1))/place.odb scripts/check_floorplan.tcl scripts/floorplan_pending.py signoff/pending
+	$$(call run_check,$(1),$(call layout_dir,$(1))/check.log)
+
+$$(eval $$(call layout_view_rules,$(1)))
+endef
+
+# The final layout's DEF, netlist, GDS, extraction and picture. A level that
+# makes its final database by stages of its own takes these alone.
+define layout_view_rules
 $(call layout_dir,$(1))/final.def $(call layout_dir,$(1))/final.v: $(call layout_dir,$(1))/final.odb
 	@test -f $$@
 
@@ -160,12 +172,6 @@ $(call extracted_spef,$(1)): $(call layout_dir,$(1))/final.def flow/common/extra
 	EXTRACT_SPEF=$$@ \
 	openroad -no_init -exit flow/common/extract.tcl > $(call layout_dir,$(1))/extract.log 2>&1 \
 	  || { tail -n 20 $(call layout_dir,$(1))/extract.log; exit 1; }
-
-$(call layout_dir,$(1))/place.v: $(call layout_dir,$(1))/place.odb
-	@test -f $$@
-
-$(call layout_dir,$(1))/check.txt: $(call layout_dir,$(1))/place.odb scripts/check_floorplan.tcl scripts/floorplan_pending.py signoff/pending
-	$$(call run_check,$(1),$(call layout_dir,$(1))/check.log)
 
 $(call layout_dir,$(1))/$(1).png: $(call layout_dir,$(1))/$(PICTURE_STAGE).odb flow/common/picture.tcl
 	@LAYOUT_DEF=$(call layout_dir,$(1))/$(PICTURE_STAGE).def \

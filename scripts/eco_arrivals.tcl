@@ -24,7 +24,7 @@ source $flow_dir/common/stage.tcl
 source $flow_dir/common/report.tcl
 
 read_db $database
-set mode_sdc [file dirname $sdc_file]/$design.$mode.sdc
+set mode_sdc [regsub {\.flow\.sdc$} $sdc_file .$mode.sdc]
 
 # The port budgets count from the registers' mean arrival on the built
 # tree, so the constraints are read again once the extracted tree is timed.

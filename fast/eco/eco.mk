@@ -6,7 +6,7 @@
 # model and testbench changes stand as patches in this folder, applied to
 # copies under FAST_ECO_SRC after every patch of the grade.
 
-.PHONY: fast-eco-sources fast-eco-synth
+.PHONY: fast-eco-sources fast-eco-synth fast-eco-spares fast-eco-layout fast-eco-arrivals
 
 FAST_ECO_NAME    := dawlish_top_fast_eco
 FAST_ECO_DIR     := $(BUILD)/$(FAST_ECO_NAME)
@@ -41,3 +41,97 @@ $(RTL_FILES_$(FAST_ECO_NAME)): $(FAST_ECO_SRC)/applied
 $(eval $(call synthesis_rule,$(FAST_ECO_NAME)))
 
 fast-eco-synth: $(call synth_netlist,$(FAST_ECO_NAME))
+
+# ---------------------------------------------------------------------------
+# The change bound to spare cells
+# ---------------------------------------------------------------------------
+
+# The registers that the patched netlist adds and the endpoints whose next
+# state differs are found by comparing the two synthesized netlists. The
+# table's logic is bound to the nearest free spares of the base's final
+# layout, and simulated against the patched netlist.
+FAST_ECO_START   := $(call layout_dir,$(FAST_TOP))/final
+FAST_ECO_TABLE   := fast/eco/window_expired.eco
+FAST_ECO_LIBERTY := $(FAST_CELL_LIBERTY) $(call MACRO_LIBERTY,$(TOP)) $(call partition_view,flow,SS,$(FAST_PARTITION))
+
+$(FAST_ECO_DIR)/patch.tcl: $(call synth_netlist,$(FAST_TOP)) $(call synth_netlist,$(FAST_ECO_NAME)) \
+    $(FAST_ECO_START).v $(FAST_ECO_START).def $(FAST_ECO_TABLE) scripts/eco_spares.py scripts/eco_cones.py scripts/netlist.py \
+    $(FAST_ECO_LIBERTY)
+	@mkdir -p $(@D)
+	python3 scripts/eco_spares.py --top $(TOP) \
+	  --old $(call synth_netlist,$(FAST_TOP)) --new $(call synth_netlist,$(FAST_ECO_NAME)) \
+	  --routed $(FAST_ECO_START).v --def $(FAST_ECO_START).def --liberty $(FAST_ECO_LIBERTY) \
+	  --table $(FAST_ECO_TABLE) --patch $@ --report $(FAST_ECO_DIR)/spares.rpt > $(FAST_ECO_DIR)/spares.log 2>&1 \
+	  || { cat $(FAST_ECO_DIR)/spares.log; rm -f $@; exit 1; }
+	@sed -n '/^spares used /,$$p' $(FAST_ECO_DIR)/spares.rpt
+
+fast-eco-spares: $(FAST_ECO_DIR)/patch.tcl
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+
+# The edit connects the spares on the base's final database; the route
+# stage routes the ECO's nets with every other wire held, and the splice
+# adds those wires to the edit's DEF, which the load stage reads back. The
+# top's finish follows.
+FLOW_SCRIPTS_$(FAST_ECO_NAME) := $(FAST_ECO_NAME)
+PARTITION_OF_$(FAST_ECO_NAME) := $(FAST_PARTITION)
+CELL_LIBERTY_$(FAST_ECO_NAME) := $(FAST_CELL_LIBERTY)
+LEVEL_LEFS_$(FAST_ECO_NAME)    = $(LEVEL_LEFS_$(FAST_TOP))
+FAST_ECO_SETUP := flow/common/platform.tcl flow/common/stage.tcl flow/dawlish_top/setup.tcl \
+                  flow/dawlish_top_fast/setup.tcl flow/$(FAST_ECO_NAME)/setup.tcl \
+                  $(call partition_views,$(FAST_PARTITION))
+
+$(FAST_ECO_DIR)/edit.odb: $(FAST_ECO_START).odb $(FAST_ECO_DIR)/patch.tcl flow/$(FAST_ECO_NAME)/edit.tcl $(FAST_ECO_SETUP)
+	$(call run_layout,$(FAST_ECO_NAME),edit,ECO_START=$(FAST_ECO_START).odb ECO_PATCH=$(FAST_ECO_DIR)/patch.tcl)
+	@tail -n 1 $(FAST_ECO_DIR)/edit.log
+
+$(FAST_ECO_DIR)/route_scratch.def: $(FAST_ECO_DIR)/edit.odb flow/$(FAST_ECO_NAME)/route.tcl $(FAST_ECO_SETUP)
+	$(call run_layout,$(FAST_ECO_NAME),route)
+	@grep '^route:' $(FAST_ECO_DIR)/route.log
+
+$(FAST_ECO_DIR)/route.def: $(FAST_ECO_DIR)/route_scratch.def scripts/def_splice.py
+	python3 scripts/def_splice.py --base $(FAST_ECO_DIR)/edit.def --routed $< \
+	  --nets $(FAST_ECO_DIR)/route_nets.txt --branches $(FAST_ECO_DIR)/edit_branches.txt --output $@
+
+$(FAST_ECO_DIR)/route.odb: $(FAST_ECO_DIR)/route.def flow/$(FAST_ECO_NAME)/load.tcl $(FAST_ECO_SETUP)
+	$(call run_layout,$(FAST_ECO_NAME),load)
+
+$(FAST_ECO_DIR)/final.odb: $(FAST_ECO_DIR)/route.odb flow/$(FAST_ECO_NAME)/final.tcl $(call final_scripts,$(TOP))
+	$(call run_layout,$(FAST_ECO_NAME),final,FINAL_FROM=route)
+	@cat $(FAST_ECO_DIR)/final.figures
+
+fast-eco-layout: $(FAST_ECO_DIR)/final.odb
+
+# The final layout's GDS, extraction and picture, as every level's
+GDS_EXTRA_$(FAST_ECO_NAME)   := $(GDS_EXTRA_$(FAST_TOP))
+KIT_GDS_MORE_$(FAST_ECO_NAME) := $(KIT_GDS_MORE_$(FAST_TOP))
+
+$(eval $(call layout_view_rules,$(FAST_ECO_NAME)))
+
+# ---------------------------------------------------------------------------
+# Arrivals and slack against the base
+# ---------------------------------------------------------------------------
+
+# Both layouts timed on their sign-off extraction in each sign-off mode at
+# SS and FF, as release 1.2's ECO was (eco/eco.mk): every clock pin's
+# arrival and every endpoint's setup and hold slack.
+FAST_ECO_ARRIVALS := $(FAST_ECO_DIR)/arrivals
+
+$(foreach name,$(ECO_COMPARE_NAMES),$(eval $(call arrival_rule,start,$(name),$(FAST_ECO_START),$(FAST_ECO_ARRIVALS),$(FAST_TOP))))
+$(foreach name,$(ECO_COMPARE_NAMES),$(eval $(call arrival_rule,eco,$(name),$(FAST_ECO_DIR)/final,$(FAST_ECO_ARRIVALS),$(FAST_ECO_NAME))))
+
+$(FAST_ECO_START).spef $(FAST_ECO_DIR)/final.spef: %.spef: %.odb
+	@test -f $@
+
+$(FAST_ECO_DIR)/arrivals.rpt: $(foreach name,$(ECO_COMPARE_NAMES),$(FAST_ECO_ARRIVALS)/start_$(name).csv $(FAST_ECO_ARRIVALS)/eco_$(name).csv) \
+    scripts/eco_compare.py
+	python3 scripts/eco_compare.py --names $(ECO_COMPARE_NAMES) \
+	  --start $(foreach name,$(ECO_COMPARE_NAMES),$(FAST_ECO_ARRIVALS)/start_$(name).csv) \
+	  --eco $(foreach name,$(ECO_COMPARE_NAMES),$(FAST_ECO_ARRIVALS)/eco_$(name).csv) > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+fast-eco-arrivals: $(FAST_ECO_DIR)/arrivals.rpt
