@@ -6,7 +6,7 @@
 # model and testbench changes stand as patches in this folder, applied to
 # copies under FAST_ECO_SRC after every patch of the grade.
 
-.PHONY: fast-eco-sources fast-eco-synth fast-eco-spares fast-eco-layout fast-eco-arrivals
+.PHONY: fast-eco-sources fast-eco-synth fast-eco-spares fast-eco-layout fast-eco-arrivals fast-eco-masks fast-eco-masks-fault handoff-fast-eco fast-eco-own-checks fast-eco-check-floorplan
 
 FAST_ECO_NAME    := dawlish_top_fast_eco
 FAST_ECO_DIR     := $(BUILD)/$(FAST_ECO_NAME)
@@ -135,3 +135,76 @@ $(FAST_ECO_DIR)/arrivals.rpt: $(foreach name,$(ECO_COMPARE_NAMES),$(FAST_ECO_ARR
 	@cat $@
 
 fast-eco-arrivals: $(FAST_ECO_DIR)/arrivals.rpt
+
+# ---------------------------------------------------------------------------
+# Masks held
+# ---------------------------------------------------------------------------
+
+# The masks that a metal-only change must keep, compared by XOR of the two
+# GDS files layer by layer: M1 (the cells' pins, which every spare input
+# meets by a V1 via whose M1 shape lies inside the pin), V5, M6, V6 and M7.
+# The comparison is seen to fail on M2, which the ECO changes.
+FAST_ECO_MASKS      := M1=19/0 V5=55/0 M6=60/0 V6=65/0 M7=70/0
+FAST_ECO_MASK_FAULT := M2=20/0
+
+mask_compare = MASK_BASE=$(call layout_dir,$(FAST_TOP))/$(TOP).gds MASK_CHANGED=$(FAST_ECO_DIR)/$(TOP).gds MASK_TOP=$(TOP) \
+               MASK_LAYERS='$(1)' klayout -b -r scripts/mask_compare.py
+
+$(FAST_ECO_DIR)/masks.txt: $(call layout_dir,$(FAST_TOP))/$(TOP).gds $(FAST_ECO_DIR)/$(TOP).gds scripts/mask_compare.py
+	@$(call mask_compare,$(FAST_ECO_MASKS)) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+fast-eco-masks: $(FAST_ECO_DIR)/masks.txt
+
+fast-eco-masks-fault: $(call layout_dir,$(FAST_TOP))/$(TOP).gds $(FAST_ECO_DIR)/$(TOP).gds scripts/mask_compare.py
+	@! $(call mask_compare,$(FAST_ECO_MASK_FAULT)) > $(FAST_ECO_DIR)/masks_fault.txt
+	@grep -q '^FAIL mask.M2 ' $(FAST_ECO_DIR)/masks_fault.txt
+	@echo "PASS fast_eco_masks_fault  the comparison fails on M2, which the ECO changes, as intended"
+
+# ---------------------------------------------------------------------------
+# Abstract, hand-off and own checks
+# ---------------------------------------------------------------------------
+
+$(eval $(call top_lef_rule,$(FAST_ECO_NAME)))
+
+# The hand-off and the own checks of release 1.5 run as the grade's do, with
+# the ECO's top in place of the base and the 1 GHz partition as it stands,
+# in folders of their own.
+FAST_ECO_HANDOFF_DIR := $(BUILD)/handoff_fast_eco
+FAST_ECO_CHECK_DIR   := $(BUILD)/checks_fast_eco
+FAST_ECO_RELEASE     := Release 1.5. The top views are those of the metal-only ECO on the 1 GHz top with spare cells \
+                        (build/$(FAST_TOP)/final.odb), which adds REALIGN bit 6 (WINDOW_EXPIRED, fast/eco/rtl.patch) on \
+                        spare cells alone, made by the stages in flow/$(FAST_ECO_NAME). The partition views are those of \
+                        release 1.3. The constraints are constraints/$(FAST_PARTITION).* and constraints/$(FAST_TOP).*.
+FAST_ECO_SETTINGS    := HANDOFF_DIR=$(FAST_ECO_HANDOFF_DIR) \
+                        HANDOFF_TOP_DIR=$(FAST_ECO_DIR) \
+                        HANDOFF_TOP_SPEF=$(call extracted_spef,$(FAST_ECO_NAME)) \
+                        HANDOFF_PARTITION=$(FAST_PARTITION) \
+                        HANDOFF_KIT_LEFS='$(FAST_KIT_LEFS)' \
+                        HANDOFF_CONSTRAINTS_$(PARTITION)=$(FAST_PARTITION) \
+                        HANDOFF_CONSTRAINTS_$(TOP)=$(FAST_TOP) \
+                        HANDOFF_RELEASE='$(FAST_ECO_RELEASE)' \
+                        CHECK_DIR=$(FAST_ECO_CHECK_DIR) \
+                        CHECK_SYNTH_$(PARTITION)=$(call synth_netlist,$(FAST_PARTITION)) \
+                        CHECK_SYNTH_$(TOP)=$(call synth_netlist,$(FAST_ECO_NAME)) \
+                        IR_REPORTS='$(BUILD)/signoff/$(FAST_PARTITION)/report.json $(BUILD)/signoff/$(FAST_ECO_NAME)/report.json'
+
+handoff-fast-eco: $(FAST_ECO_DIR)/$(TOP).gds $(call top_lef,$(FAST_ECO_NAME)) $(call layout_dir,$(FAST_PARTITION))/$(PARTITION).gds \
+    $(call partition_libs,$(FAST_PARTITION)) $(call partition_lef,$(FAST_PARTITION))
+	$(MAKE) --no-print-directory handoff $(FAST_ECO_SETTINGS)
+
+fast-eco-own-checks: handoff-fast-eco
+	$(MAKE) --no-print-directory -k check-scan check-xprop check-flat-timing check-forwarded-clock check-ir handoff-fault $(FAST_ECO_SETTINGS)
+
+# ---------------------------------------------------------------------------
+# Floorplan check
+# ---------------------------------------------------------------------------
+
+# The top's floorplan check on the ECO's routed database, which keeps the
+# base's floorplan and so its start below the specification's 52 %. It
+# fails on that item alone, whose row is in signoff/pending.
+$(FAST_ECO_DIR)/check.txt: $(FAST_ECO_DIR)/route.odb scripts/check_floorplan.tcl scripts/floorplan_pending.py signoff/pending
+	$(call run_check,$(FAST_ECO_NAME),$(FAST_ECO_DIR)/check.log,CHECK_DATABASE=$(FAST_ECO_DIR)/route.odb,$(FAST_ECO_NAME).floorplan.)
+
+fast-eco-check-floorplan: $(FAST_ECO_DIR)/check.txt
