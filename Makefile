@@ -121,6 +121,7 @@ include scripts/handoff.mk
 include eco/eco.mk
 include fast/fast.mk
 include fast/eco/eco.mk
+include fast/eco/bench.mk
 
 # The 1 GHz grade's levels (fast/fast.mk) are laid out by the same targets.
 ifeq ($(filter $(LEVEL),$(LEVELS) $(FAST_LEVELS)),)
