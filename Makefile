@@ -156,10 +156,10 @@ synth-all: $(foreach level,$(LEVELS),$(call synth_netlist,$(level)))
 equivalence: $(call equivalence_dir,$(LEVEL))/pass
 
 # CI runs the function checks of both levels and of release 1.2's patched
-# top, the synthesis of both levels and of the patched top, the partition's
-# flow through global placement with its equivalence proof and floorplan
-# check, and the constraint checks before routing. It ends with a pass and
-# fail count.
+# top, release 1.5's testbench on its patched top, the synthesis of both
+# levels and of the patched top, the partition's flow through global
+# placement with its equivalence proof and floorplan check, and the
+# constraint checks before routing. It ends with a pass and fail count.
 ci:
 	bash scripts/ci.sh
 

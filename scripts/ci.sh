@@ -74,9 +74,11 @@ collect() {
 # Patched copies
 # ---------------------------------------------------------------------------
 
-# Release 1.2's and the 1 GHz grade's copies of the RTL, model and testbench
+# Release 1.2's, the 1 GHz grade's and release 1.5's copies of the RTL,
+# model and testbench
 step eco_sources              make eco-sources
 step fast_sources             make fast-sources
+step fast_eco_sources         make fast-eco-sources
 
 # ---------------------------------------------------------------------------
 # Function: descriptions, testbench and mutants
@@ -103,6 +105,12 @@ step fast_bench_netlist       make fast-bench-netlist
 step fast_bench_fault         make fast-bench-fault
 step fast_equal               make fast-equivalence
 signoff_step fast_channel     signoff/dawlish_channel_fast.toml --only lock,design,bench,size --out "$out/fast_channel"
+
+# Release 1.5: every test of the ECO's testbench on its patched RTL at
+# 1.000 ns, and its new tests on faulty copies. The simulator runs them in
+# about half a minute, beside the function runs above.
+step fast_eco_bench           make fast-eco-bench
+step fast_eco_bench_fault     make fast-eco-bench-fault
 
 # ---------------------------------------------------------------------------
 # Flow: synthesis, each partition through global placement, equivalence
