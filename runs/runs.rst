@@ -13,7 +13,8 @@ Rows of dawlish_top_eco are release 1.2's ECO on release 1.1's routed top,
 and the row "ECO, flat" times that top flat with the unchanged partitions.
 Rows of dawlish_channel_fast and dawlish_top_fast are the 1 GHz grade;
 run 29's tries are routed in scratch folders from release 1.3's placement,
-and "slack" is sign-off's slack group alone.
+and "slack" is sign-off's slack group alone. Row 31 is the testbench of
+release 1.5's ECO on its patched RTL, with no layout.
 
 ====  ====================  ==========  =============  ======  ======  =====  ========  =====  ======
 Run   Level                 CORDIC      Stage          WNS     TNS     Hold   Overflow  DRC    Area
@@ -88,4 +89,5 @@ Run   Level                 CORDIC      Stage          WNS     TNS     Hold   Ov
 30    dawlish_channel_fast  14          release PASS   +31.1   0       +11.5  --        0      4,015
 30    dawlish_top_fast      14          release OPEN   +13.0   0       +0.2   --        0      1,457
 30    fast, flat            14          flat timing    +9.1    0       +0.9   --        --     --
+31    dawlish_top_fast_eco  14          bench PASS     --      --      --     --        --     --
 ====  ====================  ==========  =============  ======  ======  =====  ========  =====  ======
