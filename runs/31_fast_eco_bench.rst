@@ -64,8 +64,11 @@ ring reset case the capture came 11 core cycles after the ring cycle in
 which node 0 took the SNAPSHOT frame, the answer would have come four ring
 cycles after it, and the reset was asserted 2.4 ring cycles after it. The
 order was seen on the simulator in the scratch copy. From outside, a reset
-after the answer would read alike, but one before node 0 took the request
-would leave the bit for the next snapshot, which reads 0.
+after the answer would read alike. With the reset one ring cycle earlier,
+after node 0 had sent the request but before the capture, the capture still
+came and cleared the bit, so the expiry was lost as well. Two ring cycles
+earlier, before the request left node 0, the next snapshot read 1 and the
+case failed.
 
 2 Results on the patched RTL
 ============================
@@ -103,7 +106,10 @@ overlap       0.301       9,911        0           PASS
 The new cases lengthen three runs: core_reset from 10,608 to 17,952 core
 cycles, ring_reset from 6,839 to 9,599 and bubbles from 16,485 to 22,519.
 ``make fast-eco-bench`` runs the same twelve tests in the simulator in
-16 s, all passing.
+16 s, all passing. ``make fast-eco-bench-netlist`` ran them on the ECO's
+synthesized top (5,699 cells, ``make fast-eco-synth``) with the grade's
+synthesized partition in its four places, in 51 s. All twelve passed and
+printed the same lines as on the RTL.
 
 3 Faulty copies
 ===============
@@ -133,12 +139,28 @@ and no_match copies pass the other three. Every copy passes ring_reset,
 whose cases all read 0. A copy that the edit leaves unchanged fails the
 target, as seen with an edit that matches nothing.
 
-4 Not run, and limits
+4 Coverage and mutants
+======================
+
+The sign-off command's coverage and mutant checks ran from the same
+configuration on the bench of commit 3e322dd (8 min 55 s on 4 cores)::
+
+    PASS  coverage     3 of 3 items passed, 154 s
+    PASS  mutants      2 of 2 items passed, 532 s
+
+Lines reach 99.133 % and branches 98.879 %. All 30 mutants of the general
+draw and 18 of the 20 in control logic were caught; the two survivors are
+release 1.1's 95 and 103 (run 13). The draw, which follows each
+expression's text, held no mutant in the expiry logic, so the faulty copies
+of section 3 stand for it.
+
+5 Not run, and limits
 =====================
 
-Coverage, mutants and the netlist runs of the ECO's top were not run: the
-ECO has no sign-off configuration yet, and its synthesized netlist was not
-simulated. The model times starts to the cycle only where the channels
+The ECO has no sign-off configuration yet, so the runs of sections 2 and 4
+used one made for this run and not kept, and the sign-off command's lock
+and gate-level checks were not run; the netlist runs of section 2 are the
+project's own. The model times starts to the cycle only where the channels
 make no timing move; in test=frequency, test=drift, test=fast_lane and
 test=ring_access its starts differ from the realigner's by a cycle at
 times, which the checks of those tests do not depend on. The case in which

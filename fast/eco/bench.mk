@@ -2,7 +2,7 @@
 # bench.mk : release 1.5, the ECO's testbench and its faulty copies
 # ===========================================================================
 
-.PHONY: fast-eco-bench fast-eco-bench-fault
+.PHONY: fast-eco-bench fast-eco-bench-netlist fast-eco-bench-fault
 
 FAST_ECO_CHECK_DIR   := $(BUILD)/checks_fast_eco
 FAST_ECO_BENCH_DIR   := $(FAST_ECO_CHECK_DIR)/bench
@@ -20,6 +20,21 @@ fast-eco-bench: $(FAST_ECO_SRC)/applied $(BENCH_SIMULATION)
 	  $(call bench_run,$(FAST_ECO_BENCH_DIR)/rtl.$$test,$(FAST_ECO_SRC),$$test,+period_ns=1.0) || status=1; \
 	done; \
 	echo "fast_eco_bench  $(words $(FAST_ECO_BENCH_TESTS)) tests at 1.000 ns in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Every test on the synthesized netlists
+# ---------------------------------------------------------------------------
+
+# The ECO's top with the grade's partition in its four places, from an
+# unknown start
+FAST_ECO_NETLISTS := $(call synth_netlist,$(FAST_ECO_NAME)) $(call synth_netlist,$(FAST_PARTITION))
+
+fast-eco-bench-netlist: $(FAST_ECO_SRC)/applied $(FAST_ECO_NETLISTS) $(BENCH_SIMULATION)
+	@status=0; \
+	for test in $(FAST_ECO_BENCH_TESTS); do \
+	  $(call bench_run,$(FAST_ECO_BENCH_DIR)/synth.$$test,$(FAST_ECO_SRC),$$test,+period_ns=1.0,$(FAST_ECO_NETLISTS)) || status=1; \
+	done; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
