@@ -106,9 +106,10 @@ overlap       0.301       9,911        0           PASS
 The new cases lengthen three runs: core_reset from 10,608 to 17,952 core
 cycles, ring_reset from 6,839 to 9,599 and bubbles from 16,485 to 22,519.
 ``make fast-eco-bench`` runs the same twelve tests in the simulator in
-16 to 17 s, all passing. The sign-off runs used the bench of commit
-3e322dd; commit 959ea12 adds one check to test=ring_reset, and the make
-targets of this record passed on it. ``make fast-eco-bench-netlist`` ran them on the ECO's
+16 to 17 s, all passing. The figures above are from the bench of commit
+3e322dd. Commit 959ea12 adds one check to test=ring_reset; the bench check
+on it passed again with the same cycle counts, in 8.0 s of simulation on a
+busier machine, and the make targets of this record passed on it. ``make fast-eco-bench-netlist`` ran them on the ECO's
 synthesized top (5,699 cells, ``make fast-eco-synth``) with the grade's
 synthesized partition in its four places, in 51 s. All twelve passed and
 printed the same lines as on the RTL.
