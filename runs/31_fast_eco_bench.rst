@@ -19,7 +19,7 @@ word is on the pins, or later by each gap within its next 14 words, since
 the channel's pipeline moves on valid pairs. Both figures were read from a
 scratch copy of the bench that compared the model's starts with the
 realigner's on every cycle of test=workload and test=bubbles, with gaps
-placed 4 to 20 words after a start.
+placed 6 to 20 words after a start.
 
 A lock loss is placed by the channel model, which leads the realigner by up
 to 40 cycles, and a drop ends READ through a fill of up to 300 cycles.
