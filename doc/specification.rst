@@ -1231,3 +1231,47 @@ a hand-off of 2.91 cycles (lane 0, behind by 119.39 cycles at the pins,
 120 at the realigner) and one of 2.29 cycles (lane 2, behind by 119.61 at
 the pins, 119 at the realigner) at both periods, but no hand-off at the
 second edge, which only a clock or data delay can give.
+
+13 Release 1.5: spare cells and a metal-only ECO
+================================================
+
+A block of this kind next sees a small functional fix after tape-out, made
+in metal alone so that the base masks are reused. Release 1.5 gives the
+1 GHz top's base layout spare cells, in place, and shows such a fix on
+them: REALIGN bit 6, WINDOW_EXPIRED, added by a metal-only ECO as a level
+of its own, ``dawlish_top_fast_eco``. ``make`` builds the base under the
+name ``dawlish_top_fast``; release 1.4's top is made again from its release
+commit. The 1 GHz partition, release 1.1's levels and release 1.2's ECO are
+not laid out again. The partition has no spare cells: its fixed core starts
+at 58.6 %, and laying it out again would reopen its sign-off for a change
+that this release does not need. A metal-only change inside a partition is
+therefore not possible on this base.
+
+13.1 WINDOW_EXPIRED
+-------------------
+
+When the channels' skew at the realigner exceeds the 120-cycle start
+window, each channel's pending block start ages out and is dropped, and the
+realigner stays in WAIT. REALIGN shows the state and the locked channels
+but not that starts are expiring, so bit 6 tells it. Its definition, as
+seen at the register, is in the interface specification (section 4.2).
+In the RTL each realigner column keeps a started-since-lock flag, set by a
+block start at the realigner's input (valid with block start) while the
+channel is locked and cleared while it is not, and an expiry term: the
+pending start whose age equals the window with no new start on the
+column. The bit's set term is the OR of the four expiry terms with WAIT,
+all four locked, all four started, no match and no drop. A sticky flop in
+the top registers takes it and is cleared by the snapshot's capture and by
+core reset, and the snapshot holds it as its 55th bit. READ and FILL are
+left out because every block start ages out there by design. The
+started-since-lock flags keep a normal start-up at 0: a channel locks at
+TRACK entry and delivers its first start about 15 cycles later, so a
+start pending on another channel can age out with all four locked before
+the last one has started.
+
+The change stands as patches in ``fast/eco/`` (``rtl.patch``,
+``model.patch``, ``tb.patch``), which make applies after the patches in
+``eco/`` and ``fast/tb.patch`` to copies in
+``build/dawlish_top_fast_eco/src``. ``rtl/`` and every released level
+build as before. The patched RTL adds six registers to the top: the four
+started-since-lock flags, the sticky flop and the snapshot's bit 54.

@@ -25,11 +25,13 @@ SPARE_PINS = {
 }
 
 # A type that no free spare is left of is served by another with its
-# inputs paired, as a NOR2 by an AOI22 with A1=A2=a and B1=B2=b
+# inputs paired, as a NOR2 by an AOI22 with A1=A2=a and B1=B2=b, or a
+# buffer by an XOR2 whose other input stays tied low
 STAND_INS = {
     "nor2":  [("aoi22", {"A1": "A", "A2": "A", "B1": "B", "B2": "B"})],
     "nand2": [("oai22", {"A1": "A", "A2": "A", "B1": "B", "B2": "B"})],
     "inv":   [("nand2", {"A": "A", "B": "A"}), ("nor2", {"A": "A", "B": "A"})],
+    "buf":   [("xor2", {"A": "A", "B": "tied low"})],
 }
 
 
@@ -47,6 +49,7 @@ class Gate:
         self.spare = None
         self.served_as = kind
         self.pins = {}
+        self.tied = []
 
 
 def read_table(path):
@@ -559,7 +562,12 @@ def main():
             if stand_in:
                 gate.spare = stand_in[gate.name]
                 gate.served_as = kind
-                gate.pins = {pin: gate.inputs[source] for pin, source in pin_map.items()}
+                gate.pins = {pin: gate.inputs[source] for pin, source in pin_map.items() if source != "tied low"}
+                gate.tied = [pin for pin, source in pin_map.items() if source == "tied low"]
+                for pin in gate.tied:
+                    net = routed.net_of(gate.spare, pin)
+                    if net not in routed.driver or not routed.instances[routed.driver[net][0]].cell.startswith("TIELO"):
+                        sys.exit(f"error: {gate.spare} pin {pin} is not tied low, so it cannot stand in for a {gate.kind}")
                 findings.append(f"{gate.name}: no free {gate.kind} within {arguments.reach:.0f} um, served by {kind} {gate.spare} with paired inputs")
                 break
         if gate.spare is None:
@@ -662,7 +670,9 @@ def main():
             kind, name = signal_kind(text)
             if kind == "gate":
                 gate = gates[name]
-                result = cell_value(gate.served_as, {pin: value_of(source) for pin, source in gate.pins.items()})
+                inputs = {pin: value_of(source) for pin, source in gate.pins.items()}
+                inputs.update({pin: 0 for pin in gate.tied})
+                result = cell_value(gate.served_as, inputs)
             elif kind == "qn" and name in flops:
                 result = leaf_value(f"state:{new_state[name]}/QN")
             else:

@@ -63,9 +63,8 @@ net realign_unread !(u_top_registers.u_status_snapshot.valid
 repeat c 0 1 2 3
 
 # New start at the realigner's input, and block start delivered since the
-# channel locked, by the column's input registers. A column's two input
-# registers can stand 90 um apart, so the start register's output is
-# buffered at the register before the long wire.
+# channel locked, by the column's input registers. The input registers'
+# outputs that travel to the age registers are buffered where they start.
 gate col${c}_start_copy buf A=qn(u_block_realigner.rx_start_q[${c}]) at=u_block_realigner.rx_start_q[${c}]
 gate col${c}_valid_copy buf A=qn(u_block_realigner.rx_valid_q[${c}]) at=u_block_realigner.rx_valid_q[${c}]
 gate col${c}_new_start nor2 A=qn(u_block_realigner.rx_valid_q[${c}]) B=col${c}_start_copy at=u_block_realigner.rx_valid_q[${c}]
@@ -82,18 +81,30 @@ gate col${c}_age_21_n nand2 A=qn(u_block_realigner.channel[${c}].age[2]) B=qn(u_
 gate col${c}_age_high_21 nor2 A=col${c}_age_high_n B=col${c}_age_21_n at=u_block_realigner.channel[${c}].start_pending
 gate col${c}_window_n nand2 A=col${c}_age_high_21 B=qn(u_block_realigner.channel[${c}].age[0]) at=u_block_realigner.channel[${c}].start_pending
 gate col${c}_pending_window nor2 A=col${c}_window_n B=qn(u_block_realigner.channel[${c}].start_pending) at=u_block_realigner.channel[${c}].start_pending
-gate col${c}_expiring_n oai22 A1=col${c}_valid_copy A2=col${c}_start_copy B1=col${c}_pending_window B2=col${c}_pending_window at=u_block_realigner.channel[${c}].start_pending
 
 end
 
 # ---------------------------------------------------------------------------
-# Columns joined in pairs
+# Expiry terms, and columns joined in pairs
 # ---------------------------------------------------------------------------
 
+# In the base, channel 3's start register stands 88 um from its valid
+# register and 144 um from its age registers, so its copy is buffered again
+# at the valid register. Channel 0's started flag stands 68 um from the
+# realigner's control, where the pair gate of columns 0 and 1 is; columns
+# 2 and 3 are joined at their valid registers, and their term buffered
+# there for the 55 um to the control.
+gate col3_start_relay buf A=col3_start_copy at=u_block_realigner.rx_valid_q[3]
+gate col0_expiring_n oai22 A1=col0_valid_copy A2=col0_start_copy B1=col0_pending_window B2=col0_pending_window at=u_block_realigner.channel[0].start_pending
+gate col1_expiring_n oai22 A1=col1_valid_copy A2=col1_start_copy B1=col1_pending_window B2=col1_pending_window at=u_block_realigner.channel[1].start_pending
+gate col2_expiring_n oai22 A1=col2_valid_copy A2=col2_start_copy B1=col2_pending_window B2=col2_pending_window at=u_block_realigner.channel[2].start_pending
+gate col3_expiring_n oai22 A1=col3_valid_copy A2=col3_start_relay B1=col3_pending_window B2=col3_pending_window at=u_block_realigner.channel[3].start_pending
+gate col0_started_copy buf A=qn(u_block_realigner.channel[0].started_since_lock) at=u_block_realigner.rx_valid_q[0]
 gate col0_any_01 nand2 A=col1_expiring_n B=col0_expiring_n at=u_block_realigner.drop
-gate col0_all_01 nor2 A=qn(u_block_realigner.channel[1].started_since_lock) B=qn(u_block_realigner.channel[0].started_since_lock) at=u_block_realigner.drop
+gate col0_all_01 nor2 A=qn(u_block_realigner.channel[1].started_since_lock) B=col0_started_copy at=u_block_realigner.drop
 gate col2_any_23 nand2 A=col3_expiring_n B=col2_expiring_n at=u_block_realigner.drop
-gate col2_all_23 nor2 A=qn(u_block_realigner.channel[3].started_since_lock) B=qn(u_block_realigner.channel[2].started_since_lock) at=u_block_realigner.drop
+gate col2_all_23 nor2 A=qn(u_block_realigner.channel[3].started_since_lock) B=qn(u_block_realigner.channel[2].started_since_lock) at=u_block_realigner.rx_valid_q[3]
+gate col2_all_23_copy buf A=col2_all_23 at=u_block_realigner.rx_valid_q[3]
 
 # ---------------------------------------------------------------------------
 # Sticky flag and snapshot bit
@@ -103,7 +114,7 @@ gate col2_all_23 nor2 A=qn(u_block_realigner.channel[3].started_since_lock) B=qn
 # the late terms (all locked, match and the columns' OR) two or three gates
 # from its D: (any & waiting & all_locked & !match & R) | H, where R is
 # reset_n & all started & !drop and H is reset_n & held & !capture.
-gate regs_some_idle nand2 A=col0_all_01 B=col2_all_23 at=u_block_realigner.drop
+gate regs_some_idle nand2 A=col0_all_01 B=col2_all_23_copy at=u_block_realigner.drop
 gate regs_resting_n nand2 A=net(core_reset_n) B=qn(u_block_realigner.drop) at=u_block_realigner.drop
 gate regs_ready nor2 A=regs_some_idle B=regs_resting_n at=u_block_realigner.drop
 gate regs_ready_n inv A=regs_ready at=u_block_realigner.drop
@@ -111,9 +122,10 @@ gate regs_wait_locked_n nand2 A=net(waiting) B=net(all_locked) at=u_block_realig
 gate regs_no_match nor2 A=regs_wait_locked_n B=net(match) at=u_block_realigner.drop
 gate regs_no_expiry oai22 A1=col0_any_01 A2=col2_any_23 B1=regs_no_match B2=regs_no_match at=u_block_realigner.drop
 gate regs_kept nor2 A=qn(u_top_registers.window_expired) B=net(capture) at=u_block_realigner.drop
+gate regs_sticky_copy buf A=qn(u_top_registers.window_expired) at=u_block_realigner.drop
 gate regs_kept_n nand2 A=regs_kept B=net(core_reset_n) at=u_block_realigner.drop
 gate regs_sticky_d oai22 A1=regs_no_expiry A2=regs_ready_n B1=regs_kept_n B2=regs_kept_n at=u_block_realigner.drop
-gate regs_held_d aoi22 A1=net(capture) A2=qn(u_top_registers.window_expired) B1=net(capture_n) B2=qn(u_top_registers.u_status_snapshot.held[54]) at=u_top_registers.u_status_snapshot.valid
+gate regs_held_d aoi22 A1=net(capture) A2=regs_sticky_copy B1=net(capture_n) B2=qn(u_top_registers.u_status_snapshot.held[54]) at=u_top_registers.u_status_snapshot.valid
 
 # ---------------------------------------------------------------------------
 # Read data bit 6
