@@ -141,13 +141,15 @@ endif
 .PHONY: all kit synth synth-all equivalence ci signoff top-floorplan-checks clean
 
 # The top's layout needs the partition's views, so the partition goes first.
-# Release 1.2's ECO then edits the top's final layout (eco/eco.mk), and the
-# 1 GHz grade is synthesized and proved (fast/fast.mk).
+# Release 1.2's ECO then edits the top's final layout (eco/eco.mk), the
+# 1 GHz grade is synthesized and proved (fast/fast.mk), and release 1.5's
+# metal-only ECO edits the 1 GHz top's final layout (fast/eco/eco.mk).
 all:
 	$(MAKE) synth layout equivalence LEVEL=$(PARTITION)
 	$(MAKE) synth layout equivalence LEVEL=$(TOP)
 	$(MAKE) eco-all
 	$(MAKE) fast-all
+	$(MAKE) fast-eco-all
 
 synth: $(call synth_netlist,$(LEVEL))
 
@@ -168,11 +170,12 @@ SIGNOFF_ARGS ?=
 
 # Sign-off judges each partition before its top, because the top's check
 # of levels needs the partition's passing run: release 1.1's levels, release
-# 1.2's ECO, then the 1 GHz grade's levels. The hand-off views and the own
+# 1.2's ECO, the 1 GHz grade's levels, then release 1.5's metal-only ECO on
+# the 1 GHz top. The hand-off views and the own
 # checks follow whatever the verdicts, and the target fails if any step
 # does; an OPEN verdict, whose failures are all in signoff/pending, passes.
 signoff: all
-	@for level in $(LEVELS) $(ECO_NAME) $(FAST_LEVELS); do \
+	@for level in $(LEVELS) $(ECO_NAME) $(FAST_LEVELS) $(FAST_ECO_NAME); do \
 	  test -f signoff/$$level.toml || { echo "signoff/$$level.toml is missing"; exit 1; }; \
 	done
 	@status=0; \
@@ -181,21 +184,23 @@ signoff: all
 	signoff run signoff/$(ECO_NAME).toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(FAST_PARTITION).toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(FAST_TOP).toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(FAST_ECO_NAME).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k eco-checks || status=1; \
 	$(MAKE) -k fast-checks || status=1; \
+	$(MAKE) -k fast-eco-checks || status=1; \
 	$(MAKE) -k top-floorplan-checks || status=1; \
 	exit $$status
 
-# The floorplan checks of the three tops, which pass where their only
+# The floorplan checks of the four tops, which pass where their only
 # failures have rows in signoff/pending.
 # The judgement is seen to fail once on a copy of the 1 GHz top's log with
 # one more item failed, which has no row.
-top-floorplan-checks: $(call layout_dir,$(TOP))/check.txt $(ECO_DIR)/check.txt $(call layout_dir,$(FAST_TOP))/check.txt
+top-floorplan-checks: $(call layout_dir,$(TOP))/check.txt $(ECO_DIR)/check.txt $(call layout_dir,$(FAST_TOP))/check.txt $(FAST_ECO_DIR)/check.txt
 	@sed 's/^PASS pins.sides/FAIL pins.sides/' $(call layout_dir,$(FAST_TOP))/check.log > $(call layout_dir,$(FAST_TOP))/check_fault.log
 	@! python3 scripts/floorplan_pending.py --log $(call layout_dir,$(FAST_TOP))/check_fault.log \
 	  --row $(FAST_TOP).floorplan. --pending signoff/pending
 
 clean:
-	rm -rf $(foreach level,$(LEVELS) $(FAST_LEVELS),$(BUILD)/$(level)) $(ECO_DIR) $(FAST_SRC) $(KIT)
+	rm -rf $(foreach level,$(LEVELS) $(FAST_LEVELS),$(BUILD)/$(level)) $(ECO_DIR) $(FAST_ECO_DIR) $(FAST_SRC) $(KIT)

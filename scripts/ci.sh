@@ -84,13 +84,15 @@ step fast_eco_sources         make fast-eco-sources
 # Function: descriptions, testbench and mutants
 # ---------------------------------------------------------------------------
 
-# The four function runs go side by side, three cores each, beside the
-# steps below: release 1.1's top and partition, release 1.2's patched top
-# and the 1 GHz top on the grade's testbench at 1.000 ns.
+# The five function runs go side by side, three cores each, beside the
+# steps below: release 1.1's top and partition, release 1.2's patched top,
+# the 1 GHz top on the grade's testbench at 1.000 ns and release 1.5's
+# patched top on its testbench.
 background_signoff top_function     signoff/dawlish_top.toml      -j 3 --only lock,design,bench,coverage,mutants --out "$out/top_function"
 background_signoff channel_function signoff/dawlish_channel.toml  -j 3 --only lock,design,bench                  --out "$out/channel_function"
 background_signoff eco_function     signoff/dawlish_top_eco.toml  -j 3 --only lock,design,bench,coverage,mutants --out "$out/eco_function"
 background_signoff fast_function    signoff/dawlish_top_fast.toml -j 3 --only lock,design,bench,coverage,mutants --out "$out/fast_function"
+background_signoff fast_eco_function signoff/dawlish_top_fast_eco.toml -j 3 --only lock,design,bench,coverage,mutants --out "$out/fast_eco_function"
 
 # Release 1.2: the new tests on faulty copies, and synthesis
 step eco_bench_fault          make eco-bench-fault
@@ -111,6 +113,7 @@ signoff_step fast_channel     signoff/dawlish_channel_fast.toml --only lock,desi
 # about half a minute, beside the function runs above.
 step fast_eco_bench           make fast-eco-bench
 step fast_eco_bench_fault     make fast-eco-bench-fault
+step fast_eco_synthesis       make fast-eco-synth
 
 # ---------------------------------------------------------------------------
 # Flow: synthesis, each partition through global placement, equivalence

@@ -6,7 +6,7 @@
 # model and testbench changes stand as patches in this folder, applied to
 # copies under FAST_ECO_SRC after every patch of the grade.
 
-.PHONY: fast-eco-sources fast-eco-synth fast-eco-spares fast-eco-layout fast-eco-arrivals fast-eco-masks fast-eco-masks-fault handoff-fast-eco fast-eco-own-checks fast-eco-check-floorplan
+.PHONY: fast-eco-sources fast-eco-synth fast-eco-spares fast-eco-layout fast-eco-arrivals fast-eco-masks fast-eco-masks-fault handoff-fast-eco fast-eco-own-checks fast-eco-check-floorplan fast-eco-crossing-name fast-eco-all fast-eco-checks
 
 FAST_ECO_NAME    := dawlish_top_fast_eco
 FAST_ECO_DIR     := $(BUILD)/$(FAST_ECO_NAME)
@@ -208,3 +208,28 @@ $(FAST_ECO_DIR)/check.txt: $(FAST_ECO_DIR)/route.odb scripts/check_floorplan.tcl
 	$(call run_check,$(FAST_ECO_NAME),$(FAST_ECO_DIR)/check.log,CHECK_DATABASE=$(FAST_ECO_DIR)/route.odb,$(FAST_ECO_NAME).floorplan.)
 
 fast-eco-check-floorplan: $(FAST_ECO_DIR)/check.txt
+
+# ---------------------------------------------------------------------------
+# The bound spare named in the sign-off configuration
+# ---------------------------------------------------------------------------
+
+# The snapshot's held bit is a spare flop, which the sign-off configuration
+# names in its qualified crossing. The binding must give the same name.
+fast-eco-crossing-name: $(FAST_ECO_DIR)/patch.tcl signoff/$(FAST_ECO_NAME).toml
+	@bound=$$(awk '$$1 == "u_top_registers.u_status_snapshot.held[54]" { print $$2 }' $(FAST_ECO_DIR)/spares.rpt); \
+	test -n "$$bound" || { echo "FAIL fast_eco_crossing_name no binding of held[54] in $(FAST_ECO_DIR)/spares.rpt"; exit 1; }; \
+	if grep -q "from   = \[\"$$bound\"\]" signoff/$(FAST_ECO_NAME).toml; then \
+	  echo "PASS fast_eco_crossing_name the configuration names $$bound, the spare bound to held[54]"; \
+	else \
+	  echo "FAIL fast_eco_crossing_name the binding gives $$bound, which signoff/$(FAST_ECO_NAME).toml does not name"; exit 1; \
+	fi
+
+# ---------------------------------------------------------------------------
+# All of the ECO
+# ---------------------------------------------------------------------------
+
+fast-eco-all: $(FAST_ECO_DIR)/final.odb $(FAST_ECO_DIR)/$(TOP).gds $(call top_lef,$(FAST_ECO_NAME)) \
+    $(FAST_ECO_DIR)/$(FAST_ECO_NAME).png $(FAST_ECO_DIR)/masks.txt $(FAST_ECO_DIR)/arrivals.rpt
+
+fast-eco-checks: fast-eco-crossing-name fast-eco-masks-fault fast-eco-bench fast-eco-bench-fault fast-eco-bench-netlist \
+    fast-eco-own-checks
