@@ -26,7 +26,7 @@ gds   = "build/dawlish_top_fast_eco/dawlish_top.gds"
 # The snapshot's new held bit is a spare flop, which keeps its own name.
 [[crossing]]
 scheme = "qualified"
-from   = ["@HELD_SPARE@"]
+from   = ["spare_col0c_flop_0"]
 reason = "bit 54 of the status snapshot (WINDOW_EXPIRED), a spare flop bound to the held copy: captured in core_clk on the synchronized request and read in ring_clk only once the synchronized acknowledge has set valid"
 
 # ---------------------------------------------------------------------------
