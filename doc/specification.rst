@@ -1275,3 +1275,62 @@ The change stands as patches in ``fast/eco/`` (``rtl.patch``,
 ``build/dawlish_top_fast_eco/src``. ``rtl/`` and every released level
 build as before. The patched RTL adds six registers to the top: the four
 started-since-lock flags, the sticky flop and the snapshot's bit 54.
+
+13.3 The metal-only ECO
+-----------------------
+
+The ECO starts from the base's final database, which make builds, and
+changes connections alone: no cell is added, removed, resized or moved,
+fill stays as placed, and only M2 to M5 and the vias V1 to V4 change. M1's
+cell wiring, M6, M7, their vias, the clock spine, the pass-through and the
+power grid stay as the base has them.
+
+*Finding the change.* The patched RTL is synthesized with the 1 GHz top's
+script and constraints. Both synthesized netlists are simulated on the same
+random values at every register output, port and macro output, with each
+value's probability of a 1 drawn per round, so that wide terms are seen
+true, and every register input and output port is compared. The patched
+netlist adds six registers, which have no counterpart in the base, and
+changes one endpoint: the ring node's output register bit 6, which takes
+the read data. The change table (``fast/eco/window_expired.eco``) gives the
+new logic on spare types only, binds each new register to a spare flop, and
+names each existing signal that it reads by its function of the base's
+registers. A net that carries such a function is found by simulating every
+net whose cone reads only those registers, on every combination of their
+values, which proves it equal; of several equal nets (a net and its
+buffered copies) the one nearest to the spare is taken. Each gate is bound
+to the nearest free spare of its type to the register that the table
+places it by, closest pairs first, within 30 um. A type with no free spare
+in reach is served by a stand-in with paired inputs (a NOR2 by an AOI22, a
+NAND2 by an OAI22, an inverter by a NAND2 or NOR2, a buffer by an XOR2
+whose other input stays tied low); a type with no stand-in in reach stops
+the stage. The bound logic is then simulated against the patched netlist at
+the six new registers' inputs and the changed endpoint
+(``make fast-eco-spares``, ``scripts/eco_spares.py``).
+
+*Logic.* The realigner's age and start_pending registers of all four
+channels stand together by its control, between the second SRAM pair,
+while each channel's valid, start and lock registers stand by its own SRAM
+pair, up to 144 um away. Each channel's window term (age 120 with a start
+pending) is built by its age registers, its started-since-lock flag and
+new-start term by its input registers, and the input registers' outputs
+that travel are buffered where they start. Only the four expiry terms, the
+pairs' started terms and the global terms (WAIT, all locked, match, drop,
+the snapshot's capture) meet at the sticky flop by the control, and its
+output travels to the snapshot's bit by the top registers. The late terms
+(all locked, match and the columns' OR) enter two or three gates before the
+sticky flop's D.
+
+*Routing.* The router moves wires of nets that it was not asked to route,
+so the ECO's nets are routed in a session of their own, read from the
+edit's DEF, in which every other net is special with its shapes as special
+wires. New nets and nets that lost a pin (the tie nets that the spares
+leave, and the changed endpoint's old net) are routed whole. A net that
+only gains pins keeps its wiring: its old pins leave it for that session,
+its wires are held as its own special wires, and a pin of its own is placed
+on its wire segment nearest to the new pins, so that the router draws only
+the branch from there, on M2 to M5. The splice adds the routed wires to the
+edit's DEF; a branch that meets an old segment inside it cuts that segment
+in two at the point, which keeps the metal and makes the point one of the
+net's, and a branch that ends in an old patch is bridged to the patch's
+point (``scripts/def_splice.py``).

@@ -11,6 +11,8 @@ import sys
 
 from eco_cones import Graph, compile_function, read_liberty
 
+SLACK_ENOUGH = 150.0
+
 SPARE = re.compile(r"^spare_([a-z]+\d*[a-z]*)_(flop|nand2|nor2|inv|aoi22|oai22|xor2|buf)_(\d+)$")
 
 # Spare types by their kit cell, and the pins of each
@@ -327,6 +329,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="DEF of the base layout")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--table", required=True, help="the change on spare types")
+    parser.add_argument("--slack", help="worst setup slack at each net's driver in the base (net,driver,slack_ps)")
     parser.add_argument("--reach", type=float, default=30.0, help="largest distance from a gate's pins to its spare, um")
     parser.add_argument("--rounds", type=int, default=32)
     parser.add_argument("--bits", type=int, default=4096)
@@ -342,6 +345,24 @@ def main():
     routed = Graph(arguments.routed, arguments.top, cells)
     places = read_places(arguments.def_path)
     findings = []
+
+    # Of equal nets, one with enough setup slack in the base is tapped (at
+    # least SLACK_ENOUGH, or the most that any has), since its new load
+    # slows every path through it, and of those the nearest.
+    net_slack = {}
+    if arguments.slack:
+        for line in open(arguments.slack).read().splitlines()[1:]:
+            name, _, value = line.rsplit(",", 2)
+            net_slack[name] = float("inf") if value == "inf" else float(value)
+        if not net_slack:
+            sys.exit(f"error: {arguments.slack} holds no nets")
+
+    def slack_of(net):
+        if not net_slack:
+            return 0.0
+        if net not in net_slack:
+            sys.exit(f"error: net {net} has no slack in {arguments.slack}")
+        return net_slack[net]
 
     # -----------------------------------------------------------------------
     # Registers of the two synthesized netlists
@@ -484,6 +505,11 @@ def main():
 
     # A gate or flop that names a register (at=) stands by it.
     def register_place(name):
+        found = re.match(r"^net\((.+)\)$", name)
+        if found:
+            nets = existing[found.group(1)]["nets"]
+            tapped = max(sorted(nets), key=slack_of)
+            return place_of(routed.driver[tapped][0])
         if name not in routed_state:
             sys.exit(f"error: no register {name} in the layout to place by")
         return place_of(routed_state[name])
@@ -591,16 +617,26 @@ def main():
         kind, name = signal_kind(text)
         if kind == "gate":
             return gate_net[name]
-        if kind == "qn":
-            if name in flops:
-                return routed.net_of(bound_flops[name], "QN")
-            return routed.net_of(routed_state[name], "QN")
-        if kind == "net":
-            nets = existing[name]["nets"]
+        if kind == "qn" and name in flops:
+            return routed.net_of(bound_flops[name], "QN")
+        if kind in ("qn", "net"):
+            # A register's inverted output may also be taken from a buffered
+            # copy of it.
+            if kind == "qn":
+                if name not in inverted:
+                    inverted[name] = nets_carrying(routed, routed_state, f"!{name}")["nets"]
+                    if routed.net_of(routed_state[name], "QN") not in inverted[name]:
+                        sys.exit(f"error: the inverted output of {name} is not among the nets equal to it")
+                nets = inverted[name]
+            else:
+                nets = existing[name]["nets"]
+            enough = min(SLACK_ENOUGH, max(slack_of(net) for net in nets))
+            nets = [net for net in nets if slack_of(net) >= enough]
             return min(nets, key=lambda net: (min(distance(point, near) for point in net_points(net)), net))
         instance, pin = name.rsplit("/", 1)
         return routed.net_of(routed_state.get(instance, instance), pin)
 
+    inverted = {}
     connections = []
     chosen = {}
     for gate in order:
@@ -772,7 +808,8 @@ def main():
         stream.write(f"existing nets     {len(existing)}\n")
         for name, entry in existing.items():
             taken = sorted(chosen.get(name, []))
-            stream.write(f"  {name:16s} {len(entry['nets'])} equal nets over {entry['leaves']} leaves, taken {' '.join(taken)}\n")
+            slacks = " ".join(f"{net} ({slack_of(net):.1f} ps)" for net in taken) if net_slack else " ".join(taken)
+            stream.write(f"  {name:16s} {len(entry['nets'])} equal nets over {entry['leaves']} leaves, taken {slacks}\n")
         stream.write(f"gates             {len(gates)}\n")
         for gate in order:
             spare = spares[gate.spare]

@@ -216,7 +216,7 @@ fast-eco-check-floorplan: $(FAST_ECO_DIR)/check.txt
 # The snapshot's held bit is a spare flop, which the sign-off configuration
 # names in its qualified crossing. The binding must give the same name.
 fast-eco-crossing-name: $(FAST_ECO_DIR)/patch.tcl signoff/$(FAST_ECO_NAME).toml
-	@bound=$$(awk '$$1 == "u_top_registers.u_status_snapshot.held[54]" { print $$2 }' $(FAST_ECO_DIR)/spares.rpt); \
+	@bound=$$(awk '$$1 == "u_top_registers.u_status_snapshot.held[54]" { print $$2; exit }' $(FAST_ECO_DIR)/spares.rpt); \
 	test -n "$$bound" || { echo "FAIL fast_eco_crossing_name no binding of held[54] in $(FAST_ECO_DIR)/spares.rpt"; exit 1; }; \
 	if grep -q "from   = \[\"$$bound\"\]" signoff/$(FAST_ECO_NAME).toml; then \
 	  echo "PASS fast_eco_crossing_name the configuration names $$bound, the spare bound to held[54]"; \

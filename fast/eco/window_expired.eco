@@ -7,7 +7,8 @@
 # for a new register), net(NAME) (an existing net, found by its function
 # below) or pin(INSTANCE/PIN) (the net on a pin of the base layout). Each
 # gate names its spare type and is bound to the nearest free spare of it,
-# nearest to the register that it names (at=) or else to the pins it reads.
+# nearest to the register or net driver that it names (at=) or else to the
+# pins that it reads.
 
 # ---------------------------------------------------------------------------
 # New registers and their spare flops
@@ -27,7 +28,8 @@ flop u_top_registers.u_status_snapshot.held[54] regs_held_d at=u_top_registers.u
 
 # Each function is of register outputs and ports of the base. The net that
 # carries it gains a load and keeps its wiring. Of several such nets (a net
-# and its buffered copies), the one nearest to the spare is taken.
+# and its buffered copies), the one with the most setup slack in the base
+# is taken, and of those the one nearest to the spare.
 net core_reset_n u_core_reset.stage2 | test_mode
 net waiting    !u_block_realigner.state[0] & !u_block_realigner.state[1]
 net all_locked u_block_realigner.rx_locked_q[0] & u_block_realigner.rx_locked_q[1] & u_block_realigner.rx_locked_q[2] & u_block_realigner.rx_locked_q[3]
@@ -113,13 +115,18 @@ gate col2_all_23_copy buf A=col2_all_23 at=u_block_realigner.rx_valid_q[3]
 # The sticky flag's next state, reset_n & (set | held & !capture), with
 # the late terms (all locked, match and the columns' OR) two or three gates
 # from its D: (any & waiting & all_locked & !match & R) | H, where R is
-# reset_n & all started & !drop and H is reset_n & held & !capture.
+# reset_n & all started & !drop and H is reset_n & held & !capture. The
+# realigner's own WAIT, all-locked and match nets lie on its critical paths
+# to the read pointers, so each is tapped by one buffer at its driver.
 gate regs_some_idle nand2 A=col0_all_01 B=col2_all_23_copy at=u_block_realigner.drop
 gate regs_resting_n nand2 A=net(core_reset_n) B=qn(u_block_realigner.drop) at=u_block_realigner.drop
 gate regs_ready nor2 A=regs_some_idle B=regs_resting_n at=u_block_realigner.drop
 gate regs_ready_n inv A=regs_ready at=u_block_realigner.drop
-gate regs_wait_locked_n nand2 A=net(waiting) B=net(all_locked) at=u_block_realigner.drop
-gate regs_no_match nor2 A=regs_wait_locked_n B=net(match) at=u_block_realigner.drop
+gate regs_waiting_copy buf A=net(waiting) at=net(waiting)
+gate regs_locked_copy buf A=net(all_locked) at=net(all_locked)
+gate regs_match_copy buf A=net(match) at=net(match)
+gate regs_wait_locked_n nand2 A=regs_waiting_copy B=regs_locked_copy at=u_block_realigner.drop
+gate regs_no_match nor2 A=regs_wait_locked_n B=regs_match_copy at=u_block_realigner.drop
 gate regs_no_expiry oai22 A1=col0_any_01 A2=col2_any_23 B1=regs_no_match B2=regs_no_match at=u_block_realigner.drop
 gate regs_kept nor2 A=qn(u_top_registers.window_expired) B=net(capture) at=u_block_realigner.drop
 gate regs_sticky_copy buf A=qn(u_top_registers.window_expired) at=u_block_realigner.drop
