@@ -54,13 +54,21 @@ FAST_ECO_START   := $(call layout_dir,$(FAST_TOP))/final
 FAST_ECO_TABLE   := fast/eco/window_expired.eco
 FAST_ECO_LIBERTY := $(FAST_CELL_LIBERTY) $(call MACRO_LIBERTY,$(TOP)) $(call partition_view,flow,SS,$(FAST_PARTITION))
 
+# The base's setup slack at every net's driver, on its final extraction
+$(FAST_ECO_DIR)/base_slack.csv: $(FAST_ECO_START).odb $(FAST_ECO_START).spef scripts/net_slack.tcl
+	@mkdir -p $(@D)
+	@$(call check_env,$(FAST_TOP)) SLACK_DATABASE=$(FAST_ECO_START).odb SLACK_SPEF=$(FAST_ECO_START).spef SLACK_TABLE=$@ \
+	$(OPENROAD_EXE) -exit scripts/net_slack.tcl > $(FAST_ECO_DIR)/base_slack.log 2>&1 || { tail -n 20 $(FAST_ECO_DIR)/base_slack.log; exit 1; }
+	@tail -n 1 $(FAST_ECO_DIR)/base_slack.log
+
 $(FAST_ECO_DIR)/patch.tcl: $(call synth_netlist,$(FAST_TOP)) $(call synth_netlist,$(FAST_ECO_NAME)) \
-    $(FAST_ECO_START).v $(FAST_ECO_START).def $(FAST_ECO_TABLE) scripts/eco_spares.py scripts/eco_cones.py scripts/netlist.py \
-    $(FAST_ECO_LIBERTY)
+    $(FAST_ECO_START).v $(FAST_ECO_START).def $(FAST_ECO_DIR)/base_slack.csv $(FAST_ECO_TABLE) \
+    scripts/eco_spares.py scripts/eco_cones.py scripts/netlist.py $(FAST_ECO_LIBERTY)
 	@mkdir -p $(@D)
 	python3 scripts/eco_spares.py --top $(TOP) \
 	  --old $(call synth_netlist,$(FAST_TOP)) --new $(call synth_netlist,$(FAST_ECO_NAME)) \
 	  --routed $(FAST_ECO_START).v --def $(FAST_ECO_START).def --liberty $(FAST_ECO_LIBERTY) \
+	  --slack $(FAST_ECO_DIR)/base_slack.csv \
 	  --table $(FAST_ECO_TABLE) --patch $@ --report $(FAST_ECO_DIR)/spares.rpt > $(FAST_ECO_DIR)/spares.log 2>&1 \
 	  || { cat $(FAST_ECO_DIR)/spares.log; rm -f $@; exit 1; }
 	@sed -n '/^spares used /,$$p' $(FAST_ECO_DIR)/spares.rpt
@@ -93,7 +101,8 @@ $(FAST_ECO_DIR)/route_scratch.def: $(FAST_ECO_DIR)/edit.odb flow/$(FAST_ECO_NAME
 
 $(FAST_ECO_DIR)/route.def: $(FAST_ECO_DIR)/route_scratch.def scripts/def_splice.py
 	python3 scripts/def_splice.py --base $(FAST_ECO_DIR)/edit.def --routed $< \
-	  --nets $(FAST_ECO_DIR)/route_nets.txt --branches $(FAST_ECO_DIR)/edit_branches.txt --output $@
+	  --nets $(FAST_ECO_DIR)/route_nets.txt --branches $(FAST_ECO_DIR)/edit_branches.txt \
+	  --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef --output $@
 
 $(FAST_ECO_DIR)/route.odb: $(FAST_ECO_DIR)/route.def flow/$(FAST_ECO_NAME)/load.tcl $(FAST_ECO_SETUP)
 	$(call run_layout,$(FAST_ECO_NAME),load)
