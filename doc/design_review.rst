@@ -314,3 +314,43 @@ R44   medium    Returning SLVT cells after hold repair leaves the     The return
                                                                       edit's lock, which keeps repair from changing       end (release 1.3: 557); 102
                                                                       cells.                                              hold cells, all RVT
 ====  ========  ====================================================  ==================================================  =============================
+
+Release 1.5 gives the 1 GHz top spare cells and adds REALIGN bit 6 by a
+metal-only ECO on them. Its plan was read against the realigner's RTL, the
+register map, the sign-off command's frozen table and the 1 GHz top's
+layout before any work; R45 to R51 are the plan's, listed in the following
+table.
+
+====  ========  ====================================================  ==================================================  =============================
+No.   Severity  Failing case                                          Fix                                                 Covered by
+====  ========  ====================================================  ==================================================  =============================
+R45   high      The realigner stays in READ from block to block       The bit counts an expiry only in WAIT.              run 31: the whole workload
+                without a new match, so every block start ages out                                                        reads bit 6 = 0; skews 119,
+                at 120 with all channels locked, no match, no drop                                                        120 (0) and 121 (1); a copy
+                and no new start; without a state term every                                                              without the WAIT term fails
+                snapshot in normal traffic would read bit 6 = 1.                                                          test=workload
+R46   high      The frozen table's layers list names what stays       layers lists the held layers (M1, V5, M6, V6, M7);  the ECO's frozen item in run
+                unchanged; a list of the changed layers (M2 to M5,    keep also holds clock_tree, since the spare flops   35 (R52)
+                V1 to V4) fails at the first spare input moved.       are tree sinks in the base.
+R47   high      The all-locked, match and drop nets join the four     A net that only gains a load keeps its wiring and   runs 33, 34: nets rerouted,
+                columns; tapping such a net re-routes it, and run 22  gets one branch; per-column terms are built by      the arrival comparison, and
+                lost 169 ps on the start_pending cone from 70 to 80   their registers and only their OR and the global    setup at SS on the
+                um of extra wire, against +13.0 ps at the 1 GHz top.  terms travel, on M2 to M5 (R53).                    start_pending and
+                                                                                                                          read_pointer endpoints
+R48   medium    A channel's first block start follows its lock by     A channel counts only after its first block start   run 31: test=core_reset,
+                about 15 cycles, so a start pending elsewhere can     since it locked (a spare flop per column).          channel 3 locking 14 cycles
+                age out with all four locked at a start-up.                                                               before its first start (bit
+                                                                                                                          0); a copy without the term
+                                                                                                                          fails it
+R49   medium    Skew 120 is the only case in which the age reaches    A test at skew 120 (matches, bit 0).                run 31: both skew-120 cases;
+                the window in the match cycle, so the only one that                                                       a copy without the no-match
+                needs the no-match term.                                                                                  term fails test=bubbles
+R50   medium    Status reads 0 while a snapshot is in flight, and a   The interface specification states both cases.      run 31: the in-flight read
+                ring reset between capture and answer clears the                                                          (0) and the ring-reset case
+                valid flag, so an expiry that the capture cleared is                                                      (0); R54
+                never reported.
+R51   medium    The qualified crossing names the RTL's held register  The ECO's configuration names the bound spare in a  run 35: the ECO's crossings
+                and the cone script stops where the netlists hold     qualified crossing of its own; the change table     and equivalence items; make
+                different registers, but bound spares keep their own  binds each new register to a spare flop.            fast-eco-crossing-name
+                names and the patched RTL adds six registers.
+====  ========  ====================================================  ==================================================  =============================
