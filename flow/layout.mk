@@ -24,7 +24,7 @@ level_scripts     = $(addprefix flow/$(call flow_scripts_of,$(1))/,setup.tcl $(2
 floorplan_scripts = $(addprefix flow/common/,platform.tcl tracks.tcl stage.tcl pins.tcl regions.tcl scan_swap.tcl) \
                     $(call level_scripts,$(1),floorplan.tcl pins.tcl pdn.tcl)
 place_scripts     = $(addprefix flow/common/,platform.tcl stage.tcl report.tcl place.tcl scan_stitch.tcl scan_enable.tcl) \
-                    $(call level_scripts,$(1),place.tcl)
+                    $(PLACE_SCRIPTS_MORE_$(1)) $(call level_scripts,$(1),place.tcl)
 clock_scripts     = $(LAYOUT_OPTIONS) $(addprefix flow/common/,platform.tcl stage.tcl report.tcl clock.tcl) \
                     $(call level_scripts,$(1),clock.tcl clock_tree.tcl)
 route_scripts     = $(LAYOUT_OPTIONS) $(addprefix flow/common/,platform.tcl stage.tcl report.tcl routing.tcl route.tcl extract.tcl) \
@@ -37,6 +37,9 @@ final_scripts     = $(addprefix flow/common/,platform.tcl stage.tcl report.tcl r
 # A level with scripted edits on its routed database finishes from them.
 FINAL_FROM_dawlish_channel := route
 FINAL_FROM_dawlish_top     := route_eco
+
+# A level with spare cells places them in its placement stage.
+PLACE_SCRIPTS_MORE_dawlish_top_fast := flow/common/spares.tcl
 
 FLOW_NETLIST_dawlish_channel := $(BUILD)/dawlish_channel/place.v
 FLOW_NETLIST_dawlish_top     := $(BUILD)/dawlish_top/place.v

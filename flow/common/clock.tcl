@@ -19,6 +19,11 @@ set block [ord::get_db_block]
 # hand around them.
 source $flow_dir/$design/clock_tree.tcl
 
+# Spare flops are held from here on, now that the tree has taken them.
+if {[info exists spare_clusters]} {
+    set_dont_touch [get_cells spare_*_flop_*]
+}
+
 # ---------------------------------------------------------------------------
 # Port budgets behind the tree
 # ---------------------------------------------------------------------------

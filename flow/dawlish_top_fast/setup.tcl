@@ -16,6 +16,49 @@
 lappend extra_lefs $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Cluster mix: type, cell, count
+set spare_mix {
+    flop   SDFHx1_ASAP7_75t_R   2
+    nand2  NAND2x1_ASAP7_75t_R  2
+    nor2   NOR2x1_ASAP7_75t_R   2
+    inv    INVx1_ASAP7_75t_R    2
+    aoi22  AOI22x1_ASAP7_75t_R  1
+    oai22  OAI22x1_ASAP7_75t_R  1
+    xor2   XOR2x1_ASAP7_75t_R   1
+    buf    BUFx2_ASAP7_75t_R    2
+}
+
+# Inputs tied low, at most this many to a tie cell
+set spare_tie            TIELOx1_ASAP7_75t_R
+set spare_tie_loads      12
+
+# Anchored clusters: region, count, anchor instances. A cluster stands at
+# its anchors' centroid after the first global placement. Every channel's
+# start and age registers sit by the realigner's state there, near column
+# 1, not between their own SRAM pair.
+set spare_clusters {
+    col0  2  {^u_block_realigner\.channel\[0\]\.(start_pending|age)}
+    col0  1  {^u_block_realigner\.rx_(locked|valid|start)_q\[0\]}
+    col1  2  {^u_block_realigner\.channel\[1\]\.(start_pending|age)}
+    col1  1  {^u_block_realigner\.rx_(locked|valid|start)_q\[1\]}
+    col2  2  {^u_block_realigner\.channel\[2\]\.(start_pending|age)}
+    col2  1  {^u_block_realigner\.rx_(locked|valid|start)_q\[2\]}
+    col3  2  {^u_block_realigner\.channel\[3\]\.(start_pending|age)}
+    col3  1  {^u_block_realigner\.rx_(locked|valid|start)_q\[3\]}
+    regs  2  {^u_top_registers\.}
+    out   1  {^u_output_buffer\.}
+}
+
+# Reach clusters: own cell to cluster centre (um), site search radius
+# (um), most clusters
+set spare_reach          35
+set spare_search         20
+set spare_most_clusters  30
+
+# ---------------------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------------------
 
