@@ -74,13 +74,20 @@ set spare_most_clusters  30
 # 47.0, 45.0 and 43.3 ps with 50.1 ps of slew (run 30). The placement's
 # reading stands 11 to 17 ps over the routed one (R41), so it chooses
 # nothing. The SRAMs' group keeps its one level.
+#
+# With the spares placed, the tree builder's core_clk tree came out one
+# level deeper below the branch's tap, and the first stage read 72.6 ps at
+# SS behind one buffer (run 32). The first stage now has two buffers in
+# series (38.5 ps), and the second stage keeps one, so that its registers,
+# the latest of the top, do not move.
 set early_branches {
     sram         {u_sram*/rclk u_sram*/wclk} 1
 }
 set sized_branches {
-    pass_through {u_pass_through.u_stage_gate.u_cell/CLK u_pass_through.u_out_gate.u_cell/CLK
-                  u_pass_through.stage_valid*/CLK u_pass_through.out_valid*/CLK} 2 1 BUFx4_ASAP7_75t_R
-                 {u_pass_through.stage_*/CLK u_pass_through.out_*/CLK}
+    pass_through_in  {u_pass_through.u_stage_gate.u_cell/CLK u_pass_through.stage_valid*/CLK} 2 2 BUFx4_ASAP7_75t_R
+                     {u_pass_through.stage_*/CLK}
+    pass_through_out {u_pass_through.u_out_gate.u_cell/CLK u_pass_through.out_valid*/CLK} 2 1 BUFx4_ASAP7_75t_R
+                     {u_pass_through.out_*/CLK}
 }
 
 # ---------------------------------------------------------------------------
