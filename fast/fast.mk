@@ -8,7 +8,7 @@
 # FAST_SRC. The frozen sources and release 1.2's copies stay as they are.
 
 .PHONY: fast-sources fast-synth fast-equivalence fast-check-area fast-area-fault fast-bench-neutral fast-bench-fault fast-bench-netlist fast-all fast-checks \
-        fast-check-floorplan-top fast-leakage fast-hold-groups fast-hold-causes fast-hold-margin fast-port-clock fast-placed-paths handoff-fast fast-own-checks fast-layout fast-lef fast-lef-fault fast-slvt fast-slvt-fault
+        fast-check-floorplan-top fast-leakage fast-spares fast-spares-fault fast-hold-groups fast-hold-causes fast-hold-margin fast-port-clock fast-placed-paths handoff-fast fast-own-checks fast-layout fast-lef fast-lef-fault fast-slvt fast-slvt-fault
 
 FAST_PARTITION := dawlish_channel_fast
 FAST_TOP       := dawlish_top_fast
@@ -490,6 +490,51 @@ $(FAST_LEAKAGE): $(foreach level,$(FAST_LEAKAGE_LEVELS),$(call leakage_netlist,$
 fast-leakage: $(FAST_LEAKAGE)
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# The 1 GHz top's spares in the final layout against the placement that
+# made them: count, mix, area, leakage and clock power at TT, the distance
+# from the top's own cells to the nearest spare of each type, and what the
+# planned change needs near each realigner column and the top registers.
+# The check is seen to fail on a copy of the final DEF with one spare moved
+# by one site.
+FAST_SPARES       := $(FAST_CHECK_DIR)/spares.txt
+FAST_SPARES_FAULT := $(FAST_CHECK_DIR)/spares_fault
+FAST_SPARE_NEAR   := 30
+FAST_PERIOD_PS    := 1000
+
+# $(1) final DEF, $(2) log
+define spare_report
+THREADS=$(LAYOUT_THREADS) SPARE_LEFS='$(LEVEL_LEFS_$(FAST_TOP))' SPARE_DEF=$(1) \
+SPARE_PLACE_DEF=$(call layout_dir,$(FAST_TOP))/place.def SPARE_PARTITION=$(PARTITION) SPARE_SRAM=fakeregfile_128x64 \
+SPARE_NEAR=$(FAST_SPARE_NEAR) SPARE_PERIOD_PS=$(FAST_PERIOD_PS) \
+CORNER_LIBERTY='$(call corner_liberty,TT)' MACRO_LIBERTY='$(call leakage_macros,$(FAST_TOP))' \
+$(call timing_session,scripts/spare_report.tcl,$(2))
+endef
+
+$(FAST_SPARES): $(call layout_dir,$(FAST_TOP))/final.def $(call layout_dir,$(FAST_TOP))/place.odb \
+    $(call leakage_macros,$(FAST_TOP)) $(call corner_liberty,TT) scripts/spare_report.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(call spare_report,$<,$(@D)/spares.log) && status=0 || status=$$?; \
+	grep -vE '^\[|^read |generated-by' $(@D)/spares.log > $@.new; \
+	grep -qE '^(PASS|FAIL) spares: ' $@.new || echo "FAIL spares: the session ended with status $$status before its verdict" >> $@.new; \
+	cat $@.new; \
+	test $$status -eq 0 && grep -q '^PASS spares: ' $@.new
+	@mv -f $@.new $@
+
+fast-spares: $(FAST_SPARES)
+
+fast-spares-fault: $(call layout_dir,$(FAST_TOP))/final.def $(call layout_dir,$(FAST_TOP))/place.odb scripts/spare_report.tcl
+	@mkdir -p $(FAST_SPARES_FAULT)
+	@awk '!done && /^ *- spare_col1a_nand2_0 / { $$7 = $$7 + 54; done = 1 } { print }' $< > $(FAST_SPARES_FAULT)/final.def
+	@! cmp -s $< $(FAST_SPARES_FAULT)/final.def || { echo "FAIL fast_spares_fault the faulty copy was not made"; exit 1; }
+	@! $(call spare_report,$(FAST_SPARES_FAULT)/final.def,$(FAST_SPARES_FAULT)/spares.log)
+	@grep -q '^FAIL spares.moved spare_col1a_nand2_0 ' $(FAST_SPARES_FAULT)/spares.log
+	@echo "PASS fast_spares_fault  the check fails on the final layout with spare_col1a_nand2_0 moved by one site, as intended"
+
+# ---------------------------------------------------------------------------
 # Hand-off and own checks
 # ---------------------------------------------------------------------------
 
@@ -544,4 +589,4 @@ fast-all: fast-synth fast-equivalence
 
 fast-checks: fast-check-area fast-area-fault fast-bench-neutral fast-bench-netlist fast-bench-fault \
     fast-lef fast-lef-fault fast-slvt fast-slvt-fault fast-placed-paths fast-hold-groups fast-hold-causes fast-hold-margin \
-    fast-port-clock fast-leakage fast-own-checks
+    fast-port-clock fast-leakage fast-spares fast-spares-fault fast-own-checks
