@@ -70,7 +70,7 @@ foreach inst [$block getInsts] {
     lappend spares $inst
     lappend by_type($type) $inst
     incr by_cluster($cluster,$type)
-    set clusters($cluster) 1
+    lappend clusters($cluster) $inst
 }
 
 # Master, place, orientation and status
@@ -173,9 +173,18 @@ foreach inst $spares {
 puts [format "spares %d in %d clusters, %d held as placed, %d inputs tied; %.2f %% of the top's %d cells; area %.2f um2" \
     [llength $spares] [array size clusters] $held $tied [expr {100.0 * [llength $spares] / $own}] $own $area]
 puts "mix     [join [lmap type $types {format "%s %d" $type [llength [expr {[info exists by_type($type)] ? $by_type($type) : {}}]]}] {, }]"
-puts [format "%-8s %s" cluster [join [lmap type $types {format %6s $type}] ""]]
+puts [format "%-8s %s   centre (um)" cluster [join [lmap type $types {format %6s $type}] ""]]
 foreach cluster [lsort -dictionary [array names clusters]] {
-    puts [format "%-8s %s" $cluster [join [lmap type $types {format %6d [expr {[info exists by_cluster($cluster,$type)] ? $by_cluster($cluster,$type) : 0}]}] ""]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $clusters($cluster) {
+        lassign [center_of $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $clusters($cluster)]
+    puts [format "%-8s %s   %6.1f %6.1f" $cluster [join [lmap type $types {format %6d [expr {[info exists by_cluster($cluster,$type)] ? $by_cluster($cluster,$type) : 0}]}] ""] \
+        [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]]
 }
 
 # ---------------------------------------------------------------------------
