@@ -69,7 +69,7 @@ repeat c 0 1 2 3
 # outputs that travel to the age registers are buffered where they start.
 gate col${c}_start_copy buf A=qn(u_block_realigner.rx_start_q[${c}]) at=u_block_realigner.rx_start_q[${c}]
 gate col${c}_valid_copy buf A=qn(u_block_realigner.rx_valid_q[${c}]) at=u_block_realigner.rx_valid_q[${c}]
-gate col${c}_new_start nor2 A=col${c}_valid_copy B=col${c}_start_copy at=u_block_realigner.rx_valid_q[${c}]
+gate col${c}_new_start nor2 A=qn(u_block_realigner.rx_valid_q[${c}]) B=col${c}_start_copy at=u_block_realigner.rx_valid_q[${c}]
 gate col${c}_new_start_n inv A=col${c}_new_start at=u_block_realigner.rx_valid_q[${c}]
 gate col${c}_started_or_new nand2 A=col${c}_new_start_n B=qn(u_block_realigner.channel[${c}].started_since_lock) at=u_block_realigner.rx_valid_q[${c}]
 gate col${c}_started_reset_n nand2 A=col${c}_started_or_new B=net(core_reset_n) at=u_block_realigner.rx_valid_q[${c}]
