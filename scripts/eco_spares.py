@@ -594,7 +594,8 @@ def main():
                     net = routed.net_of(gate.spare, pin)
                     if net not in routed.driver or not routed.instances[routed.driver[net][0]].cell.startswith("TIELO"):
                         sys.exit(f"error: {gate.spare} pin {pin} is not tied low, so it cannot stand in for a {gate.kind}")
-                findings.append(f"{gate.name}: no free {gate.kind} within {arguments.reach:.0f} um, served by {kind} {gate.spare} with paired inputs")
+                how = "with its other input tied low" if gate.tied else "with paired inputs"
+                findings.append(f"{gate.name}: no free {gate.kind} within {arguments.reach:.0f} um, served by {kind} {gate.spare} {how}")
                 break
         if gate.spare is None:
             anchor = anchors[gate.name]

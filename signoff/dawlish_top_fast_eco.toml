@@ -46,6 +46,8 @@ layers = ["M1", "V5", "M6", "V6", "M7"]
 # Goals of the ECO
 # ---------------------------------------------------------------------------
 
+# Only connections change, so no cell is added, removed, resized or moved.
+
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -61,3 +63,9 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Set from the trial of run 33 (runs/33_fast_eco_trial.rst): 64 nets that
+# gained pins got a branch, and 114 were new or lost a pin.
+[[goal]]
+figure = "nets_rerouted"
+max = 178
