@@ -56,16 +56,16 @@ dawlish_top_eco,synth_cells,5555
 dawlish_top_eco,timed_endpoints,9774
 dawlish_top_eco,wire_length_um,300660
 dawlish_top_fast,bench_samples_per_cycle,8
-dawlish_top_fast,cell_area_um2,1456.5
+dawlish_top_fast,cell_area_um2,1534.06
 dawlish_top_fast,core_area_um2,44454.8
 dawlish_top_fast,die_area_um2,45416.8
 dawlish_top_fast,excepted_endpoints,204
 dawlish_top_fast,exceptions,16
-dawlish_top_fast,hold_slack_ns,0.000191
+dawlish_top_fast,hold_slack_ns,0.002631
 dawlish_top_fast,max_delays_ns,1
 dawlish_top_fast,period_ns,1
-dawlish_top_fast,power_mw,106.308
-dawlish_top_fast,setup_slack_ns,0.012966
+dawlish_top_fast,power_mw,106.84
+dawlish_top_fast,setup_slack_ns,0.014986
 dawlish_top_fast,synth_cells,5603
-dawlish_top_fast,timed_endpoints,9774
-dawlish_top_fast,wire_length_um,296533
+dawlish_top_fast,timed_endpoints,9838
+dawlish_top_fast,wire_length_um,303715
