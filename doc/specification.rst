@@ -1179,6 +1179,136 @@ levels: their hold cells came from repair on estimated wires.
 at FF are judged by flat timing with the four 1 GHz partitions after each
 change, since the top's own slack reads them kinder.
 
+12.3.3 Release 1.5: spare cells in the 1 GHz top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1 GHz top's base layout holds spare cells, so that a later functional
+fix can be made in metal alone and the base masks reused. The layout
+changes in place, as release 1.4's did: the function, netlist, outline,
+pins, SRAM and partition places, power grid and constraints are release
+1.4's, and release 1.4's top is made again from its release commit. The 1
+GHz partition holds no spares. Its fixed core starts at 58.6 %, and laying
+it out again would reopen its sign-off, so a metal-only change inside a
+partition is not possible on this base.
+
+*Mix.* Every cluster holds the spares in the following table, all RVT at
+x1 drive but the buffers.
+
+=======  ====================  =====  ============================================
+Type     Cell                  Count  Use
+=======  ====================  =====  ============================================
+flop     SDFHx1_ASAP7_75t_R    2      new register, scanned and clocked in place
+nand2    NAND2x1_ASAP7_75t_R   2      any small function with nor2 and inv
+nor2     NOR2x1_ASAP7_75t_R    2      any small function with nand2 and inv
+inv      INVx1_ASAP7_75t_R     2      polarity
+aoi22    AOI22x1_ASAP7_75t_R   1      two-term AND-OR; NOR2 with paired inputs
+oai22    OAI22x1_ASAP7_75t_R   1      two-term OR-AND; NAND2 with paired inputs
+xor2     XOR2x1_ASAP7_75t_R    1      bit compare
+buf      BUFx2_ASAP7_75t_R     2      hold delay and drive
+=======  ====================  =====  ============================================
+
+The types are the smallest RVT members of the families that the top's own
+netlist uses: INVx1 and BUFx2 are its two most used cells (1,876 and 1,365
+placed), and NOR2, NAND2, OAI22, AOI and XOR2 cells stand in it. SDFHx1 is
+the top's own scan flop, so a bound spare flop keeps its scan and its
+balanced clock. Buffers are kept because a metal-only change closes hold
+with spare cells alone. Every input is tied low by a TIELOx1_ASAP7_75t_R
+cell, at most 12 inputs to a tie cell, and every output is left open. A
+cluster holds 13 spares (1.78 um2) and 2 tie cells.
+
+*Sites.* Clusters are made after the first global placement and before the
+scan chains are stitched, at sites found by query on that placement. An
+anchored cluster stands at the centroid of the instances that the setup
+names for it, and further clusters are added at the own cell farthest from
+every cluster until each own cell of the strip has a cluster within reach.
+Each spare takes the free site nearest its cluster's point, clear of the
+SRAMs and partitions with their halos, the hard blockages (channels and
+corridor), the taps and the port registers' regions, which are full and
+carry the pin paths. A spare is named ``spare_<cluster>_<type>_<k>``, with k
+from 0 and the cluster named by its region and a letter: ``col<c>`` for
+realigner column c (channel[c] of the block realigner), ``regs`` by the top
+registers and ring node, ``out`` by the output buffer and ``pass`` along
+the pass-through. The placement puts every channel's start_pending and age
+registers by the realigner's state, near column 1 (x 92 to 113 um), not
+between their own SRAM pair, so the two clusters of a column that serve its
+term stand there, and the third stands by the channel's rx_locked_q,
+rx_valid_q and rx_start_q registers. The clusters are given in the
+following table, with their centres in the final layout (run 32).
+
+=======  ==========================================  ===============
+Cluster  Anchor instances                            Centre (um)
+=======  ==========================================  ===============
+col0a/b  channel[0] start_pending and age            (92.5, 114.8)
+col0c    rx_locked_q, rx_valid_q, rx_start_q [0]     (40.2, 106.4)
+col1a/b  channel[1] start_pending and age            (106.7, 112.2)
+col1c    rx_locked_q, rx_valid_q, rx_start_q [1]     (108.8, 101.9)
+col2a/b  channel[2] start_pending and age            (112.9, 113.0)
+col2c    rx_locked_q, rx_valid_q, rx_start_q [2]     (161.1, 104.4)
+col3a/b  channel[3] start_pending and age            (110.7, 112.8)
+col3c    rx_locked_q, rx_valid_q, rx_start_q [3]     (186.9, 106.6)
+regsa/b  u_top_registers                             (36.5, 113.4)
+outa     u_output_buffer                             (238.6, 113.2)
+passa    reach, over SRAM 7                          (270.8, 137.5)
+=======  ==========================================  ===============
+
+*Spacing.* The strip between the port registers' regions, from the SRAMs'
+halo to the routing corridor, is 250.5 by 37.8 um, of which 6,459 um2 lies
+beside the SRAMs and their halos. It holds 7,488 of the top's 8,815 own
+cells at placement, 1.16 cells per um2. A budget of 2 % of the top's
+cells, about 208 spares, is 16 clusters. Spread evenly over 6,459 um2 each
+would serve 404 um2, a square of 20 um side whose corners lie 14 um from
+its centre. The planned change fixes 15 clusters by their anchors, and 8
+of them stand within 21 um of each other at the realigner's state, so the
+rest of the strip is served from fewer points: a reach of 35 um at the
+first placement keeps the total at 16 clusters, 208 spares. On the final
+layout every own cell of the strip lies within 37.9 um of a spare of each
+type. The port buffers in the pin bands and the port registers' regions
+take no spares, and the farthest of them lies 122 um from one.
+
+*Needs of the planned change.* The change planned for release 1.5 needs
+about ten gates and one flop in each realigner column and two flops, their
+enable gating and a read-data OR by the top registers, within 30 um of the
+registers that feed them. A column's term is built next to its
+start_pending and age registers, so its needs are counted there, from its
+own clusters alone, as given in the following table (run 32). An AOI22
+counts as a NOR2 and an OAI22 beyond the two needed as such as a NAND2.
+
+=====================  ======================================  ======================================
+Place                  Needs within 30 um                      Holds within 30 um
+=====================  ======================================  ======================================
+Columns 0, 2 and 3     1 flop, 5 NOR2, 3 NAND2, 2 OAI22,       4 flops, 6 NOR2, 4 NAND2, 2 OAI22,
+                       1 INV, 2 BUF                            4 INV, 4 BUF
+Column 1               as columns 0, 2 and 3                   6 flops, 9 NOR2, 7 NAND2, 3 OAI22,
+                                                               6 INV, 6 BUF
+Top registers          2 flops, about 10 gates, buffers        4 flops, 18 gates, 4 BUF
+=====================  ======================================  ======================================
+
+A column's started-since-lock flag takes its spare flop by the channel's
+lock register. For channel 3 that register stands 22 um from the column's
+nearest spare flop, and its rx_start_q register 69 um, since the placement
+put the two 73 um apart.
+
+*Keeping them.* Every spare and tie cell is placed FIRM, so no later
+placement moves it. The combinational spares, their tie cells and the tie
+nets are dont_touch from the start, so that repair, buffer removal, the
+threshold-voltage return and sizing leave them. The spare flops hang on the
+net that clocks most of the top's core_clk registers, take scan_en, have
+D tied low and are stitched into the scan chains like every scan flop, so
+the tree builder balances them as ordinary sinks. They stay free of
+dont_touch until the tree is built, since the tree builder stops on a
+dont_touch sink, and are dont_touch from then on. ``make fast-spares``
+compares every spare of the final layout with the placement (master,
+place, orientation, inputs tied, outputs open) and reports the figures of
+this section.
+
+*Clock tree.* With the spares placed, the tree builder's core_clk tree
+came out one level deeper below the pass-through branch's tap, so the
+first stage stood 72.6 ps ahead of the registers' mean at SS behind one
+BUFx4 (run 32). The first stage's branch is therefore two BUFx4 RVT in
+series, and the second stage keeps one: sign-off's port-register item
+reads 35.6, 37.6 and 38.5 ps at SS, TT and FF, and clock slew at TT 43.3
+ps.
+
 12.4 Testbench
 --------------
 
