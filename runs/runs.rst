@@ -88,4 +88,6 @@ Run   Level                 CORDIC      Stage          WNS     TNS     Hold   Ov
 30    dawlish_channel_fast  14          release PASS   +31.1   0       +11.5  --        0      4,015
 30    dawlish_top_fast      14          release OPEN   +13.0   0       +0.2   --        0      1,457
 30    fast, flat            14          flat timing    +9.1    0       +0.9   --        --     --
+32    dawlish_top_fast      14          spares, base   +15.0   0       +2.6   --        0      1,534
+32    fast, flat            14          flat timing    +5.7    0       +3.4   --        --     --
 ====  ====================  ==========  =============  ======  ======  =====  ========  =====  ======
