@@ -1208,8 +1208,8 @@ buf      BUFx2_ASAP7_75t_R     2      hold delay and drive
 =======  ====================  =====  ============================================
 
 The types are the smallest RVT members of the families that the top's own
-netlist uses: INVx1 and BUFx2 are its two most used cells (1,876 and 1,365
-placed), and NOR2, NAND2, OAI22, AOI and XOR2 cells stand in it. SDFHx1 is
+netlist uses: INVx1 and BUFx2 are its most used combinational cells (1,876
+and 1,365 placed), and NOR2, NAND2, OAI22, AOI and XOR2 cells stand in it. SDFHx1 is
 the top's own scan flop, so a bound spare flop keeps its scan and its
 balanced clock. Buffers are kept because a metal-only change closes hold
 with spare cells alone. Every input is tied low by a TIELOx1_ASAP7_75t_R
@@ -1261,9 +1261,10 @@ its centre. The planned change fixes 15 clusters by their anchors, and 8
 of them stand within 21 um of each other at the realigner's state, so the
 rest of the strip is served from fewer points: a reach of 35 um at the
 first placement keeps the total at 16 clusters, 208 spares. On the final
-layout every own cell of the strip lies within 37.9 um of a spare of each
-type. The port buffers in the pin bands and the port registers' regions
-take no spares, and the farthest of them lies 122 um from one.
+layout every own cell of the strip lies within 38.4 um of a spare of every
+type (37.2 to 38.4 um by type). The port buffers in the pin bands and the
+port registers' regions take no spares, and the farthest of them lies
+122.5 um from one.
 
 *Needs of the planned change.* The change planned for release 1.5 needs
 about ten gates and one flop in each realigner column and two flops, their
