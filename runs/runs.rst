@@ -90,4 +90,6 @@ Run   Level                 CORDIC      Stage          WNS     TNS     Hold   Ov
 30    dawlish_top_fast      14          release OPEN   +13.0   0       +0.2   --        0      1,457
 30    fast, flat            14          flat timing    +9.1    0       +0.9   --        --     --
 31    dawlish_top_fast_eco  14          bench PASS     --      --      --     --        --     --
+32    dawlish_top_fast      14          spares, base   +15.0   0       +2.6   --        0      1,534
+32    fast, flat            14          flat timing    +5.7    0       +3.4   --        --     --
 ====  ====================  ==========  =============  ======  ======  =====  ========  =====  ======
