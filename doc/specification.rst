@@ -1179,17 +1179,105 @@ levels: their hold cells came from repair on estimated wires.
 at FF are judged by flat timing with the four 1 GHz partitions after each
 change, since the top's own slack reads them kinder.
 
-12.3.3 Release 1.5: spare cells in the 1 GHz top
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+12.4 Testbench
+--------------
 
-The 1 GHz top's base layout holds spare cells, so that a later functional
-fix can be made in metal alone and the base masks reused. The layout
-changes in place, as release 1.4's did: the function, netlist, outline,
-pins, SRAM and partition places, power grid and constraints are release
-1.4's, and release 1.4's top is made again from its release commit. The 1
-GHz partition holds no spares. Its fixed core starts at 58.6 %, and laying
-it out again would reopen its sign-off, so a metal-only change inside a
-partition is not possible on this base.
+The grade is judged by release 1.2's testbench with one more patch,
+``fast/tb.patch``, applied after the patches in ``eco/``. The testbench
+reads only the core period from its command line (``+period_ns``), so the
+patch makes every lane period, the drift test's 3 % wander and the fast
+lanes' factors (0.99 - 0.002 c) follow it, and gives the lane phases as
+fractions of it (0.0936, 0.4, 0.706 and 0.247), which land on the
+picosecond of release 1.2's 0.11, 0.47, 0.83 and 0.29 ns at 1.176 ns. The
+watchdog is 34,000 core cycles. At 1.000 ns the lanes then deliver a pair a
+core cycle, the workload reads 8.0 samples a cycle, the fast lanes overflow
+and lane 2 wanders 3 % either side of core_clk, as at 850 MHz.
+
+The checker matches an equalizer block to the model's by its first word.
+At 1.000 ns two of channel 3's blocks in ``test=ring_access`` start with
+the same word, so the patch searches only the blocks after the one last
+read. At 1.176 ns this changes nothing.
+
+Applied at 1.176 ns the patch leaves every line that the testbench prints
+as release 1.2's bench prints it, in all twelve runs (``make
+fast-bench-neutral``). ``make fast-bench-fault`` runs the grade's bench at
+1.000 ns on faulty copies, each of which must fail the named tests, listed
+in the following table.
+
+=============================================  ==========================================
+Faulty copy                                    Tests that fail at 1.000 ns
+=============================================  ==========================================
+Release 1.2's bench, lanes at 1.176 ns         workload, backpressure, bubbles, fast_lane
+Start window of 119 cycles                     bubbles, backpressure
+Start window of 121 cycles                     bubbles
+Lanes 0 and 2 at each other's phase            bubbles
+Lane FIFO full at 7 of its 8 entries           drift
+=============================================  ==========================================
+
+It also runs test=bubbles and test=backpressure on release 1.1's
+synthesized top with the grade's partition netlist, where both must fail,
+and test=bubbles at 1.176 ns on a copy that takes release 1.2's phases as
+fractions of the period, which must differ from release 1.2's bench. ``make
+fast-bench-netlist`` runs all twelve tests at 1.000 ns on both synthesized
+netlists together.
+
+In the simulation, which has no clock or data delay, a lane FIFO hands
+every word to core_clk at the third core_clk edge after its write, at
+every lane phase and at both periods: the word is captured one fclk edge
+after it is driven, written with its Gray pointer at the next, and read
+once two synchronizer flops have taken the pointer. Only the time from the
+write varies, 3 - phase cycles. So the skew cases of ``test=bubbles`` cover
+a hand-off of 2.91 cycles (lane 0, behind by 119.39 cycles at the pins,
+120 at the realigner) and one of 2.29 cycles (lane 2, behind by 119.61 at
+the pins, 119 at the realigner) at both periods, but no hand-off at the
+second edge, which only a clock or data delay can give.
+
+13 Release 1.5: spare cells and a metal-only ECO
+================================================
+
+A block of this kind next sees a small functional fix after tape-out, made
+in metal alone so that the base masks are reused. Release 1.5 gives the
+1 GHz top's base layout spare cells, in place, and shows such a fix on
+them: REALIGN bit 6, WINDOW_EXPIRED, added by a metal-only ECO as a level
+of its own, ``dawlish_top_fast_eco``. ``make`` builds the base under the
+name ``dawlish_top_fast``; release 1.4's top is made again from its release
+commit. The 1 GHz partition, release 1.1's levels and release 1.2's ECO are
+not laid out again. The partition has no spare cells: its fixed core starts
+at 58.6 %, and laying it out again would reopen its sign-off for a change
+that this release does not need. A metal-only change inside a partition is
+therefore not possible on this base.
+
+13.1 WINDOW_EXPIRED
+-------------------
+
+When the channels' skew at the realigner exceeds the 120-cycle start
+window, each channel's pending block start ages out and is dropped, and the
+realigner stays in WAIT. REALIGN shows the state and the locked channels
+but not that starts are expiring, so bit 6 tells it. Its definition, as
+seen at the register, is in the interface specification (section 4.2).
+In the RTL each realigner column keeps a started-since-lock flag, set by a
+block start at the realigner's input (valid with block start) while the
+channel is locked and cleared while it is not, and an expiry term: the
+pending start whose age equals the window with no new start on the
+column. The bit's set term is the OR of the four expiry terms with WAIT,
+all four locked, all four started, no match and no drop. A sticky flop in
+the top registers takes it and is cleared by the snapshot's capture and by
+core reset, and the snapshot holds it as its 55th bit. READ and FILL are
+left out because every block start ages out there by design. The
+started-since-lock flags keep a normal start-up at 0: a channel locks at
+TRACK entry and delivers its first start about 15 cycles later, so a
+start pending on another channel can age out with all four locked before
+the last one has started.
+
+The change stands as patches in ``fast/eco/`` (``rtl.patch``,
+``model.patch``, ``tb.patch``), which make applies after the patches in
+``eco/`` and ``fast/tb.patch`` to copies in
+``build/dawlish_top_fast_eco/src``. ``rtl/`` and every released level
+build as before. The patched RTL adds six registers to the top: the four
+started-since-lock flags, the sticky flop and the snapshot's bit 54.
+
+13.2 Spare cells in the base
+----------------------------
 
 *Mix.* Every cluster holds the spares in the following table, all RVT at
 x1 drive but the buffers.
@@ -1309,103 +1397,6 @@ BUFx4 (run 32). The first stage's branch is therefore two BUFx4 RVT in
 series, and the second stage keeps one: sign-off's port-register item
 reads 35.6, 37.6 and 38.5 ps at SS, TT and FF, and clock slew at TT 43.3
 ps.
-
-12.4 Testbench
---------------
-
-The grade is judged by release 1.2's testbench with one more patch,
-``fast/tb.patch``, applied after the patches in ``eco/``. The testbench
-reads only the core period from its command line (``+period_ns``), so the
-patch makes every lane period, the drift test's 3 % wander and the fast
-lanes' factors (0.99 - 0.002 c) follow it, and gives the lane phases as
-fractions of it (0.0936, 0.4, 0.706 and 0.247), which land on the
-picosecond of release 1.2's 0.11, 0.47, 0.83 and 0.29 ns at 1.176 ns. The
-watchdog is 34,000 core cycles. At 1.000 ns the lanes then deliver a pair a
-core cycle, the workload reads 8.0 samples a cycle, the fast lanes overflow
-and lane 2 wanders 3 % either side of core_clk, as at 850 MHz.
-
-The checker matches an equalizer block to the model's by its first word.
-At 1.000 ns two of channel 3's blocks in ``test=ring_access`` start with
-the same word, so the patch searches only the blocks after the one last
-read. At 1.176 ns this changes nothing.
-
-Applied at 1.176 ns the patch leaves every line that the testbench prints
-as release 1.2's bench prints it, in all twelve runs (``make
-fast-bench-neutral``). ``make fast-bench-fault`` runs the grade's bench at
-1.000 ns on faulty copies, each of which must fail the named tests, listed
-in the following table.
-
-=============================================  ==========================================
-Faulty copy                                    Tests that fail at 1.000 ns
-=============================================  ==========================================
-Release 1.2's bench, lanes at 1.176 ns         workload, backpressure, bubbles, fast_lane
-Start window of 119 cycles                     bubbles, backpressure
-Start window of 121 cycles                     bubbles
-Lanes 0 and 2 at each other's phase            bubbles
-Lane FIFO full at 7 of its 8 entries           drift
-=============================================  ==========================================
-
-It also runs test=bubbles and test=backpressure on release 1.1's
-synthesized top with the grade's partition netlist, where both must fail,
-and test=bubbles at 1.176 ns on a copy that takes release 1.2's phases as
-fractions of the period, which must differ from release 1.2's bench. ``make
-fast-bench-netlist`` runs all twelve tests at 1.000 ns on both synthesized
-netlists together.
-
-In the simulation, which has no clock or data delay, a lane FIFO hands
-every word to core_clk at the third core_clk edge after its write, at
-every lane phase and at both periods: the word is captured one fclk edge
-after it is driven, written with its Gray pointer at the next, and read
-once two synchronizer flops have taken the pointer. Only the time from the
-write varies, 3 - phase cycles. So the skew cases of ``test=bubbles`` cover
-a hand-off of 2.91 cycles (lane 0, behind by 119.39 cycles at the pins,
-120 at the realigner) and one of 2.29 cycles (lane 2, behind by 119.61 at
-the pins, 119 at the realigner) at both periods, but no hand-off at the
-second edge, which only a clock or data delay can give.
-
-13 Release 1.5: spare cells and a metal-only ECO
-================================================
-
-A block of this kind next sees a small functional fix after tape-out, made
-in metal alone so that the base masks are reused. Release 1.5 gives the
-1 GHz top's base layout spare cells, in place, and shows such a fix on
-them: REALIGN bit 6, WINDOW_EXPIRED, added by a metal-only ECO as a level
-of its own, ``dawlish_top_fast_eco``. ``make`` builds the base under the
-name ``dawlish_top_fast``; release 1.4's top is made again from its release
-commit. The 1 GHz partition, release 1.1's levels and release 1.2's ECO are
-not laid out again. The partition has no spare cells: its fixed core starts
-at 58.6 %, and laying it out again would reopen its sign-off for a change
-that this release does not need. A metal-only change inside a partition is
-therefore not possible on this base.
-
-13.1 WINDOW_EXPIRED
--------------------
-
-When the channels' skew at the realigner exceeds the 120-cycle start
-window, each channel's pending block start ages out and is dropped, and the
-realigner stays in WAIT. REALIGN shows the state and the locked channels
-but not that starts are expiring, so bit 6 tells it. Its definition, as
-seen at the register, is in the interface specification (section 4.2).
-In the RTL each realigner column keeps a started-since-lock flag, set by a
-block start at the realigner's input (valid with block start) while the
-channel is locked and cleared while it is not, and an expiry term: the
-pending start whose age equals the window with no new start on the
-column. The bit's set term is the OR of the four expiry terms with WAIT,
-all four locked, all four started, no match and no drop. A sticky flop in
-the top registers takes it and is cleared by the snapshot's capture and by
-core reset, and the snapshot holds it as its 55th bit. READ and FILL are
-left out because every block start ages out there by design. The
-started-since-lock flags keep a normal start-up at 0: a channel locks at
-TRACK entry and delivers its first start about 15 cycles later, so a
-start pending on another channel can age out with all four locked before
-the last one has started.
-
-The change stands as patches in ``fast/eco/`` (``rtl.patch``,
-``model.patch``, ``tb.patch``), which make applies after the patches in
-``eco/`` and ``fast/tb.patch`` to copies in
-``build/dawlish_top_fast_eco/src``. ``rtl/`` and every released level
-build as before. The patched RTL adds six registers to the top: the four
-started-since-lock flags, the sticky flop and the snapshot's bit 54.
 
 13.3 The metal-only ECO
 -----------------------
