@@ -116,6 +116,10 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
         set tap_area [expr {$tap_area + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+        # Fill and decap, which a routed database checked in place of a
+        # placed one (a metal-only ECO's) keeps, take no placement room.
+        continue
     } else {
         set cell_area [expr {$cell_area + $area}]
         lappend cells $inst

@@ -210,11 +210,12 @@ fast-eco-own-checks: handoff-fast-eco
 # Floorplan check
 # ---------------------------------------------------------------------------
 
-# The top's floorplan check on the ECO's routed database, which keeps the
+# The 1 GHz top's floorplan check, with its settings, on the ECO's routed
+# database, which keeps the
 # base's floorplan and so its start below the specification's 52 %. It
 # fails on that item alone, whose row is in signoff/pending.
 $(FAST_ECO_DIR)/check.txt: $(FAST_ECO_DIR)/route.odb scripts/check_floorplan.tcl scripts/floorplan_pending.py signoff/pending
-	$(call run_check,$(FAST_ECO_NAME),$(FAST_ECO_DIR)/check.log,CHECK_DATABASE=$(FAST_ECO_DIR)/route.odb,$(FAST_ECO_NAME).floorplan.)
+	$(call run_check,$(FAST_TOP),$(FAST_ECO_DIR)/check.log,CHECK_DATABASE=$(FAST_ECO_DIR)/route.odb,$(FAST_ECO_NAME).floorplan.)
 
 fast-eco-check-floorplan: $(FAST_ECO_DIR)/check.txt
 

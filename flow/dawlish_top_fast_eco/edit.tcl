@@ -97,6 +97,19 @@ foreach name $branch_nets {
 puts $stream "}"
 close $stream
 
+# The flow's own figures on the block, which the floorplan check reads, do
+# not pass through a DEF.
+set stream [open $build_dir/edit_properties.tcl w]
+puts $stream "# Written by the edit stage: the flow's figures on the block"
+foreach {name kind} {synthesized_cell_area Double corridor_derivation String floorplan_blockages String} {
+    set property [odb::db${kind}Property_find $block $name]
+    if {$property eq "NULL"} {
+        error "the base has no block figure $name"
+    }
+    puts $stream [list set block_figures($name) [list $kind [$property getValue]]]
+}
+close $stream
+
 set stream [open $build_dir/edit_branches.txt w]
 puts $stream [join $branch_nets \n]
 close $stream
