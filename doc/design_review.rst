@@ -354,3 +354,41 @@ R51   medium    The qualified crossing names the RTL's held register  The ECO's 
                 different registers, but bound spares keep their own  binds each new register to a spare flop.            fast-eco-crossing-name
                 names and the patched RTL adds six registers.
 ====  ========  ====================================================  ==================================================  =============================
+
+R52 to R57 were found while the change was built: on the bench (run 31),
+in the binding and the ECO's tries (run 33) and in its sign-off runs. They
+are listed in the following table.
+
+====  ========  ====================================================  ==================================================  =============================
+No.   Severity  Failing case                                          Fix                                                 Covered by
+====  ========  ====================================================  ==================================================  =============================
+R52   high      The sign-off command's frozen item counts each V1     The item stays open under a 'tool:' row; each       runs 33, 35: 0 differing M1
+                via among M1's shapes, and every cell pin of this     via's M1 shape lies inside the pin, and the XOR of  polygons; 158 vias counted in
+                kit is on M1 and reached through a V1 via, so any     the two GDS files' M1 stands in (make fast-eco-     run 33
+                spare connected reads as an M1 change and the held    masks, seen failing on M2).
+                M1 of R46 fails.
+R53   high      Tapping a register's own output or a weakly driven    An equal net with 150 ps of setup slack in the      run 33: the arrival
+                net on the realigner's critical path slowed it:       base, or the most that any has, is tapped, the      comparison meets setup
+                rx_start_q[3]'s output loaded with 10.3 fF cost a     nearest of those; WAIT, all locked and match are    everywhere; channel 3's fill
+                read-pointer path 74 ps, and all locked's AND4        tapped by one buffer at their drivers.              count still loses 110 ps
+                loaded by a stand-in and a 15 um branch cost 85 ps.                                                       (+14.5 ps left)
+R54   medium    A ring reset after node 0 has sent the snapshot's     The interface specification states the window from  run 31: the reset between
+                request but before the capture still lets the         the request to the answer.                          capture and answer (0); the
+                capture clear the bit, so the expiry is lost from                                                         earlier reset was seen on a
+                the request on, not only after the capture.                                                               scratch copy of the bench
+                                                                                                                          only
+R55   low       A channel counts from the cycle after its first       The interface specification says 'in an earlier     by reading; no test
+                block start, so an expiry in the same cycle as        cycle'.
+                another channel's first start does not set the bit.
+R56   low       The no-drop term is never true in WAIT, since drop    Kept as the definition states; the start-up case    run 31
+                is set from READ for one cycle; a late channel at     reads the bit right after the late channel's first
+                R48's phase lags by 121 to 135 cycles and then never  start.
+                matches unless a lane moves; the model's start
+                timing can slip a cycle in four tests that do not
+                depend on it.
+R57   low       The control region by the realigner's state ran out   None in this release; a later base would give the   run 33: spares.rpt's findings
+                of NOR2 and NAND2 spares within 30 um, and the        control region more clusters.
+                clusters by channels 2 and 3's input registers out
+                of buffers, so eight gates took stand-ins, and
+                channel 3's valid copy is an XOR2.
+====  ========  ====================================================  ==================================================  =============================

@@ -255,7 +255,8 @@ which all of the following hold:
 
 * the realigner is in WAIT,
 * all four channels are locked, and each has delivered a block start (valid
-  with block start at the realigner's input) since it locked,
+  with block start at the realigner's input) in an earlier cycle since it
+  locked,
 * some channel's pending start is cleared because its age reached 120
   cycles alone: there is no match, no drop and no new start on that channel
   in that cycle.
@@ -271,9 +272,11 @@ itself is reported by the next snapshot.
 
 WINDOW_EXPIRED is read through SNAPSHOT like the other REALIGN fields: it
 reads 0 until a snapshot has completed and while one is in flight, and
-otherwise the copy taken by the last completed snapshot. A ring reset after
-the capture and before the answer clears the snapshot's valid flag, so an
-expiry that this capture cleared is never reported.
+otherwise the copy taken by the last completed snapshot. A ring reset
+after node 0 has sent the snapshot's request and before the answer clears
+the snapshot's valid flag, while the core side still takes the capture, so
+an expiry that this capture clears is never reported. A reset before the
+request leaves node 0 loses nothing: the next snapshot reports it.
 
 5 Requests that meet
 ====================

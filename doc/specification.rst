@@ -1456,3 +1456,32 @@ edit's DEF; a branch that meets an old segment inside it cuts that segment
 in two at the point, which keeps the metal and makes the point one of the
 net's, and a branch that ends in an old patch is bridged to the patch's
 point (``scripts/def_splice.py``).
+
+13.4 Testbench
+--------------
+
+The ECO's model and testbench patches predict and check bit 6 of every node
+0 snapshot, so the existing REALIGN checks also require 0 in normal
+traffic. The bench times each block start from the pins: it reaches the
+realigner 21 core cycles after its first word, or later by each gap in its
+next 14 words. Inside a lock loss or a fill after a drop the model keeps an
+expiry as possible only, and such a snapshot is reported as not predicted.
+The sign-off command allows twelve bench runs and the bench has twelve, so
+the new cases stand inside existing tests: the whole workload in READ
+(test=workload, 0); skews 119 and 120 (0, with either lane lagging) and
+121 (1) after a snapshot, and a lane reset alone that ends the expiries,
+then two snapshots, read in the first ring cycle after the first answer
+(1) and while the second is in flight (0) (test=bubbles); a core reset with
+uncaptured expiries, then a start-up with channel 3 locking three blocks
+late, and a lock 14 cycles before its first start while the other
+channels' starts age out (test=core_reset, 0); REALIGN before any snapshot
+and a ring reset between capture and answer (test=ring_reset, 0). All
+twelve runs take 5 s of simulation together at 1.000 ns (run 31).
+
+``make fast-eco-bench`` runs them on the patched RTL and ``make
+fast-eco-bench-netlist`` on the ECO's synthesized top. ``make
+fast-eco-bench-fault`` runs them on copies without the WAIT term (caught by
+test=workload), without the started-since-lock term (test=core_reset) and
+without the no-match term (test=bubbles, both skew-120 cases), and on
+release 1.4's RTL (test=bubbles and test=core_reset), each of which must
+fail on the bench's own verdict.
