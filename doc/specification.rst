@@ -1184,10 +1184,10 @@ change, since the top's own slack reads them kinder.
 
 The 1 GHz top's base layout holds spare cells, so that a later functional
 fix can be made in metal alone and the base masks reused. The layout
-changes in place, as release 1.4's did: the function, netlist, outline,
-pins, SRAM and partition places, power grid and constraints are release
-1.4's, and release 1.4's top is made again from its release commit. The 1
-GHz partition holds no spares. Its fixed core starts at 58.6 %, and laying
+changes in place, as release 1.4's did: the function, synthesized
+netlist, outline, pins, SRAM and partition places, power grid and
+constraints are release 1.4's, and release 1.4's top is made again from
+its release commit. The 1 GHz partition holds no spares. Its fixed core starts at 58.6 %, and laying
 it out again would reopen its sign-off, so a metal-only change inside a
 partition is not possible on this base.
 
@@ -1207,11 +1207,11 @@ xor2     XOR2x1_ASAP7_75t_R    1      bit compare
 buf      BUFx2_ASAP7_75t_R     2      hold delay and drive
 =======  ====================  =====  ============================================
 
-The types are the smallest RVT members of the families that the top's own
+The types are the x1 RVT members of the families that the top's own
 netlist uses: INVx1 and BUFx2 are its most used combinational cells (1,876
-and 1,365 placed), and NOR2, NAND2, OAI22, AOI and XOR2 cells stand in it. SDFHx1 is
-the top's own scan flop, so a bound spare flop keeps its scan and its
-balanced clock. Buffers are kept because a metal-only change closes hold
+and 1,365 placed), and NOR2, NAND2, OAI22, AOI and XOR2 cells stand in it.
+SDFHx1 is the top's own scan flop, so a bound spare flop keeps its scan
+and its balanced clock. Buffers are kept because a metal-only change closes hold
 with spare cells alone. Every input is tied low by a TIELOx1_ASAP7_75t_R
 cell, at most 12 inputs to a tie cell, and every output is left open. A
 cluster holds 13 spares (1.78 um2) and 2 tie cells.
