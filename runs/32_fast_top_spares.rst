@@ -20,14 +20,33 @@ spare clusters, so every other level runs the commands that it ran before.
 The two ``-o`` options keep make from laying those levels out again for
 the newer scripts' dates alone; a clean build lays them out as before. The
 stages took 15 min 16 s by their own clocks (``times.txt``: floorplan 3 s,
-place 11 s, clock 46 s, route 732 s, route ECO 64 s, final 60 s). It was then
-signed off by ``signoff run signoff/dawlish_top_fast.toml --out
-build/signoff/dawlish_top_fast --record``, which wrote the grade's top's
-rows of ``runs/signoff.csv``; a first whole run without ``--record`` gave
-the same figures and failed only its record item, on the cell area and wire
-length of run 30. ``make fast-own-checks``, ``fast-port-clock``,
-``fast-slvt``, ``fast-leakage``, ``fast-hold-groups``, ``fast-spares`` and
-``fast-spares-fault`` followed in the same build.
+place 11 s, clock 46 s, route 732 s, route ECO 64 s, final 60 s).
+
+``make handoff-fast`` then ran its hand-off in a make of its own, which
+does not take ``-o``, so it laid the 1 GHz partition out again from its
+placement and the top again from its floorplan. The partition's final DEF
+came out byte for byte as the one that its release sign-off judged (the
+same SHA-256 as in that report's inputs), and the top as before it: ``make
+fast-spares`` gave the same report, line for line. The partition's GDS
+differs from the judged one in its header's date alone, and the top's
+levels check asks for a run of the partition on that very GDS, so the
+partition's whole sign-off was run again::
+
+    signoff run signoff/dawlish_channel_fast.toml --out build/signoff/dawlish_channel_fast
+
+and then the top's, on the settled build::
+
+    signoff run signoff/dawlish_top_fast.toml --out build/signoff/dawlish_top_fast --record
+
+which wrote the grade's top's rows of ``runs/signoff.csv``. Two earlier
+whole runs of the top gave the same figures: the first, without
+``--record``, failed only its record item, on run 30's cell area and wire
+length, and the second ran beside the hand-off's rebuild and failed only
+its levels item, on the partition's new GDS. ``make fast-own-checks``
+followed the hand-off, and ``fast-port-clock``, ``fast-slvt``,
+``fast-leakage``, ``fast-hold-groups``, ``fast-spares`` and
+``fast-spares-fault`` were run again on the settled build with the same
+results.
 
 Release 1.4's figures come from run 30. The tries of section 3 ran the
 grade's stage scripts in scratch folders from this run's floorplan, with a
@@ -86,6 +105,14 @@ flat timing, the forwarded clocks and the summed drop, and the hand-off's
 fault run failed as intended. ``make fast-slvt``::
 
     PASS slvt.dawlish_top_fast                   4.1 % SLVT (442 of 10807 cells), at most 32 %
+
+Port registers' clock (``make fast-port-clock``)::
+
+    port_clock SS ... port registers 683  most ahead -35.4 ps (u_pass_through.stage_data[183]...)
+    port_clock TT ... port registers 683  most ahead -37.5 ps
+    port_clock FF ... port registers 683  most ahead -38.4 ps
+
+(sign-off: 35.6, 37.6 and 38.5 ps).
 
 3 Cause and fix
 ===============
