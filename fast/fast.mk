@@ -8,7 +8,7 @@
 # FAST_SRC. The frozen sources and release 1.2's copies stay as they are.
 
 .PHONY: fast-sources fast-synth fast-equivalence fast-check-area fast-area-fault fast-bench-neutral fast-bench-fault fast-bench-netlist fast-all fast-checks \
-        fast-check-floorplan-top fast-leakage fast-spares fast-spares-fault fast-hold-groups fast-hold-causes fast-hold-margin fast-port-clock fast-placed-paths handoff-fast fast-own-checks fast-layout fast-lef fast-lef-fault fast-slvt fast-slvt-fault
+        fast-check-floorplan-top fast-leakage fast-spares fast-spares-fault fast-stage-cells fast-stage-cells-fault fast-hold-groups fast-hold-causes fast-hold-margin fast-port-clock fast-placed-paths handoff-fast fast-own-checks fast-layout fast-lef fast-lef-fault fast-slvt fast-slvt-fault
 
 FAST_PARTITION := dawlish_channel_fast
 FAST_TOP       := dawlish_top_fast
@@ -205,6 +205,26 @@ $(FAST_HOLD_DIR)/margin.txt: $(FAST_HOLD_DIR)/endpoints.txt $(FAST_HOLD_DIR)/rep
 	@cat $@
 
 fast-hold-margin: $(FAST_HOLD_DIR)/margin.txt
+
+# The cells that each stage of the grade's top adds and removes, by origin
+# (scripts/stage_cells.py), from the floorplan to the final layout: what
+# setup repair on estimated wires (placement and global routes) adds beside
+# the hold cells. A report against no limit, outside fast-checks; the
+# script is seen to fail on a table without its header.
+FAST_STAGE_DBS := floorplan place tree clock global_route route_detailed route route_eco final
+
+$(foreach stage,floorplan place route_eco,$(eval $(call fast_masters_rule,$(stage))))
+
+$(FAST_HOLD_DIR)/stage_cells.txt: $(foreach stage,$(FAST_STAGE_DBS),$(FAST_HOLD_DIR)/masters_$(stage).csv) scripts/stage_cells.py
+	python3 scripts/stage_cells.py $(foreach stage,$(FAST_STAGE_DBS),$(stage)=$(FAST_HOLD_DIR)/masters_$(stage).csv) > $@
+	@cat $@
+
+fast-stage-cells: $(FAST_HOLD_DIR)/stage_cells.txt
+
+fast-stage-cells-fault: $(FAST_HOLD_DIR)/masters_final.csv scripts/stage_cells.py
+	@tail -n +2 $< > $(FAST_HOLD_DIR)/masters_headerless.csv
+	@! python3 scripts/stage_cells.py final=$(FAST_HOLD_DIR)/masters_headerless.csv
+	@echo "PASS fast_stage_cells_fault the count fails on a table without its header"
 
 # The port registers' clock against the mean arrival that the port
 # constraints count from, on the final layout at each corner, one corner a
