@@ -14,7 +14,9 @@ and the row "ECO, flat" times that top flat with the unchanged partitions.
 Rows of dawlish_channel_fast and dawlish_top_fast are the 1 GHz grade;
 run 29's tries are routed in scratch folders from release 1.3's placement,
 and "slack" is sign-off's slack group alone. Row 31 is the testbench of
-release 1.5's ECO on its patched RTL, with no layout.
+release 1.5's ECO on its patched RTL, with no layout; rows 33 to 35
+of dawlish_top_fast_eco are release 1.5's metal-only ECO on the 1 GHz
+top with spare cells.
 
 ====  ====================  ==========  =============  ======  ======  =====  ========  =====  ======
 Run   Level                 CORDIC      Stage          WNS     TNS     Hold   Overflow  DRC    Area
@@ -92,4 +94,13 @@ Run   Level                 CORDIC      Stage          WNS     TNS     Hold   Ov
 31    dawlish_top_fast_eco  14          bench PASS     --      --      --     --        --     --
 32    dawlish_top_fast      14          spares, base   +15.0   0       +2.6   --        0      1,534
 32    fast, flat            14          flat timing    +5.7    0       +3.4   --        --     --
+33    dawlish_top_fast_eco  14          ECO trial      +14.9   0       +2.5   --        0      1,534
+34    dawlish_top_fast_eco  14          metal ECO      +14.9   0       +2.5   --        0      1,534
+34    ECO 1.5, flat         14          flat timing    +2.7    0       +3.2   --        --     --
+35    dawlish_channel       14          release PASS   +55.5   0       +12.9  --        0      3,989
+35    dawlish_top           14          release OPEN   +51.5   0       +10.3  --        0      1,556
+35    dawlish_top_eco       14          release OPEN   +51.4   0       +10.4  --        0      1,556
+35    dawlish_channel_fast  14          release PASS   +31.1   0       +11.5  --        0      4,015
+35    dawlish_top_fast      14          release OPEN   +15.0   0       +2.6   --        0      1,534
+35    dawlish_top_fast_eco  14          release OPEN   +14.9   0       +2.5   --        0      1,534
 ====  ====================  ==========  =============  ======  ======  =====  ========  =====  ======

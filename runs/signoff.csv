@@ -69,3 +69,17 @@ dawlish_top_fast,setup_slack_ns,0.014986
 dawlish_top_fast,synth_cells,5603
 dawlish_top_fast,timed_endpoints,9838
 dawlish_top_fast,wire_length_um,303715
+dawlish_top_fast_eco,bench_samples_per_cycle,8
+dawlish_top_fast_eco,cell_area_um2,1534.06
+dawlish_top_fast_eco,core_area_um2,44454.8
+dawlish_top_fast_eco,die_area_um2,45416.8
+dawlish_top_fast_eco,excepted_endpoints,204
+dawlish_top_fast_eco,exceptions,16
+dawlish_top_fast_eco,hold_slack_ns,0.002471
+dawlish_top_fast_eco,max_delays_ns,1
+dawlish_top_fast_eco,period_ns,1
+dawlish_top_fast_eco,power_mw,106.85
+dawlish_top_fast_eco,setup_slack_ns,0.014935
+dawlish_top_fast_eco,synth_cells,5687
+dawlish_top_fast_eco,timed_endpoints,9850
+dawlish_top_fast_eco,wire_length_um,305604
