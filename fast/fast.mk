@@ -208,7 +208,8 @@ fast-hold-margin: $(FAST_HOLD_DIR)/margin.txt
 
 # The cells that each stage of the grade's top adds and removes, by origin
 # (scripts/stage_cells.py), from the floorplan to the final layout: what
-# setup repair on estimated wires (placement and global routes) adds beside
+# setup repair on estimated wires (the clock stage on the placement's
+# wires, and global routes) adds beside
 # the hold cells. A report against no limit, outside fast-checks; the
 # script is seen to fail on a table without its header.
 FAST_STAGE_DBS := floorplan place tree clock global_route route_detailed route route_eco final

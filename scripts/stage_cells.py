@@ -66,7 +66,6 @@ def main(arguments):
 
     print(f"{'stage':<16}{'cells':>8}{'added':>8}{'removed':>9}{'resized':>9}  added by origin")
     before = None
-    totals = Counter()
     for stage, cells in stages:
         if before is None:
             print(f"{stage:<16}{len(cells):>8}{'--':>8}{'--':>9}{'--':>9}")
@@ -75,7 +74,6 @@ def main(arguments):
             removed = [name for name in before if name not in cells]
             resized = sum(1 for name in cells if name in before and before[name] != cells[name])
             by_origin = Counter(origin(name) for name in added)
-            totals.update({(stage, key): value for key, value in by_origin.items()})
             text = ", ".join(f"{key} {value}" for key, value in sorted(by_origin.items(), key=lambda item: -item[1]))
             print(f"{stage:<16}{len(cells):>8}{len(added):>8}{len(removed):>9}{resized:>9}  {text or '--'}")
         before = cells
