@@ -8,6 +8,7 @@ module guard_timing_detector (
     input  wire        scan_enable,
     input  wire        advance,
     input  wire        tracking,
+    input  wire        entry,
     input  wire [15:0] gi_threshold,
     input  wire [3:0]  weak_limit,
     input  wire [9:0]  rotated0_i,
@@ -18,7 +19,7 @@ module guard_timing_detector (
     input  wire [8:0]  input_tag,
     output reg         move_drop,
     output reg         move_repeat,
-    output reg         lock_lost,
+    output wire        lock_lost,
     output reg  [3:0]  weak_count,
     output reg  [1:0]  quarter_turn
 );
@@ -212,7 +213,6 @@ module guard_timing_detector (
     wire       early;
     wire       weak_block;
     wire [3:0] weak_next;
-    reg        tracking_before;
 
     assign decide     = advance && tracking && tracked && position == 8'd40;
     assign late       = magnitude_late > magnitude_on_time && magnitude_late >= magnitude_early;
@@ -220,30 +220,24 @@ module guard_timing_detector (
     assign weak_block = magnitude_early < gi_threshold && magnitude_on_time < gi_threshold && magnitude_late < gi_threshold;
     assign weak_next  = (weak_count == 4'd15) ? 4'd15 : weak_count + 4'd1;
 
-    always @(posedge clock) begin
-        if (!reset_n) begin
-            tracking_before <= 1'b0;
-        end else begin
-            tracking_before <= tracking;
-        end
-    end
+    // The weak limit ends TRACK at the deciding advance itself, so that no
+    // later pair advances in TRACK whatever the lane's gaps.
+    assign lock_lost = decide && weak_block && weak_limit != 4'd0 && weak_next >= weak_limit;
 
     always @(posedge clock) begin
         if (!reset_n) begin
             move_drop   <= 1'b0;
             move_repeat <= 1'b0;
-            lock_lost   <= 1'b0;
         end else begin
             move_drop   <= decide && late;
             move_repeat <= decide && early;
-            lock_lost   <= decide && weak_block && weak_limit != 4'd0 && weak_next >= weak_limit;
         end
     end
 
     always @(posedge clock) begin
         if (!reset_n) begin
             weak_count <= 4'd0;
-        end else if (tracking && !tracking_before) begin
+        end else if (entry) begin
             weak_count <= 4'd0;
         end else if (decide) begin
             weak_count <= weak_block ? weak_next : 4'd0;
