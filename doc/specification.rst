@@ -258,6 +258,18 @@ leave 2 entries of margin. These 2 entries absorb the cycles in which the
 aligner does not read (section 4.4): 4 repeats without a spare input cycle, or
 2 cycles of jitter between the clocks.
 
+The count of 6 allows a full period for the phase in each direction. Because
+both clocks have the same period, the two phases add up to one period when the
+pointer paths take no time, and a path delay d adds to its direction's phase.
+The two phases therefore stay within the two periods allowed as long as the
+write and read pointer paths together take at most one period. A pointer path
+runs from the Gray register's clock pin to the setup point of the other side's
+first synchronizer flop, clock latency aside. The constraints bound each
+pointer path, and each alive flag's path with it, to half a period: 588 ps at
+1.176 ns and 500 ps in the 1 GHz grade (section 12). A pair of paths longer
+than one period adds an entry in use at some phases, and each further period
+adds another.
+
 *Accepted rate.* The design accepts at most one word per core_clk cycle on
 average, over any window of 64 cycles, with bursts of up to 2 words beyond
 that. Lane and core clocks share a reference, or the lane's valid has gaps. A
