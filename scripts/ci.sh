@@ -131,8 +131,14 @@ step fast_channel_place make place LEVEL=dawlish_channel_fast
 # Constraints before routing
 # ---------------------------------------------------------------------------
 
-signoff_step channel_early signoff/dawlish_channel.toml --early build/dawlish_channel/place.def    --out "$out/channel_early"
-signoff_step top_early     signoff/dawlish_top.toml     --early build/dawlish_top/synth/dawlish_top.v --out "$out/top_early"
+# Every level, on its placed DEF where CI places it, else on its
+# synthesized netlist
+signoff_step channel_early      signoff/dawlish_channel.toml       --early build/dawlish_channel/place.def              --out "$out/channel_early"
+signoff_step top_early          signoff/dawlish_top.toml           --early build/dawlish_top/synth/dawlish_top.v         --out "$out/top_early"
+signoff_step eco_early          signoff/dawlish_top_eco.toml       --early build/dawlish_top_eco/synth/dawlish_top.v     --out "$out/eco_early"
+signoff_step fast_channel_early signoff/dawlish_channel_fast.toml  --early build/dawlish_channel_fast/place.def         --out "$out/fast_channel_early"
+signoff_step fast_top_early     signoff/dawlish_top_fast.toml      --early build/dawlish_top_fast/synth/dawlish_top.v    --out "$out/fast_top_early"
+signoff_step fast_eco_early     signoff/dawlish_top_fast_eco.toml  --early build/dawlish_top_fast_eco/synth/dawlish_top.v --out "$out/fast_eco_early"
 
 # ---------------------------------------------------------------------------
 # Summary
