@@ -227,7 +227,9 @@ ring_in_valid   ring_rst_n   The seventh ring_clk edge after the release. Node 0
                              turns frames away for four cycles after its own
                              release, so that every partition's node is out of
                              reset. A frame offered earlier is lost.
-tx_in_valid     core_rst_n   The first core_clk edge after the release.
+tx_in_valid     core_rst_n   The third core_clk edge after the release (two
+                             synchronizer edges). A word offered earlier is
+                             lost.
 eq_valid        core_rst_n   0 until a block has been matched again.
 ==============  ===========  ====================================================
 
@@ -266,15 +268,18 @@ which copies the channel's staging registers to its committed copy and
 starts a transfer. The core loads the copy at one core_clk edge, and a
 loop-filter step at that edge still uses the old kp and ki. COMMIT reads busy
 until the transfer is done, and firmware should wait for it to clear before
-the next COMMIT. A COMMIT while the core is in reset is deferred, not
-refused, and the core loads the copy after its release.
+the next COMMIT. After a core reset, a COMMIT can meet the core's own transfer
+and be refused. Firmware should therefore check E and repeat a refused COMMIT.
+A COMMIT while the core is in reset is deferred, not refused, and the core
+loads the copy after its release.
 
 Status is read through a snapshot. A write to SNAPSHOT makes the core copy
 its status into held registers, and SNAPSHOT reads busy and valid. Status
 registers return the held copy once it has arrived, and 0 before and while a
 SNAPSHOT is in flight. The core side counts as in reset until 64 core_clk
 cycles after its release. A core reset leaves the last completed snapshot
-readable. Node 0 has a SNAPSHOT register and no COMMIT.
+readable when no SNAPSHOT is in flight (interface specification, section 5).
+Node 0 has a SNAPSHOT register and no COMMIT.
 
 A ring reset returns the staging and committed copies to their reset values
 while the core keeps the settings that it loaded. After a ring reset,

@@ -188,7 +188,7 @@ R = 0.
 E is set, with R, for an address that the node does not have, a write to a
 read-only register, a COMMIT while a transfer is in flight, and a SNAPSHOT while
 one is in flight or while the core side is in reset. A refused write changes
-nothing.
+nothing, and a refused read returns DATA 0.
 
 4 Registers
 ===========
@@ -199,7 +199,7 @@ nothing.
 The registers of channel c (NODE = 1 + c) are listed in the following table.
 Staging registers are read and written by the ring. Committed registers hold
 what the last COMMIT copied. Status registers return the copy taken by the last
-SNAPSHOT, and 0 until one has completed.
+SNAPSHOT once it has completed, and 0 while SNAPSHOT valid is 0.
 
 =======  ===============  ====  =====================================  =========
 Address  Name             Kind  Fields                                 Reset
@@ -210,7 +210,10 @@ Address  Name             Kind  Fields                                 Reset
 0x002    GI_THRESHOLD     rw    [15:0] T_g                             0x1000
 0x004    COMMIT           w/r   write: commit; read: [0] busy          0
 0x008    SNAPSHOT         w/r   write: take status; read: [0] busy,    0
-                                [1] valid
+                                [1] valid (1 once a snapshot has
+                                completed, 0 before, while one is in
+                                flight, after a ring reset and after
+                                a snapshot dropped by a core reset)
 0x010    CONTROL_C        ro    committed CONTROL                      0x4560
 0x011    PEAK_C           ro    committed PEAK_THRESHOLD               0x1000
 0x012    GI_C             ro    committed GI_THRESHOLD                 0x1000
@@ -223,8 +226,11 @@ Address  Name             Kind  Fields                                 Reset
 =======  ===============  ====  =====================================  =========
 
 Unlisted bits read as 0 and are not stored. State codes are 0 IDLE, 1 SEARCH,
-2 ACQUIRE and 3 TRACK. The counts in MOVES and EVENTS saturate at 0xffff and
-are cleared by core reset. A read of COMMIT or SNAPSHOT has no side effect.
+2 ACQUIRE and 3 TRACK. MOVES counts the moves applied at block position 160,
+and the drop of a TRACK entry is not counted. The counts in MOVES and EVENTS
+saturate at 0xffff and are cleared by core reset. The lane flush that a core
+reset makes counts once, so EVENTS[15:0] reads 1 after a core reset alone. A
+read of COMMIT or SNAPSHOT has no side effect.
 
 4.2 Top registers
 -----------------
@@ -235,7 +241,10 @@ The registers of node 0 are listed in the following table.
 Address  Name             Kind  Fields                                 Reset
 =======  ===============  ====  =====================================  =========
 0x008    SNAPSHOT         w/r   write: take status; read: [0] busy,    0
-                                [1] valid
+                                [1] valid (1 once a snapshot has
+                                completed, 0 before, while one is in
+                                flight, after a ring reset and after
+                                a snapshot dropped by a core reset)
 0x020    REALIGN          ro    [3:0] rx_locked of channels 3 to 0,    0
                                 [5:4] realigner state,
                                 [6] WINDOW_EXPIRED (release 1.5),
@@ -244,7 +253,10 @@ Address  Name             Kind  Fields                                 Reset
 =======  ===============  ====  =====================================  =========
 
 Realigner state codes are 0 WAIT, 1 READ and 2 FILL (sending the zero words of
-a dropped block). Counts saturate and are cleared by core reset.
+a dropped block). Counts saturate and are cleared by core reset. OVERFLOWS
+counts each word that a channel cannot write. Such words arrive in the cycle of
+the overflow and in the next, in which the drop takes effect, and one drop
+therefore counts once or twice in each channel that overflows.
 
 REALIGN bit 6, WINDOW_EXPIRED, exists in release 1.5's top
 (``dawlish_top_fast_eco``) and reads 0 in every other level. It tells that
@@ -270,13 +282,13 @@ snapshot captures it and by core reset, so each snapshot tells whether a
 start expired since the previous capture. An expiry in the capture cycle
 itself is reported by the next snapshot.
 
-WINDOW_EXPIRED is read through SNAPSHOT like the other REALIGN fields: it
-reads 0 until a snapshot has completed and while one is in flight, and
-otherwise the copy taken by the last completed snapshot. A ring reset
-after node 0 has sent the snapshot's request and before the answer clears
-the snapshot's valid flag, while the core side still takes the capture, so
-an expiry that this capture clears is never reported. A reset before the
-request leaves node 0 loses nothing: the next snapshot reports it.
+WINDOW_EXPIRED is read through SNAPSHOT like the other REALIGN fields. It
+reads 0 while SNAPSHOT valid is 0, and otherwise the copy taken by the last
+completed snapshot. A ring reset after node 0 has sent the snapshot's
+request and before the answer clears the snapshot's valid flag, while the
+core side still takes the capture, so an expiry that this capture clears is
+never reported. A reset before the request leaves node 0 loses nothing: the
+next snapshot reports it.
 
 5 Requests that meet
 ====================
@@ -293,14 +305,20 @@ in one cycle                                channel has written two words beyond
 COMMIT and a loop filter step at one edge   The step uses the old kp and ki, every later step
                                             the new ones. The accumulator is not written.
 COMMIT while a transfer is in flight        Refused with E; staging and committed unchanged.
-COMMIT and the core's own request           One transfer serves both; the core clears its
-                                            request-pending flag when it loads the copy.
+COMMIT and the core's own request           Before the core's transfer starts, one transfer
+                                            serves both. Once it is in flight, the COMMIT is
+                                            refused with E. The core's request alone leaves
+                                            COMMIT busy at 0 until its transfer starts.
 COMMIT while the core is in reset           Committed copy updated and the transfer deferred
                                             (busy reads 1); the core loads it after its
                                             release.
 SNAPSHOT while one is in flight, or         Refused with E. The core side counts as in reset
 while the core is in reset                  until its alive flag rises, 64 core_clk cycles
                                             after its release.
+SNAPSHOT in flight at a core reset          Dropped unless its answer returned before the
+                                            ring side saw the reset. A dropped SNAPSHOT
+                                            clears busy, and valid and the status registers
+                                            read 0 until a new SNAPSHOT completes.
 Ring frame during a ring reset              Lost; ring_out_valid is 0 during the reset.
 Ring frame during a core or lane reset      Served as usual.
 Ring write and ring read to one register    Frames are served in ring order.
@@ -326,10 +344,12 @@ ring_in_valid   ring_rst_n       Node 0: the seventh ring_clk edge after the pin
                                  holdoff). A partition's node: the third edge after the
                                  pin's release.
 eq_valid        core_rst_n       0 until a block has been matched again.
-tx_in_valid     core_rst_n       The first core_clk edge after the core release.
+tx_in_valid     core_rst_n       The third core_clk edge after the release (two
+                                 synchronizer edges). A word offered earlier is lost.
 ==============  ===============  ==========================================================
 
 What a read returns after a ring reset: staging and committed registers read
 their reset values, SNAPSHOT reads 0, and status registers read 0 until a new
 SNAPSHOT completes. Status registers also read 0 while a SNAPSHOT is in flight.
-A core reset leaves the last completed snapshot readable.
+A core reset leaves the last completed snapshot readable when no SNAPSHOT is in
+flight (section 5).

@@ -330,8 +330,8 @@ and the magnitude
    M = max(abs(I), abs(Q)) + min(abs(I), abs(Q)) / 2 (truncated)
 
 is formed for ca and cb of both phases in a further registered stage (16-bit).
-The correlator's latency in advances is a constant of the RTL. The acquisition
-numbers samples as at the rotator input, allowing for that constant.
+The correlator's outputs in the advance of pair m are those of pair m - 8. The
+acquisition numbers samples as at the rotator input, allowing for that latency.
 
 4.6 Acquisition
 ---------------
@@ -339,8 +339,10 @@ numbers samples as at the rotator input, allowing for that constant.
 The acquisition control works on the magnitudes M(ca) and M(cb) of every sample
 and the ring's peak threshold T_p (16-bit).
 
-*SEARCH.* After entering SEARCH the first 64 advances are ignored, which flushes
-the delay lines. A sample with M(ca) >= T_p opens a window of 8 samples that
+*SEARCH.* SEARCH ignores the 64 pairs that advance after its entry, which
+flushes the delay lines. An ACQUIRE failure at pair m_f is decided in the
+advance of pair m_f + 8, so the first pair that SEARCH then evaluates is
+m_f + 73. A sample with M(ca) >= T_p opens a window of 8 samples that
 starts with it. The sample with the largest M(ca) in the window (the earlier on a
 tie) is the first peak. The channel enters ACQUIRE with one peak.
 
@@ -543,10 +545,13 @@ Position 0 is the first pair of a block and is flagged by rx_block_start.
 
 *Leaving TRACK.* The channel returns to SEARCH at once, and clears rx_locked,
 when its lane is flushed or overflows, when no pair has advanced for more than
-256 cycles, or when the number of consecutive weak blocks reaches the ring's
-weak limit L_w (0 disables this rule). A lane flush or overflow in SEARCH or
-ACQUIRE restarts SEARCH as well, and abandons a prepared TRACK entry. After the
-marker the channel stays in ACQUIRE until the entry.
+256 cycles, or when a weak block brings the count of consecutive weak blocks to
+the ring's weak limit L_w or above (0 disables this rule). An L_w lowered to
+the count already reached or below therefore ends the lock at the next weak
+block. Pending moves are cleared when the channel leaves TRACK. A lane flush
+or overflow in SEARCH or ACQUIRE restarts SEARCH as well, and abandons a
+prepared TRACK entry. After the marker the channel stays in ACQUIRE until the
+entry.
 
 4.11 Channel states
 -------------------
