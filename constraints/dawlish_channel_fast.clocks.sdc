@@ -33,9 +33,9 @@ set_false_path -hold                      -from [get_clocks core_clk] -to [get_c
 # The lane FIFO's depth allows one period for the two pointer paths
 # together (each Gray register to the other side's first synchronizer flop),
 # so each way, and each alive flag with it, is bounded by half a period.
-set_max_delay  500  -ignore_clock_latency -to [get_cells {u_lane_fifo.write_gray_sync*.u_sync.stage1* u_lane_fifo.u_write_alive_sync.stage1*}]
+set_max_delay  500  -ignore_clock_latency -from [get_clocks fclk]     -to [get_cells {u_lane_fifo.write_gray_sync*.u_sync.stage1* u_lane_fifo.u_write_alive_sync.stage1*}]
 # The pointer and flag bound back into fclk, for the same depth.
-set_max_delay  500  -ignore_clock_latency -to [get_cells {u_lane_fifo.read_gray_sync*.u_sync.stage1* u_lane_fifo.u_read_alive_sync.stage1*}]
+set_max_delay  500  -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {u_lane_fifo.read_gray_sync*.u_sync.stage1* u_lane_fifo.u_read_alive_sync.stage1*}]
 
 # ring_clk meets core_clk in the register handshakes. Request and acknowledge
 # toggles and alive flags pass through synchronizers, and the toggles qualify
