@@ -171,8 +171,8 @@ SIGNOFF_ARGS ?=
 # Sign-off judges each partition before its top, because the top's check
 # of levels needs the partition's passing run: release 1.1's levels, release
 # 1.2's ECO, the 1 GHz grade's levels, then release 1.5's metal-only ECO on
-# the 1 GHz top. The hand-off views and the own
-# checks follow whatever the verdicts, and the target fails if any step
+# the 1 GHz top. The hand-off views, the own checks and the lane FIFO
+# crossings' report follow whatever the verdicts, and the target fails if any step
 # does; an OPEN verdict, whose failures are all in signoff/pending, passes.
 signoff: all
 	@for level in $(LEVELS) $(ECO_NAME) $(FAST_LEVELS) $(FAST_ECO_NAME); do \
@@ -191,6 +191,7 @@ signoff: all
 	$(MAKE) -k fast-checks || status=1; \
 	$(MAKE) -k fast-eco-checks || status=1; \
 	$(MAKE) -k top-floorplan-checks || status=1; \
+	$(MAKE) fifo-crossings || status=1; \
 	exit $$status
 
 # The floorplan checks of the four tops, which pass where their only

@@ -4,7 +4,7 @@
 
 include tools/checks.mk
 
-.PHONY: checks check-scan check-xprop check-flat-timing check-forwarded-clock check-slvt check-ir
+.PHONY: checks check-scan check-xprop check-flat-timing check-forwarded-clock check-slvt check-ir fifo-crossings
 
 CHECK_DIR := $(BUILD)/checks
 
@@ -151,6 +151,36 @@ check-flat-timing: $(CHECK_LIBERTY) $(FLAT_NETLIST_$(PARTITION)) $(FLAT_NETLIST_
 # The lane report of the hand-off, at the slow corner in functional mode.
 check-forwarded-clock: $(HANDOFF_LANES)
 	@grep -E '^(PASS|FAIL)' $(CHECK_DIR)/forwarded_clocks/lanes.log
+
+# ---------------------------------------------------------------------------
+# Lane FIFO crossings
+# ---------------------------------------------------------------------------
+
+# A report for the run records, against no limit of its own: the routed
+# delay of each partition's pointer and alive-flag crossings at each corner,
+# beside the bound of half a period each way that the constraints set.
+FIFO_LEVELS  := dawlish_channel dawlish_channel_fast
+FIFO_CORNERS := SS TT FF
+FIFO_DIR     := $(CHECK_DIR)/fifo_crossings
+
+FIFO_BOUND_dawlish_channel      := 588
+FIFO_BOUND_dawlish_channel_fast := 500
+
+fifo_constraints = constraints/$(or $(CONSTRAINTS_OF_$(1)),$(1)).func.sdc
+
+fifo-crossings: $(foreach corner,$(FIFO_CORNERS),$(call corner_liberty,$(corner))) \
+    $(foreach level,$(FIFO_LEVELS),$(call layout_dir,$(level))/final.v $(call layout_dir,$(level))/final.spef)
+	@mkdir -p $(FIFO_DIR)
+	@$(foreach level,$(FIFO_LEVELS),$(foreach corner,$(FIFO_CORNERS),echo "$(level), $(corner) corner"; \
+	  CORNER_LIBERTY='$(call corner_liberty,$(corner))' \
+	  NETLIST=$(call layout_dir,$(level))/final.v \
+	  SPEF=$(call layout_dir,$(level))/final.spef \
+	  SDC_FILE=$(call fifo_constraints,$(level)) \
+	  BOUND=$(FIFO_BOUND_$(level)) \
+	  REPORT=$(FIFO_DIR)/$(level)_$(corner).rpt \
+	  $(call timing_session,scripts/fifo_crossings.tcl,$(FIFO_DIR)/$(level)_$(corner).log) \
+	    || { tail -n 5 $(FIFO_DIR)/$(level)_$(corner).log; exit 1; }; \
+	  grep -E '^(write way|read  way|both ways)' $(FIFO_DIR)/$(level)_$(corner).log;))
 
 # ---------------------------------------------------------------------------
 # All
