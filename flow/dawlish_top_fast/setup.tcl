@@ -121,8 +121,11 @@ set vt_return_kept_inputs {tx_in_* eq_ready}
 # hold repaired after the last sizing, none of the 151 repaired endpoints,
 # nor any endpoint under 20 ps, read less in sign-off's reading of the
 # final layout than in the flow's after the repair (largest loss 0.0 ps,
-# median a gain of 2.6 ps; run 29). The largest loss rounded up is 0 ps.
-set hold_margin          0
+# median a gain of 2.6 ps; run 29). The metal-only ECO on this layout
+# moves clock arrivals by up to 1.31 ps and took one realigner capture from
+# +0.33 to -0.02 ps at FF (run 36), so repair keeps 2 ps, that move rounded
+# up, for the ECO.
+set hold_margin          2
 
 # The routed ECO stage repairs every endpoint under the margin, output
 # ports too, in the flow's constraints, which hold both modes.
