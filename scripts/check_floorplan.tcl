@@ -401,11 +401,13 @@ if {$level eq "dawlish_top" && [llength $turned] > 0} {
 
 map_scan_domains [lsort -unique $target(chains)]
 
-# Loads of a net, seen through buffers and inverters.
+# Loads of a net, seen through buffers and inverters. Setup repair on a
+# routed top can string a functional output that also feeds the next scan
+# input through nine of them, so the search goes 64 deep.
 proc loads_through_buffers {net} {
     set loads {}
     set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    for {set depth 0} {$depth < 64 && [llength $nets] > 0} {incr depth} {
         set next {}
         foreach net $nets {
             foreach iterm [$net getITerms] {
