@@ -392,3 +392,56 @@ R57   low       The control region by the realigner's state ran out   None in th
                 of buffers, so eight gates took stand-ins, and
                 channel 3's valid copy is an XOR2.
 ====  ========  ====================================================  ==================================================  =============================
+
+9 Review of the channel's status and weak-block exit
+====================================================
+
+Release 1.6 mends the channel partition of both grades. Its faults were
+found by reading the channel's status path and exit decisions against the
+specification and by cases worked at the ports, and are listed in the
+following table.
+
+====  ========  ====================================================  ==================================================  =============================
+No.   Severity  Failing case                                          Fix                                                 Covered by
+====  ========  ====================================================  ==================================================  =============================
+R58   medium    STATE's rx_locked bit came from the rx port's         Bit 2 is taken from the state itself, and the       ``test=loop_bound`` (sweep;
+                register, which follows the state one edge later, so  weak count clears at the entry's own edge.          every status read); the old
+                a capture at the edge after a time-out read 0x05 and                                                      RTL reads 0x05, 0x03, 0x47,
+                after a TRACK entry 0x03; the weak count cleared one                                                      0x45 and 0x43 (run 36)
+                edge after the entry, so an entry with the count at
+                L_w read 0x43.
+R59   medium    The weak-limit exit passed through a register, so a   The exit takes effect at the deciding advance, so   ``test=bubbles`` (X = 1, 2,
+                gap-free lane advanced one pair more in TRACK than a  SEARCH's 64 ignored pairs are the same on every     3 and 0); the old RTL splits
+                sparse one before SEARCH's blanking began; with a     lane.                                               the channels at X = 1 and 2
+                short preamble 1 or 2 samples after the ignored                                                           (run 36)
+                pairs, channels with equal samples decided
+                differently, and a capture in that cycle read 0x47.
+R60   medium    The depth derivation had no term for the pointer      Each pointer and alive-flag path is bounded to      make fifo-crossings: both
+                paths, and the constraints bounded them by a period   half a period; section 4.3 derives the term.        ways 478.3 ps at SS against
+                each way, enough to use up the 2 entries of margin.                                                       1,176, 453.9 against 1,000
+                                                                                                                          (run 37)
+R61   low       CI ran the early constraint check on two of the six   CI runs it on every level, on the placed DEF where  CI (26 to 30 steps)
+                levels.                                               it places the level, else on the netlist.
+====  ========  ====================================================  ==================================================  =============================
+
+The following weaknesses were found while the change was built and stand
+as listed.
+
+- A SNAPSHOT accepted within the first ring cycles after a ring reset and
+  still deferred at a core reset stays busy and completes after the
+  release, where the interface specification gives it as dropped. Node 0
+  passes no frames in those cycles, and no sequence at the ports was found
+  that reaches it.
+- The release 1.1 and 1.2 testbenches pair an eq block with a model block
+  by its first word alone, so a settled noise-free lane can match an older
+  block; the 1 GHz grade's patch mends this for its grade only. The capture
+  sweep gives lane 0 noise to keep clear of it.
+- The capture sweep's start offsets were measured on this RTL. A latency
+  change of more than about four cycles in the lane, ring or snapshot path
+  makes it fail with no capture found, not pass. It runs at one ring-to-core
+  phase, and the weak-limit part draws its gaps from the bench's seed.
+- Laid out with the mended partition's views, the 1 GHz top's setup repair
+  on global routes inserts 1,954 buffers where release 1.5's sized alone
+  (run 36: sizing left tx_out_data[95] 56 ps short on the global routes'
+  wires), so the top ends with 12,514 cells and 1,652.4 um2 against
+  10,819 and 1,534.1.

@@ -764,13 +764,21 @@ Run   Content
 5     lane reset alone in mid-traffic and 16-cycle lane reset in TRACK
 6     ring reset alone in mid-traffic, after a commit
 7     equalizer back-pressure, 1- and 2-cycle drops and to overflow
-8     bubbles on the last channel just after the read starts, skew
+8     bubbles on the last channel just after the read starts, skew;
+      weak-limit exit with equal samples on four lanes of their own
+      gaps, then a five-repetition preamble X = 0 to 3 samples after
+      the ignored pairs, every channel alike and as the model
 9     lane faster than core_clk, overflow and its count
 10    ring accesses, commit against a loop update, frame to node 1 in
       the first accepting cycle, core reset between write and commit
-11    phase step and the loop bound, CORDIC_STAGES + 6
+11    phase step and the loop bound, CORDIC_STAGES + 6; snapshots one
+      cycle either side of a time-out, a TRACK entry, a weak-limit exit
+      and an entry after it
 12    resets overlapping, ring reset across the core's request
 ====  ================================================================
+
+Every status read checks that STATE holds rx_locked exactly in TRACK and
+never TRACK with the weak count at L_w.
 
 Release 1.2's testbench is release 1.1's with a patch, and keeps its twelve
 runs. Run 7 adds the budget at S = 0 and S = 120 at the realigner, each at
