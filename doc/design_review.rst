@@ -398,8 +398,8 @@ R57   low       The control region by the realigner's state ran out   None in th
 
 Release 1.6 mends the channel partition of both grades. Its faults were
 found by reading the channel's status path and exit decisions against the
-specification and by cases worked at the ports, and are listed in the
-following table.
+specification, by cases worked at the ports and by the sign-off command's
+mutation check, and are listed in the following table.
 
 ====  ========  ====================================================  ==================================================  =============================
 No.   Severity  Failing case                                          Fix                                                 Covered by
@@ -422,6 +422,12 @@ R60   medium    The depth derivation had no term for the pointer      Each point
                                                                                                                           (run 37)
 R61   low       CI ran the early constraint check on two of the six   CI runs it on every level, on the placed DEF where  CI (26 to 30 steps)
                 levels.                                               it places the level, else on the netlist.
+R62   medium    Once the weak count clears at the entry, the          A time-out ends TRACK with the decision pair in     ``test=loop_bound``; a copy
+                detector's TRACK input feeds only the decision, and   the rotators, and the weak count must keep its      with that input read in
+                a fault that reads it 1 in SEARCH too survived the    value after the pair has left them.                 SEARCH fails it (runs 36,
+                bench: pairs still in the rotators after a time-out                                                       37: survivor 21), run 38
+                keep their tracked tag, so such a fault decides in
+                SEARCH and changes the count.
 ====  ========  ====================================================  ==================================================  =============================
 
 The following weaknesses were found while the change was built and stand
@@ -441,7 +447,13 @@ as listed.
   makes it fail with no capture found, not pass. It runs at one ring-to-core
   phase, and the weak-limit part draws its gaps from the bench's seed.
 - Laid out with the mended partition's views, the 1 GHz top's setup repair
-  on global routes inserts 1,954 buffers where release 1.5's sized alone
-  (run 36: sizing left tx_out_data[95] 56 ps short on the global routes'
-  wires), so the top ends with 12,514 cells and 1,652.4 um2 against
-  10,819 and 1,534.1.
+  on global routes inserts 1,954 buffers where release 1.5's sized alone,
+  so the top ends with 12,514 cells, 1,652.4 um2 and 841 SLVT cells against
+  10,819, 1,534.1 and 442. On the global routes before repair,
+  tx_out_data[95] reads -89.3 ps against release 1.5's -53.1 ps: its
+  register's output net carries 27.3 fF against 23.1 fF, since the
+  pass-through's output registers stand far from their pins in both
+  placements, and its reference register is clocked 10.7 ps earlier.
+  Sizing left it 56 ps short, and repair then buffered the near-critical
+  tx and eq paths (run 36). Placing those registers by their pins is left
+  for a later layout.

@@ -773,7 +773,8 @@ Run   Content
       the first accepting cycle, core reset between write and commit
 11    phase step and the loop bound, CORDIC_STAGES + 6; snapshots one
       cycle either side of a time-out, a TRACK entry, a weak-limit exit
-      and an entry after it
+      and an entry after it; a time-out with the decision pair in the
+      rotators keeps the weak count
 12    resets overlapping, ring reset across the core's request
 ====  ================================================================
 
