@@ -204,7 +204,7 @@ ECO_CHECK_DIR   := $(BUILD)/checks_eco
 ECO_RELEASE     := Release 1.2. The top views are those of the ECO on the final top of release 1.1 \
                    (build/$(TOP)/final.odb), which sets the start window of the block realigner \
                    to 120 cycles in place of 96 (eco/rtl.patch), made by the stages in flow/dawlish_top_eco. \
-                   The partition views are those of release 1.1.
+                   The partition views are those of the partition of release 1.1, with the channel as release 1.6 mends it.
 ECO_SETTINGS    := HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
                    HANDOFF_TOP_DIR=$(ECO_DIR) \
                    HANDOFF_TOP_SPEF=$(ECO_DIR)/final.spef \

@@ -570,11 +570,11 @@ $(eval $(call top_lef_rule,$(FAST_TOP)))
 # those of the grade's sign-off runs.
 FAST_HANDOFF_DIR := $(BUILD)/handoff_fast
 FAST_OWN_DIR     := $(FAST_CHECK_DIR)/own
-FAST_RELEASE     := Release 1.4, the 1 GHz speed grade with the hold repair and threshold voltage of its \
-                    top recovered. Both levels are laid out from the synthesis of the grade (build/$(FAST_PARTITION), \
+FAST_RELEASE     := Release 1.6, the base of the 1 GHz speed grade: the top of release 1.4 with the spare cells \
+                    of release 1.5. Both levels are laid out from the synthesis of the grade (build/$(FAST_PARTITION), \
                     build/$(FAST_TOP)) in the outlines, pins, SRAM and partition places and power grid of \
-                    release 1.1, with RVT, LVT and SLVT cells; the partition is that of release 1.3, and the function \
-                    is that of release 1.2. The constraints are constraints/$(FAST_PARTITION).* and \
+                    release 1.1, with RVT, LVT and SLVT cells; the function is that of release 1.2, with the \
+                    channel as release 1.6 mends it. The constraints are constraints/$(FAST_PARTITION).* and \
                     constraints/$(FAST_TOP).*.
 FAST_SETTINGS    := HANDOFF_DIR=$(FAST_HANDOFF_DIR) \
                     HANDOFF_TOP_DIR=$(call layout_dir,$(FAST_TOP)) \

@@ -185,7 +185,7 @@ FAST_ECO_CHECK_DIR   := $(BUILD)/checks_fast_eco
 FAST_ECO_RELEASE     := Release 1.5. The top views are those of the metal-only ECO on the 1 GHz top with spare cells \
                         (build/$(FAST_TOP)/final.odb), which adds REALIGN bit 6 (WINDOW_EXPIRED, fast/eco/rtl.patch) on \
                         spare cells alone, made by the stages in flow/$(FAST_ECO_NAME). The partition views are those of \
-                        release 1.3. The constraints are constraints/$(FAST_PARTITION).* and constraints/$(FAST_TOP).*.
+                        the partition of release 1.3, with the channel as release 1.6 mends it. The constraints are constraints/$(FAST_PARTITION).* and constraints/$(FAST_TOP).*.
 FAST_ECO_SETTINGS    := HANDOFF_DIR=$(FAST_ECO_HANDOFF_DIR) \
                         HANDOFF_TOP_DIR=$(FAST_ECO_DIR) \
                         HANDOFF_TOP_SPEF=$(call extracted_spef,$(FAST_ECO_NAME)) \
