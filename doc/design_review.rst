@@ -457,3 +457,8 @@ as listed.
   Sizing left it 56 ps short, and repair then buffered the near-critical
   tx and eq paths (run 36). Placing those registers by their pins is left
   for a later layout.
+- The partitions' own draw of the mutation check leaves survivors 4, 29,
+  33 and 96 (run 38): rx_block_start's advance term, pair_position's reset
+  value, read_gray's value while the read side is flushed and the held
+  sample's load condition. No earlier record lists them, and no test has
+  been written for them yet.

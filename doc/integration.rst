@@ -559,3 +559,44 @@ levels up, behind one branch buffer, 43.3 to 47.0 ps ahead of the registers'
 mean arrival; tx_in's input budget counts from that mean as before. The
 top's die area and its start utilization stand in ``signoff/pending`` under
 the grade's name, as release 1.3's do.
+
+13 Release 1.6
+==============
+
+Release 1.6 mends the channel partition in both speed grades, and the
+partition views of every hand-off hold it. The pins, outlines, budgets and
+port constraints are unchanged; the 1 GHz partition's abstract equals
+release 1.1's in outline and all 196 pins (``make fast-lef``). At the
+ports:
+
+- STATE's bit 2 reads 1 exactly while its state code is TRACK. The
+  rx_locked pin follows the state one core_clk edge later, as rx_valid and
+  rx_data follow their advance.
+- A weak-limit exit takes effect at the advance that decides it, so the
+  pairs that SEARCH ignores after it do not depend on the lane's gaps.
+- Each lane FIFO pointer crossing inside the partition is bounded to half a
+  period; nothing at the pins depends on it.
+
+Every level is laid out again, and the figures of sections 1 to 12 name
+the runs that made them, before the mend. The figures of the four
+hand-offs in release 1.6 are given in the following table (run 38).
+
+========================================  =================  =================  =================  =================
+Figure                                    ``handoff``        ``handoff_eco``    ``handoff_fast``   ``handoff_fast_eco``
+========================================  =================  =================  =================  =================
+Top setup SS, hold FF (shift), ps         +41.6, +10.5       +41.6, +10.5       +18.7, +2.4        +18.1, +2.1
+                                          (+8.0)             (+8.0)             (+5.8)             (+6.9)
+Flat setup SS, hold FF (shift), ps        +23.1, +10.6       +22.9, +10.6       +4.7, +3.2         +3.7, +2.9
+                                          (+10.6)            (+10.6)            (+6.3)             (+7.0)
+Flat core_clk insertion and skew, SS, ps  407.4, 75.9        407.4, 75.9        407.6, 77.6        408.3, 77.6
+Forwarded clock and spread, worst, ps     103.6, 28.7        103.6, 28.7        94.1, 6.5          94.1, 6.5
+Top clock slew at TT, ps                  47.9               47.9               56.6               56.6
+Top cell area, um2, and power at TT, mW   1,566.7, 91.35     1,566.7, 91.35     1,652.4, 107.57    1,652.4, 107.58
+Static drop, both levels added, %         1.276              1.276              1.504              1.504
+========================================  =================  =================  =================  =================
+
+The 1 GHz top keeps 2 ps of hold margin beyond the SDC's uncertainty, so
+that the metal-only ECO, which moves clock arrivals by up to 1.31 ps, keeps
+hold at FF. Its flat hold at FF is still only +2.9 ps, so a chip that adds
+delay on the lane or core clocks inside its own routing should read the
+top flat.

@@ -16,7 +16,9 @@ run 29's tries are routed in scratch folders from release 1.3's placement,
 and "slack" is sign-off's slack group alone. Row 31 is the testbench of
 release 1.5's ECO on its patched RTL, with no layout; rows 33 to 35
 of dawlish_top_fast_eco are release 1.5's metal-only ECO on the 1 GHz
-top with spare cells.
+top with spare cells. Rows 36 to 38 are release 1.6, every level laid out
+again with the mended channel; run 36's 1 GHz rows with a hold margin of
+0 ps give the flow's figures.
 
 ====  ====================  ==========  =============  ======  ======  =====  ========  =====  ======
 Run   Level                 CORDIC      Stage          WNS     TNS     Hold   Overflow  DRC    Area
@@ -103,4 +105,17 @@ Run   Level                 CORDIC      Stage          WNS     TNS     Hold   Ov
 35    dawlish_channel_fast  14          release PASS   +31.1   0       +11.5  --        0      4,015
 35    dawlish_top_fast      14          release OPEN   +15.0   0       +2.6   --        0      1,534
 35    dawlish_top_fast_eco  14          release OPEN   +14.9   0       +2.5   --        0      1,534
+36    dawlish_channel       14          mended, flow   +48.5   0       +10.1  --        0      4,001
+36    dawlish_top_fast      14          margin 0 ps    +8.8    0       +0.2   --        0      1,650
+36    dawlish_top_fast_eco  14          arrivals FAIL  --      --      -0.02  --        --     1,650
+36    dawlish_top_fast      14          margin 2 ps    +18.7   0       +2.4   --        0      1,652
+37    all six levels        14          first release  --      --      --     --        --     --
+38    dawlish_channel       14          release PASS   +56.8   0       +13.1  --        0      4,001
+38    dawlish_top           14          release OPEN   +41.6   0       +8.0   --        0      1,567
+38    dawlish_top_eco       14          release OPEN   +41.6   0       +8.0   --        0      1,567
+38    dawlish_channel_fast  14          release PASS   +32.8   0       +12.5  --        0      4,013
+38    dawlish_top_fast      14          release OPEN   +18.7   0       +2.4   --        0      1,652
+38    dawlish_top_fast_eco  14          release OPEN   +18.1   0       +2.1   --        0      1,652
+38    1.1, flat             14          flat timing    +23.1   0       +10.6  --        --     --
+38    ECO 1.5, flat         14          flat timing    +3.7    0       +2.9   --        --     --
 ====  ====================  ==========  =============  ======  ======  =====  ========  =====  ======
