@@ -457,8 +457,18 @@ as listed.
   Sizing left it 56 ps short, and repair then buffered the near-critical
   tx and eq paths (run 36). Placing those registers by their pins is left
   for a later layout.
-- The partitions' own draw of the mutation check leaves survivors 4, 29,
-  33 and 96 (run 38): rx_block_start's advance term, pair_position's reset
-  value, read_gray's value while the read side is flushed and the held
-  sample's load condition. No earlier record lists them, and no test has
-  been written for them yet.
+- The partitions' own draw of the mutation check left survivors 4, 29, 33
+  and 96 (run 38), which no earlier record lists. Survivor 33, a read Gray
+  pointer that leaves its flush at 2, runs the reader ahead of the writes
+  after a core reset under traffic, and a lane gap then replays old
+  entries; ``test=core_reset`` now pauses every lane for 20 cycles after
+  the relock and fails on a copy with that fault (run 39). The other three
+  change no port that the specifications define. Survivor 4 raises
+  rx_block_start only in cycles with rx_valid 0, where the interface
+  specification gives it no meaning and the realigner does not read it.
+  Survivor 29 changes the block position of untracked pairs alone, which
+  every user ignores, and the TRACK entry sets it to 0. Survivor 96 loads
+  the wrong held sample only when a drop is due with the FIFO empty and is
+  then cancelled, which only a TRACK exit does, and the pair built then is
+  untracked and falls among the 64 pairs that SEARCH ignores; this last
+  margin of one sample was found by reading and not simulated.

@@ -760,7 +760,8 @@ Run   Content
 1     sustained workload, 8 samples per cycle, FIGURE samples_per_cycle
 2     frequency offsets at both ends of the range, both slicer modes
 3     timing drift with at least four moves each way
-4     core reset alone in mid-traffic, access in the first cycle after
+4     core reset alone in mid-traffic, access in the first cycle after;
+      a 20-cycle pause of every lane in TRACK after the relock
 5     lane reset alone in mid-traffic and 16-cycle lane reset in TRACK
 6     ring reset alone in mid-traffic, after a commit
 7     equalizer back-pressure, 1- and 2-cycle drops and to overflow

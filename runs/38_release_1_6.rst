@@ -20,7 +20,8 @@ floorplan checks and ``make fifo-crossings``. ``runs/signoff.csv`` is the
 record that it wrote, and equals run 37's. The final DEFs of all six levels
 equal run 36's, headers aside. The pictures in ``doc/img`` are this run's.
 The hand-off manifests' paragraph on what each release's views are of was
-corrected after the run (commit 27c2c1d); nothing else in them changes.
+corrected after the run (commit 27c2c1d), and those hand-offs were built
+again (section 5).
 
 2 Verdicts
 ==========
@@ -87,12 +88,15 @@ lists::
     note: survivor 33 (all): rtl/channel/lane_fifo.v:219: bit 1 of a constant inverted in 'if (!read_running) begin', in the logic of u_lane_fifo.read_gray
     note: survivor 96 (control): rtl/channel/sample_aligner.v:131: u_sample_aligner.build stuck at 1 as the condition of 'held0 <= held1;', in the logic of u_sample_aligner.held0
 
-The bars hold at both partitions (mutants PASS), and these survivors stand
-open for better tests.
+The bars hold at both partitions (mutants PASS). Survivor 33 gets a case
+of its own in run 39; the design review gives why 4, 29 and 96 change no
+port.
 
 5 Not run
 =========
 
-The hand-offs were not rebuilt with the corrected manifest paragraph in
-this run. No DEF of release 1.5 was compared, since run 35's build was not
+The three hand-offs whose manifest paragraph was corrected were rebuilt in
+the run's build folder at commit 8f714b5 (``make handoff-eco handoff-fast
+handoff-fast-eco``, exit 0, 19 of 19 views read back in each), and not
+judged again otherwise. No DEF of release 1.5 was compared, since run 35's build was not
 on this machine; run 35's figures come from the committed record.

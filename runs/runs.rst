@@ -16,7 +16,7 @@ run 29's tries are routed in scratch folders from release 1.3's placement,
 and "slack" is sign-off's slack group alone. Row 31 is the testbench of
 release 1.5's ECO on its patched RTL, with no layout; rows 33 to 35
 of dawlish_top_fast_eco are release 1.5's metal-only ECO on the 1 GHz
-top with spare cells. Rows 36 to 38 are release 1.6, every level laid out
+top with spare cells. Rows 36 to 39 are release 1.6, every level laid out
 again with the mended channel; run 36's 1 GHz rows with a hold margin of
 0 ps give the flow's figures.
 
@@ -118,4 +118,5 @@ Run   Level                 CORDIC      Stage          WNS     TNS     Hold   Ov
 38    dawlish_top_fast_eco  14          release OPEN   +18.1   0       +2.1   --        0      1,652
 38    1.1, flat             14          flat timing    +23.1   0       +10.6  --        --     --
 38    ECO 1.5, flat         14          flat timing    +3.7    0       +2.9   --        --     --
+39    both partitions       14          mutants        --      --      --     --        --     --
 ====  ====================  ==========  =============  ======  ======  =====  ========  =====  ======
