@@ -163,9 +163,6 @@ FIFO_LEVELS  := dawlish_channel dawlish_channel_fast
 FIFO_CORNERS := SS TT FF
 FIFO_DIR     := $(CHECK_DIR)/fifo_crossings
 
-FIFO_BOUND_dawlish_channel      := 588
-FIFO_BOUND_dawlish_channel_fast := 500
-
 fifo_constraints = constraints/$(or $(CONSTRAINTS_OF_$(1)),$(1)).func.sdc
 
 fifo-crossings: $(foreach corner,$(FIFO_CORNERS),$(call corner_liberty,$(corner))) \
@@ -176,7 +173,6 @@ fifo-crossings: $(foreach corner,$(FIFO_CORNERS),$(call corner_liberty,$(corner)
 	  NETLIST=$(call layout_dir,$(level))/final.v \
 	  SPEF=$(call layout_dir,$(level))/final.spef \
 	  SDC_FILE=$(call fifo_constraints,$(level)) \
-	  BOUND=$(FIFO_BOUND_$(level)) \
 	  REPORT=$(FIFO_DIR)/$(level)_$(corner).rpt \
 	  $(call timing_session,scripts/fifo_crossings.tcl,$(FIFO_DIR)/$(level)_$(corner).log) \
 	    || { tail -n 5 $(FIFO_DIR)/$(level)_$(corner).log; exit 1; }; \

@@ -17,7 +17,10 @@ read_spef $::env(SPEF)
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# The constraints bound each way by half the core_clk period, which the
+# bound here follows, so that the grade sets it in one place.
 set period [get_property [get_clocks core_clk] period]
+set bound  [expr {$period / 2.0}]
 set report [open $::env(REPORT) w]
 puts $report [format "%-62s %9s %9s %9s" endpoint slack delay bound]
 
@@ -38,11 +41,11 @@ foreach {way launch cells} {
     foreach path $paths {
         set endpoint [get_full_name [get_property $path endpoint]]
         set slack    [get_property $path slack]
-        set delay    [expr {$::env(BOUND) - $slack}]
+        set delay    [expr {$bound - $slack}]
         set worst    [expr {max($worst, $delay)}]
-        puts $report [format "%-62s %9.1f %9.1f %9.1f" $endpoint $slack $delay $::env(BOUND)]
+        puts $report [format "%-62s %9.1f %9.1f %9.1f" $endpoint $slack $delay $bound]
     }
-    puts [format "%-5s way  worst %7.1f ps  bound %7.1f ps" $way $worst $::env(BOUND)]
+    puts [format "%-5s way  worst %7.1f ps  bound %7.1f ps" $way $worst $bound]
     set sum [expr {$sum + $worst}]
 }
 
