@@ -8,7 +8,8 @@
 # FAST_SRC. The frozen sources and release 1.2's copies stay as they are.
 
 .PHONY: fast-sources fast-synth fast-equivalence fast-check-area fast-area-fault fast-bench-neutral fast-bench-fault fast-bench-netlist fast-all fast-checks \
-        fast-check-floorplan-top fast-leakage fast-spares fast-spares-fault fast-stage-cells fast-stage-cells-fault fast-hold-groups fast-hold-causes fast-hold-margin fast-port-clock fast-placed-paths handoff-fast fast-own-checks fast-layout fast-lef fast-lef-fault fast-slvt fast-slvt-fault
+        fast-check-floorplan-top fast-leakage fast-spares fast-spares-fault fast-stage-cells fast-stage-cells-fault fast-hold-groups fast-hold-causes fast-hold-margin fast-port-clock fast-placed-paths handoff-fast fast-own-checks fast-layout fast-lef fast-lef-fault fast-slvt fast-slvt-fault \
+        fast-slvt-cells fast-slvt-cells-fault
 
 FAST_PARTITION := dawlish_channel_fast
 FAST_TOP       := dawlish_top_fast
@@ -597,6 +598,30 @@ fast-own-checks: handoff-fast
 	$(MAKE) --no-print-directory -k check-scan check-xprop check-flat-timing check-forwarded-clock check-ir handoff-fault $(FAST_SETTINGS)
 
 # ---------------------------------------------------------------------------
+# SLVT cells of the top
+# ---------------------------------------------------------------------------
+
+# The 1 GHz top keeps release 1.4's target of fewer than 557 SLVT cells
+# (architecture, section 15, revision for release 1.5), counted on its
+# routed netlist; release 1.5's metal-only ECO holds it too
+# (fast-eco-slvt-cells). The count is seen to fail on a copy of the top's
+# routed netlist with every RVT cell taken as its SLVT twin.
+FAST_SLVT_CELLS_BELOW := 557
+FAST_SLVT_CELLS_DIR   := $(FAST_CHECK_DIR)/slvt_cells_fault
+
+fast-slvt-cells: $(call layout_dir,$(FAST_TOP))/final.v scripts/vt_share.py
+	python3 scripts/vt_share.py --level $(FAST_TOP) --limit $(SLVT_LIMIT) --below $(FAST_SLVT_CELLS_BELOW) $<
+
+fast-slvt-cells-fault: $(call layout_dir,$(FAST_TOP))/final.v scripts/vt_share.py
+	@mkdir -p $(FAST_SLVT_CELLS_DIR)
+	@sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $< > $(FAST_SLVT_CELLS_DIR)/final.v
+	@! python3 scripts/vt_share.py --level slvt_cells_fault --limit 100 --below $(FAST_SLVT_CELLS_BELOW) \
+	  $(FAST_SLVT_CELLS_DIR)/final.v > $(FAST_SLVT_CELLS_DIR)/count.log
+	@grep -q '^FAIL slvt_cells.slvt_cells_fault' $(FAST_SLVT_CELLS_DIR)/count.log
+	@grep -q '^PASS slvt.slvt_cells_fault' $(FAST_SLVT_CELLS_DIR)/count.log
+	@echo "PASS fast_slvt_cells_fault  the count fails on the top with every RVT cell as SLVT, as intended"
+
+# ---------------------------------------------------------------------------
 # All of the grade
 # ---------------------------------------------------------------------------
 
@@ -609,5 +634,5 @@ fast-all: fast-synth fast-equivalence
 	$(MAKE) --no-print-directory fast-layout
 
 fast-checks: fast-check-area fast-area-fault fast-bench-neutral fast-bench-netlist fast-bench-fault \
-    fast-lef fast-lef-fault fast-slvt fast-slvt-fault fast-placed-paths fast-hold-groups fast-hold-causes fast-hold-margin \
+    fast-lef fast-lef-fault fast-slvt fast-slvt-fault fast-slvt-cells fast-slvt-cells-fault fast-placed-paths fast-hold-groups fast-hold-causes fast-hold-margin \
     fast-port-clock fast-leakage fast-spares fast-spares-fault fast-own-checks

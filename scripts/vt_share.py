@@ -3,6 +3,9 @@
 # vt_share.py : share of SLVT cells in one level's netlist
 # ===========================================================================
 
+# Passes where the SLVT share is at most --limit percent and, where --below
+# is given, the count of SLVT cells is under it.
+
 import argparse
 import re
 import sys
@@ -17,6 +20,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--limit", type=float, required=True)
+    parser.add_argument("--below", type=int, help="SLVT cells must be fewer than this")
     parser.add_argument("netlist")
     arguments = parser.parse_args()
 
@@ -48,6 +52,11 @@ def main():
           + f", {physical} physical cells left out")
     print(f"{'PASS' if passed else 'FAIL'} slvt.{arguments.level:<32} "
           f"{share:5.1f} % SLVT ({counts['SLVT']} of {cells} cells), at most {arguments.limit:.0f} %")
+    if arguments.below is not None:
+        under = counts["SLVT"] < arguments.below
+        print(f"{'PASS' if under else 'FAIL'} slvt_cells.{arguments.level:<26} "
+              f"{counts['SLVT']} SLVT cells, under {arguments.below}")
+        passed = passed and under
     return 0 if passed else 1
 
 

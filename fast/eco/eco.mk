@@ -6,7 +6,7 @@
 # model and testbench changes stand as patches in this folder, applied to
 # copies under FAST_ECO_SRC after every patch of the grade.
 
-.PHONY: fast-eco-sources fast-eco-synth fast-eco-spares fast-eco-layout fast-eco-arrivals fast-eco-masks fast-eco-masks-fault handoff-fast-eco fast-eco-own-checks fast-eco-check-floorplan fast-eco-crossing-name fast-eco-all fast-eco-checks
+.PHONY: fast-eco-sources fast-eco-synth fast-eco-spares fast-eco-layout fast-eco-arrivals fast-eco-masks fast-eco-masks-fault handoff-fast-eco fast-eco-own-checks fast-eco-check-floorplan fast-eco-crossing-name fast-eco-all fast-eco-checks fast-eco-slvt-cells
 
 FAST_ECO_NAME    := dawlish_top_fast_eco
 FAST_ECO_DIR     := $(BUILD)/$(FAST_ECO_NAME)
@@ -242,4 +242,9 @@ fast-eco-all: $(FAST_ECO_DIR)/final.odb $(FAST_ECO_DIR)/$(TOP).gds $(call top_le
     $(FAST_ECO_DIR)/$(FAST_ECO_NAME).png $(FAST_ECO_DIR)/masks.txt $(FAST_ECO_DIR)/arrivals.rpt
 
 fast-eco-checks: fast-eco-crossing-name fast-eco-masks-fault fast-eco-bench fast-eco-bench-fault fast-eco-bench-netlist \
-    fast-eco-own-checks
+    fast-eco-own-checks fast-eco-slvt-cells
+
+# The ECO keeps the base's cells, so it holds the base's SLVT target
+# (fast-slvt-cells) on its own routed netlist.
+fast-eco-slvt-cells: $(call layout_dir,$(FAST_ECO_NAME))/final.v scripts/vt_share.py
+	python3 scripts/vt_share.py --level $(FAST_ECO_NAME) --limit $(SLVT_LIMIT) --below $(FAST_SLVT_CELLS_BELOW) $<
