@@ -446,17 +446,9 @@ as listed.
   change of more than about four cycles in the lane, ring or snapshot path
   makes it fail with no capture found, not pass. It runs at one ring-to-core
   phase, and the weak-limit part draws its gaps from the bench's seed.
-- Laid out with the mended partition's views, the 1 GHz top's setup repair
-  on global routes inserts 1,954 buffers where release 1.5's sized alone,
-  so the top ends with 12,514 cells, 1,652.4 um2 and 841 SLVT cells against
-  10,819, 1,534.1 and 442. On the global routes before repair,
-  tx_out_data[95] reads -89.3 ps against release 1.5's -53.1 ps: its
-  register's output net carries 27.3 fF against 23.1 fF, since the
-  pass-through's output registers stand far from their pins in both
-  placements, and its reference register is clocked 10.7 ps earlier.
-  Sizing left it 56 ps short, and repair then buffered the near-critical
-  tx and eq paths (run 36). Placing those registers by their pins is left
-  for a later layout.
+- Laid out with the mended partition's views, the 1 GHz top holds 841
+  SLVT cells against fewer than 557; section 10 gives the cause, three
+  attempts at it and what limits them.
 - The partitions' own draw of the mutation check left survivors 4, 29, 33
   and 96 (run 38), which no earlier record lists. Survivor 33, a read Gray
   pointer that leaves its flush at 2, runs the reader ahead of the writes
@@ -472,3 +464,34 @@ as listed.
   then cancelled, which only a TRACK exit does, and the pair built then is
   untracked and falls among the 64 pairs that SEARCH ignores; this last
   margin of one sample was found by reading and not simulated.
+
+10 Review of the 1 GHz top's SLVT target
+========================================
+
+The plan's revision for release 1.5 (architecture, section 15) has the
+1 GHz base keep every target that release 1.4 met, SLVT under 557 among
+them. Release 1.6 listed the target as missed with no attempt at its
+cause, and no own check counted it.
+
+====  ========  ====================================================  ==================================================  =============================
+No.   Severity  Failing case                                          Fix                                                 Covered by
+====  ========  ====================================================  ==================================================  =============================
+R63   medium    The 1 GHz top holds 841 SLVT cells, and nothing       ``make fast-slvt-cells`` and ``make                 Both counts fail on the
+                failed on it. The east port region holds its 418      fast-eco-slvt-cells`` count the routed netlists     layout (a listed miss); the
+                registers alone, so the gate that drives an eq_data   against 557. Three attempts placed those cells by   fault copy with every RVT
+                register's D pin, the inverter behind a tx_out        their registers and pins (run 40): every one but    cell as SLVT fails it
+                register and the port buffers stand outside it, and   the first draw met the count, at 56 to 383 SLVT     (``make
+                each such path crosses the region twice. Setup        cells, and every one left 1,010 to 1,807 hold       fast-slvt-cells-fault``)
+                repair on global routes then inserts 1,954 buffers    repair cells against 400 at most. The layout
+                and spends SLVT on them.                              stays, and the target stays missed at 841.
+====  ========  ====================================================  ==================================================  =============================
+
+The hold cells of the attempts stand before the realigner's capture
+registers (546 to 960 against 34) and, where the placement changed ahead
+of the tree, before the pass-through's first stage, whose sized branch
+then lost 14.7 to 32.2 ps of its offset (run 40). In the attempt whose tree is
+release 1.6's, the capture registers had more than 10 ps of hold at the
+route's first extraction and missed by up to 12.5 ps just before its hold
+repair, which then spent about five cells on each; what moves them there
+was not found, and this stands as the limit of the target.
+

@@ -18,7 +18,9 @@ release 1.5's ECO on its patched RTL, with no layout; rows 33 to 35
 of dawlish_top_fast_eco are release 1.5's metal-only ECO on the 1 GHz
 top with spare cells. Rows 36 to 39 are release 1.6, every level laid out
 again with the mended channel; run 36's 1 GHz rows with a hold margin of
-0 ps give the flow's figures.
+0 ps give the flow's figures. Run 40's rows are attempts at the 1 GHz top's
+SLVT target, each laid out to the route ECO stage in a scratch folder
+(the record gives their SLVT and hold cells).
 
 ====  ====================  ==========  =============  ======  ======  =====  ========  =====  ======
 Run   Level                 CORDIC      Stage          WNS     TNS     Hold   Overflow  DRC    Area
@@ -119,4 +121,13 @@ Run   Level                 CORDIC      Stage          WNS     TNS     Hold   Ov
 38    1.1, flat             14          flat timing    +23.1   0       +10.6  --        --     --
 38    ECO 1.5, flat         14          flat timing    +3.7    0       +2.9   --        --     --
 39    both partitions       14          mutants        --      --      --     --        --     --
+40    dawlish_top_fast      14          SLVT try 1a    +79.8   0       +2.8   --        --     1,687
+40    dawlish_top_fast      14          SLVT try 1b    +18.7   0       +7.9   --        --     1,496
+40    dawlish_top_fast      14          SLVT try 2a    +12.0   0       +2.3   --        --     1,550
+40    dawlish_top_fast      14          SLVT try 2b    +11.7   0       +2.6   --        --     1,581
+40    dawlish_top_fast      14          SLVT try 3a    +16.0   0       +2.0   --        --     1,537
+40    dawlish_top_fast      14          SLVT try 3b    +80.1   0       +2.0   --        --     1,552
+40    dawlish_top_fast      14          SLVT try 3c    -16.4   -16.4   +2.0   --        --     1,498
+40    dawlish_top_fast      14          SLVT try 3d    +11.0   0       +2.0   --        --     1,573
+40    dawlish_top_fast      14          SLVT try 3e    --      --      --     GR fail   --     --
 ====  ====================  ==========  =============  ======  ======  =====  ========  =====  ======
