@@ -579,7 +579,8 @@ ports:
 
 Every level is laid out again, and the figures of sections 1 to 12 name
 the runs that made them, before the mend. The figures of the four
-hand-offs in release 1.6 are given in the following table (run 38).
+hand-offs in release 1.6 are given in the following table (run 41, equal
+to run 38).
 
 ========================================  =================  =================  =================  =================
 Figure                                    ``handoff``        ``handoff_eco``    ``handoff_fast``   ``handoff_fast_eco``

@@ -20,7 +20,8 @@ top with spare cells. Rows 36 to 39 are release 1.6, every level laid out
 again with the mended channel; run 36's 1 GHz rows with a hold margin of
 0 ps give the flow's figures. Run 40's rows are attempts at the 1 GHz top's
 SLVT target, each laid out to the route ECO stage in a scratch folder
-(the record gives their SLVT and hold cells).
+(the record gives their SLVT and hold cells). Run 41 signs every level off again on
+the final commit.
 
 ====  ====================  ==========  =============  ======  ======  =====  ========  =====  ======
 Run   Level                 CORDIC      Stage          WNS     TNS     Hold   Overflow  DRC    Area
@@ -130,4 +131,10 @@ Run   Level                 CORDIC      Stage          WNS     TNS     Hold   Ov
 40    dawlish_top_fast      14          SLVT try 3c    -16.4   -16.4   +2.0   --        --     1,498
 40    dawlish_top_fast      14          SLVT try 3d    +11.0   0       +2.0   --        --     1,573
 40    dawlish_top_fast      14          SLVT try 3e    --      --      --     GR fail   --     --
+41    dawlish_channel       14          release PASS   +56.8   0       +13.1  --        0      4,001
+41    dawlish_top           14          release OPEN   +41.6   0       +8.0   --        0      1,567
+41    dawlish_top_eco       14          release OPEN   +41.6   0       +8.0   --        0      1,567
+41    dawlish_channel_fast  14          release PASS   +32.8   0       +12.5  --        0      4,013
+41    dawlish_top_fast      14          release OPEN   +18.7   0       +2.4   --        0      1,652
+41    dawlish_top_fast_eco  14          release OPEN   +18.1   0       +2.1   --        0      1,652
 ====  ====================  ==========  =============  ======  ======  =====  ========  =====  ======
